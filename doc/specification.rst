@@ -1,0 +1,349 @@
+catalina-infl specification
+===========================
+
+catalina-infl decodes four Deflate streams at once for the storage
+decompression accelerator. It sits in ASAP7 as a 4:1 strip between the fetch
+unit on its north edge and four copy engines on its south edge. The top level
+receives 128-bit words on the fabric clock, keeps each stream in its own input
+buffer, parses block headers in one shared table builder and loads the
+Huffman tables into four identical lane partitions. Each lane turns one
+stream into literal and match tokens, up to four per beat, on a credit-based
+port to its copy engine. The ports, formats and behaviour seen from outside
+are given in the interface page, which is part of this specification.
+
+The accelerator holds two of these blocks, for eight concurrent streams.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - sign-off configuration
+   * - top
+     - ``catalina_infl``
+     - 1
+     - ``signoff/catalina_infl.toml``
+   * - lane partition
+     - ``infl_lane``
+     - ``u_lane0`` to ``u_lane3``, west to east
+     - ``signoff/infl_lane.toml``
+
+The lane is hardened once and placed four times. Its RTL stays in the top's
+file list, and the top-level testbench tests all four copies where they
+stand.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - kit macro
+     - size (um)
+     - count
+   * - stream input buffer (top)
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 4
+   * - literal/length table copy (lane)
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - ``CANDIDATES`` per lane (6)
+   * - distance table copy (lane)
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 2 per lane
+
+That is 4 + 4 x (6 + 2) = 36 macros at the planned candidate count. The
+kit's simulation models OR a write into the old word, so the project keeps
+its own models under ``rtl/models/`` and names them to sign-off. The macros'
+Liberty views are typical only, so every figure that depends on SRAM timing
+or power is an estimate and is marked so where it is reported. All signal
+pins are on the macro's west edge on M4, M1 to M4 are blocked over the
+macro, and M5 and M6 are free.
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper in
+``rtl/common/``. The clock gate wrapper instantiates ``ICGx1_ASAP7_75t_R``
+with its test enable on ``scan_en`` and ORs the synchronous reset into the
+enable, so that a register behind a closed gate still sees a reset.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - function period
+     - shift period
+     - contents
+   * - ``core_clk``
+     - 1.00 ns
+     - 10 ns
+     - everything but the fetch receiver
+   * - ``fabric_clk``
+     - 1.25 ns, asynchronous to ``core_clk``
+     - 10 ns
+     - fetch register and the write side of the crossing FIFO
+
+There are two modes, ``func`` and ``shift``, and both clocks keep their
+names in both. Setup uncertainty is 30 ps and hold uncertainty 10 ps. Timing
+is signed off at SS (0.63 V, 100 C) with 5% on-chip variation on cells and
+nets and 10% on the typical-only SRAM views, and hold also at FF.
+
+The only crossing is the fetch path. The fetch register writes an 8-entry
+asynchronous FIFO whose Gray-coded pointers cross through two-flop
+synchronizers, and the core side reads a word only under its synchronized
+write pointer. Each crossing path is bounded by a maximum delay of one core
+period, since the synchronizers allow for one period of skew between the
+Gray bits. The resets are asynchronous inputs with the same bound.
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and asserted
+asynchronously. Each is synchronized into both domains and released
+through a reset synchronizer, which is the only place with asynchronous
+flip-flops. Every other flip-flop has a synchronous reset, because no ASAP7
+scan flop has an asynchronous one. The lanes take the synchronized core
+reset on their own ``core_rst_n`` port as a synchronous reset.
+
+While either reset is in effect, both sides of the crossing FIFO, their
+synchronizer stages and the fetch register are cleared and ``fetch_ready``
+is low. ``fetch_ready`` falls with ``fabric_rst_n`` through a gate on the
+port. A core reset first drops ``fetch_ready`` from a fabric register, and
+the core domain enters reset only when the fabric side has acknowledged,
+so no word is taken while the logic behind the port is in reset. The
+outcome of each reset alone, and the minimum reset lengths, are in the
+interface page.
+
+Data flow
+---------
+
+Data flows north to south. A data word is written into its stream's input
+buffer, which is a circular buffer of 256 words with three pointers: the
+write pointer, the lane read pointer and the retire pointer. Words are
+retired only when the lane reports that its bit position has passed them,
+so that the table builder can re-read the header bits that follow a block
+even after the lane has fetched them.
+
+At each block end the lane stops, drops the words it holds and reports the
+bit offset of the next bit. The top rewinds the lane read pointer to the
+retire pointer and asks the builder for the next header. The builder is
+shared by the four streams and serves one header at a time. It takes a
+request only when the stream's buffer already holds the worst-case dynamic
+header from the block start, or the stream's last word, or is full, and
+otherwise serves another stream. The worst-case dynamic header is 3 + 14 +
+19 x 3 + 316 x 7 = 2,286 bits of fields. With a start offset of up to 127
+bits it ends within 2,413 bits of the start of the block's first word, so
+20 words (2,560 bits) always hold it. A header therefore never waits on
+input behind a full buffer.
+
+The zlib and gzip wrapper headers are parsed per stream by a resumable
+wrapper unit, which retires the words it passes and holds nothing shared
+while it waits for data. A gzip header with a long extra field or file name
+therefore never fills the buffer. The 20-word rule applies from the first
+block header after the wrapper.
+
+Two buses run from the top through the lanes as buffered feed-throughs:
+the data link and the fill bus. The top launches each from a register, the
+beat crosses all four lanes in the same cycle on M6, and each lane
+registers only its own beats. The fill bus is separate so that the 512
+table writes of a dynamic block never take cycles from the other lanes'
+data. Lane status comes back on narrow ``stat_*`` ports along the north
+strip.
+
+Lane
+----
+
+A lane decodes one block at a time from its data link. Its stages are the
+link register and a 4-word FIFO with a 64-bit lookahead window, candidate
+generation at ``CANDIDATES`` bit offsets, the table read in one
+literal/length copy per candidate with decode logic beside each macro,
+the chain builder, the distance read in two distance copies, the prefix
+resolver and the token assembly with the credit counter. The resolver is
+the one-cycle position loop: from the current position it picks the
+registered chain that starts there and adds its length. No chain at the
+position is a miss, and the generator restarts at the exact position.
+
+The table entry holds the total bit count of a code and its length extra
+bits, which the builder computes, so that no adder sits after the SRAM.
+Codes of 9 and 10 bits resolve from the entry's overflow slots, and only
+literal/length codes of 11 bits or more go through the long-code unit.
+
+The candidate placement policy, its cycle-by-cycle behaviour and the
+throughput it reaches on each data class are given in the model page.
+
+Throughput is defined per lane as tokens emitted per core cycle from a
+dynamic block's first token to its last, with its tables loaded, credits
+returned without delay and input never empty. The goal is 2.0 on the
+workload, which is zlib level-6 output of text-like and binary-like data
+from the committed generator. The fetch port carries 128 bits at 800 MHz,
+102.4 Gb/s, so four lanes at 2 tokens per cycle are limited by input when
+tokens average more than 12.8 bits, and the workload staggers its streams
+so that each lane is measured with its input ahead.
+
+Latency
+-------
+
+From a word leaving the input buffer to the first token that needs it at
+the block output takes at most 12 core cycles, with tables loaded and
+without contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core cycles
+   * - word leaves the input buffer onto the link
+     - 1
+   * - lane link register
+     - 1
+   * - word FIFO and window
+     - 1
+   * - candidate addresses
+     - 1
+   * - table read and chain build
+     - 1
+   * - distance read
+     - 1
+   * - resolve
+     - 1
+   * - token assembly and output register
+     - 1
+   * - short first code, total
+     - 8
+   * - long-code unit, code of 11 bits or more
+     - up to 3 more
+   * - worst case (limit 12)
+     - 11
+
+The link and the fill bus are feed-throughs, so lane 3 is no further from
+the buffer than lane 0, and only the taking lane registers a beat.
+
+Timing budget
+-------------
+
+The binding cycle is the table read: the SRAM's 218 ps clock-to-output with
+the 10% derate for a typical-only view is 240 ps, then up to 50 ps of wire
+from the far macros, 25 ps of setup, 30 ps of uncertainty and about 40 ps of
+on-chip variation, which leaves about 615 ps for entry decode and chain
+build. A chain built link after link is about 40 gate levels, so the chain
+builder compares all ends with all starts at once and joins links by
+pointer doubling, about 20 levels. The position loop itself is about 420
+ps. SLVT cells are held to 32% of the cells, so this cycle gets them first
+and the rest of the lane stays LVT.
+
+The link and the fill bus cross about 480 um of M6 in one cycle. From the
+top's launch register through four lanes to the last capture register,
+we allow 370 ps of wire and repeaters, 600 ps in all with the launch,
+capture and uncertainty, which leaves each lane 90 ps of its own
+feed-through. The port budgets are those of the requirements: 500 ps on
+the fetch port against the fabric clock and 450 ps on the token ports
+against the core clock, both counted from the mean clock arrival at the
+port registers.
+
+Floorplan
+---------
+
+The die is a 4:1 rectangle with a 2 um margin for pins. Inside the core two
+thin top-level strips of rows run the full length: an 8 um north strip for
+the core clock trunk buffers, the status repeaters and the scan wiring, and
+a south strip of eight rows (2.16 um) that holds a top-level buffer at every
+token port, because sign-off wants a buffer at each switching port and a
+lane pin cannot serve. The four lanes fill the height between the strips in
+one row, with 6 um channels between them. The top region is at the west
+end, next to lane 0 and the scan pins.
+
+The lane is sized from its routed content. The first numbers are about
+3,000 um2 of synthesized cells, which grow 16 to 24% through scan, hold
+repair (about five buffers on each SRAM input) and routing, and 4,915 um2
+of SRAM, so about 8,900 um2 at 53% utilization needs 16,700 um2, about 116
+um wide by 145 um high at a width of 0.8 of the height. With the top region
+of about 130 by 155 um for 5,616 um2 of input buffers and about 2,800 um2 of
+cells, the die is about 160 by 640 um. The flow recomputes these numbers
+from the first synthesis, and the runs record the measured ones.
+
+In each lane the six literal/length copies stand in two columns of three
+along the west and east edges, mirrored so that their pins face the lane's
+centre. The two distance copies stand back to back in the centre near the
+south edge. The word FIFO and candidate generator sit in the north centre,
+the decode logic on the pin side of each macro, the chain builder and
+resolver in the centre, and token assembly along the south edge. The link
+crosses the lane on M6 over the macro columns. The hot macros are at the
+lane's edges, so the power straps over them take no tracks from the
+resolver.
+
+In the top region the four input buffers stand in one row along the north
+edge in two facing pairs, with the FIFO above them and the table builder
+and stream control below. The link leaves the region's east side for lane
+0.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - group
+     - edge
+   * - fetch port, clocks and resets
+     - north, above the top region
+   * - token ports of lane N
+     - south, under lane N, lanes in order west to east
+   * - scan
+     - west
+   * - lane: ``link_in_*``, ``fill_in_*``
+     - west edge of the lane
+   * - lane: ``link_out_*``, ``fill_out_*``
+     - east edge, at the heights of their inputs
+   * - lane: ``stat_*``, scan, clock and reset
+     - north edge of the lane
+   * - lane: ``tok_*``
+     - south edge of the lane
+
+Lanes route on M1 to M6 with their supply pins on M6. Top-level signals use
+M1 to M7, and M8 and M9 carry only power.
+
+Power grid and IR drop
+----------------------
+
+The lane has M1 and M2 rails, M5 vertical and M6 horizontal straps, a macro
+grid on M5 over each SRAM's M4 rails and denser straps over the macro
+columns. The top has M7 straps that land on the lanes' M6 pins and the top
+region's grid, and M8 and M9 straps under the bumps. Via arrays between M6
+and M7 and between M8 and M9 use a cut pitch that keeps the deck's via
+spacing.
+
+Supply bumps lie on one 50 um grid over the whole block, with VDD and VSS
+alternating on its sites in a checkerboard. Each supply therefore has a
+bump every 70.7 um on the diagonal, about 20 each on a 160 x 640 um die.
+The bump map is written from the die outline by a script and given to
+sign-off as the feed points of each net, on the M9 straps under each pad.
+
+The limit is a static drop of 3% per rail at 1.25 times the power-virus
+power, at both levels together. Static drop is linear in current, so at the
+virus power itself the two levels may drop 2.4% together. Because the drops
+of the two levels add, we give the lane 0.6% and the top 1.8%. The SRAM
+currents are 2.0 mW per 256x64, 1.2 mW per 256x32 and 3.0 mW per 256x128
+at a read every cycle.
+
+The power virus drives all four lanes at full token rate with short codes,
+reads every SRAM every cycle and keeps the fetch port at full rate. It must
+draw at least 25% more standard-cell power than the sustained workload.
+
+Clock tree and scan
+-------------------
+
+Each lane has its own tree from its ``core_clk`` pin, with skew within 80
+ps. The top's tree drives the four lane clock pins from a trunk in the north
+strip, with buffers in the strip, the channels and the top region, and is
+balanced to the lanes' insertion delay so that skew across the hierarchy
+stays within 100 ps. The SRAM clock pins hang on the register tree.
+
+Flip-flops are swapped to scan flops (SDFH) by a database script and
+stitched by location. Each lane has 4 chains, and the top has 3 in the core
+domain and 1 in the fabric domain, 20 in all, each chain in one domain.
+Synchronizer first stages and reset synchronizers stay off the chains.
