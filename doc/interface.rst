@@ -351,11 +351,17 @@ that needs that word then appears at ``tokN_valid`` at most 12 core cycles
 after the word leaves the buffer: 8 for a short first code and at most 11
 when its code is 11 bits or more.
 
+A lane starts decoding at a bit position only once the 48 bits from it
+are in its word FIFO, or the stream's last word is, because no token is
+longer than 48 bits. A lane that has run out of input therefore waits at
+the first position within 48 bits of the end of its words.
+
 Seen from the ports, the fetch handshake edge of a word is followed by
 the first core edge after it, then 2 core edges of pointer
 synchronization, then the FIFO read, the buffer write and the buffer read,
 so the word leaves the buffer at the 5th core edge after the first core
-edge that follows its handshake. The bench measures latency from there.
+edge that follows its handshake. Latency is measured from there to the
+first token beat that follows, with the lane waiting for the word.
 
 Lane partition ports
 --------------------

@@ -1,0 +1,713 @@
+#!/usr/bin/env python3
+"""Writes the catalina-infl decoder cases (words, tokens, info) into tests/cases."""
+
+import argparse
+import os
+import random
+import struct
+import sys
+import time
+import zlib
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+from deflate import (  # noqa: E402
+    OK, BAD_BLOCK_TYPE, STORED_LENGTH, BAD_CODE_LENGTHS, BAD_SYMBOL,
+    DISTANCE_TOO_FAR, TRUNCATED, BAD_WRAPPER, STATUS_NAMES, RAW, ZLIB, GZIP,
+    END_OF_BLOCK, LENGTH_BASE, LENGTH_EXTRA, DIST_BASE, DIST_EXTRA,
+    FIXED_LITLEN, FIXED_DIST, canonical_codes, kraft_left, literal_token,
+    match_token, tokens_to_bytes,
+)
+from encoder import (  # noqa: E402
+    BitWriter, write_dynamic_block, write_dynamic_header, write_fixed_block,
+    write_stored_block, write_tokens, zlib_wrap, gzip_wrap,
+)
+from inflate import decode_stream  # noqa: E402
+from casefile import HEADER, write_case, zlib_inflate  # noqa: E402
+
+# Data sources
+WORDS = """
+the of and to a in is that for it as with was on be by this are or at from
+which an not have has but all were they their one can more will also its been
+other when there than into only some these new time may used such first two
+system data would most any each between over after then them made under where
+many through number however both like well those during before water power
+while three since part same high long work group case point value must make
+line memory block stream lane table code length distance token buffer word
+clock cycle input output signal state bit byte field header level order error
+check fetch decode engine design model test bench report limit budget cell area
+timing path delay small large simple early late common general local global
+network service file record page index query server client request response
+user account process thread queue channel packet frame layer address region
+offset count size entry result about against along among around because below
+behind beside beyond could down even every few found four give given great
+half hand here himself home house however include known last least left less
+life light little low main man might mile mind month morning mother much
+near need never next night nothing now often once open own people place plan
+present problem question quite rather really right road room say school second
+seem several shall should show side since slow something sometimes soon sound
+south still story street strong study sure take than thing think though thought
+together too toward town tree true turn until upon very voice walk want watch
+way week went west what whether white whole why wide within without woman
+world write year yes yet young north east river city country paper letter
+figure picture color children family friend party price market trade money
+cost rate growth energy light heat force mass speed motion wave charge current
+voltage circuit resistor capacitor transistor gate logic adder counter shifter
+""".split()
+
+RECORD_NAMES_SEED = 1951
+
+
+def text_like(size, seed):
+    """Sentences of words drawn with Zipf-like weights, some numbers."""
+    rng = random.Random(seed)
+    vocabulary = WORDS[:]
+    rng.shuffle(vocabulary)
+    weights = [1.0 / (rank + 1) for rank in range(len(vocabulary))]
+    endings = [". ", ". ", ". ", ", ", "? ", ".\n", ".\n\n"]
+    parts, total = [], 0
+    while total < size:
+        count = rng.randint(5, 18)
+        words = rng.choices(vocabulary, weights, k=count)
+        words[0] = words[0].capitalize()
+        if rng.random() < 0.15:
+            words.insert(rng.randint(1, count), str(rng.randint(0, 2000)))
+        sentence = " ".join(words) + rng.choice(endings)
+        parts.append(sentence)
+        total += len(sentence)
+    return "".join(parts).encode()[:size]
+
+
+def binary_like(size, seed):
+    """Fixed 32-byte records: counters, small integers and repeated names."""
+    rng = random.Random(seed)
+    names_rng = random.Random(RECORD_NAMES_SEED)
+    letters = b"abcdefghijklmnopqrstuvwxyz_"
+    names = [bytes(names_rng.choice(letters) for _ in range(names_rng.randint(4, 12)))
+             for _ in range(40)]
+    out = bytearray()
+    ident = rng.randint(0, 1 << 20)
+    stamp = rng.randint(0, 1 << 30)
+    while len(out) < size:
+        ident += 1
+        stamp += rng.choice([1, 1, 2, 3, 5, 8, 13, 100])
+        kind = rng.choices(range(8), [30, 20, 10, 8, 5, 3, 2, 1])[0]
+        values = [min(255, int(rng.expovariate(0.15))) for _ in range(6)]
+        name = rng.choice(names[:10] if rng.random() < 0.7 else names)
+        out += struct.pack("<IIBB6BH", ident, stamp, kind, 0xA5, *values,
+                           rng.randint(0, 999))
+        out += name.ljust(12, b"\0")
+    return bytes(out[:size])
+
+
+# Token sources
+def deflate_raw(data, level=6, strategy=zlib.Z_DEFAULT_STRATEGY, window_bits=15):
+    compressor = zlib.compressobj(level, zlib.DEFLATED, -window_bits, 8, strategy)
+    return compressor.compress(data) + compressor.flush()
+
+
+def zlib_tokens(data, level=6):
+    tokens, status, _ = decode_stream(deflate_raw(data, level), RAW)
+    assert status == OK
+    return tokens[:-1]
+
+
+def draw_tokens(rng, count, litlen_lengths, dist_lengths, long_share=0.0,
+                produced=0, first_long=False):
+    """Random tokens over the symbols that have codes.
+
+    Short symbols are drawn with weight 2^-length, and a share of tokens is
+    drawn uniformly from the codes of 11 bits or more.
+    """
+    symbols = [s for s, n in enumerate(litlen_lengths) if n and s != END_OF_BLOCK]
+    short = [s for s in symbols if litlen_lengths[s] <= 10]
+    long = [s for s in symbols if litlen_lengths[s] >= 11]
+    weights = [2.0 ** -litlen_lengths[s] for s in short]
+    literals = [s for s in symbols if s < 256]
+    distances = [s for s, n in enumerate(dist_lengths) if n]
+    tokens = []
+    while len(tokens) < count:
+        if (first_long and not tokens) or (long and rng.random() < long_share):
+            pool = [s for s in long if s < 256] if not tokens else long
+            symbol = rng.choice(pool)
+        else:
+            symbol = rng.choices(short, weights)[0]
+        if symbol >= 257:
+            usable = [d for d in distances if DIST_BASE[d] <= produced]
+            if not usable:
+                symbol = rng.choice(literals)
+        if symbol < 256:
+            tokens.append(literal_token(symbol))
+            produced += 1
+            continue
+        index = symbol - 257
+        length = LENGTH_BASE[index] + rng.randrange(1 << LENGTH_EXTRA[index])
+        if symbol == 284 and length == 258:
+            # Length 258 is coded by symbol 285, never by 284.
+            length = 257
+        code = rng.choice(usable)
+        top = min(produced, DIST_BASE[code] + (1 << DIST_EXTRA[code]) - 1)
+        distance = rng.randint(DIST_BASE[code], top)
+        tokens.append(match_token(length, distance))
+        produced += length
+    return tokens, produced
+
+
+def lengths_from_counts(rng, counts, symbols):
+    """Spread a length profile {length: count} over the given symbols."""
+    order = list(symbols)
+    rng.shuffle(order)
+    lengths = [0] * (max(order) + 1)
+    position = 0
+    for length in sorted(counts):
+        for symbol in order[position:position + counts[length]]:
+            lengths[symbol] = length
+        position += counts[length]
+    assert position == len(order), "profile does not cover the symbols"
+    assert kraft_left(lengths) == 0, "profile is not a complete code"
+    return lengths
+
+
+# Case records
+class Case:
+    def __init__(self, name, fmt, stream, data, status, description):
+        self.name = name
+        self.fmt = fmt
+        self.stream = stream
+        self.data = data
+        self.status = status
+        self.description = description
+
+
+def wrap(fmt, body, data):
+    if fmt == ZLIB:
+        return zlib_wrap(body, data)
+    if fmt == GZIP:
+        return gzip_wrap(body, data)
+    return body
+
+
+# Workload
+def workload_cases():
+    plan = [
+        ("workload0", RAW, "text-like", text_like(200000, 11)),
+        ("workload1", ZLIB, "binary-like", binary_like(112000, 12)),
+        ("workload2", RAW, "text-like", text_like(200000, 13)),
+        ("workload3", GZIP, "binary-like", binary_like(112000, 14)),
+    ]
+    cases = []
+    for name, fmt, kind, data in plan:
+        stream = wrap(fmt, deflate_raw(data, 6), data)
+        cases.append(Case(name, fmt, stream, data, OK,
+                          "%s data, zlib level 6" % kind))
+    return cases
+
+
+# Power virus
+VIRUS_LENGTHS = [2, 2, 3, 3, 3, 4, 5]
+VIRUS_BYTES = [0x00, 0xFF, 0x55, 0xAA, 0x0F, 0xF0, 0x33, 0xCC]
+VIRUS_TOKENS = 32000
+
+
+def virus_cases():
+    cases = []
+    formats = [RAW, ZLIB, GZIP, RAW]
+    for lane in range(4):
+        rng = random.Random(100 + lane)
+        values = VIRUS_BYTES[lane:] + VIRUS_BYTES[:lane]
+        litlen = [0] * 286
+        for value, length in zip(values, VIRUS_LENGTHS):
+            litlen[value] = length
+        litlen[END_OF_BLOCK] = 5
+        dist = [1, 1]
+        tokens, _ = draw_tokens(rng, VIRUS_TOKENS, litlen, dist)
+        writer = BitWriter()
+        write_dynamic_block(writer, tokens, litlen, dist, final=True)
+        data = tokens_to_bytes(tokens)
+        cases.append(Case("virus%d" % lane, formats[lane],
+                          wrap(formats[lane], writer.bytes(), data), data, OK,
+                          "short-code literals (2 to 5 bits), one dynamic block"))
+    return cases
+
+
+# Formats
+def format_cases():
+    cases = []
+
+    text = text_like(3000, 21)
+    writer = BitWriter()
+    write_stored_block(writer, b"")
+    write_fixed_block(writer, zlib_tokens(text[:700]))
+    write_stored_block(writer, text[700:1700])
+    write_stored_block(writer, b"")
+    write_stored_block(writer, text[1700:1737], final=True)
+    cases.append(Case("fmt_stored", RAW, writer.bytes(), text[:1737], OK,
+                      "stored blocks: LEN 0, 1000 bytes from mid-word, final 37 bytes"))
+
+    text = text_like(40000, 22)
+    body = deflate_raw(text, 6, zlib.Z_FIXED)
+    cases.append(Case("fmt_fixed_zlib", ZLIB, zlib_wrap(body, text), text, OK,
+                      "fixed-code blocks, zlib wrapper"))
+
+    binary = binary_like(6000, 23)
+    text = text_like(6000, 24)
+    writer = BitWriter()
+    write_dynamic_block(writer, zlib_tokens(text[:3000]))
+    write_stored_block(writer, binary[:555])
+    write_fixed_block(writer, zlib_tokens(binary[555:3000]))
+    write_stored_block(writer, b"")
+    write_dynamic_block(writer, zlib_tokens(text[3000:]))
+    write_fixed_block(writer, zlib_tokens(binary[3000:]), final=True)
+    data = text[:3000] + binary[:3000] + text[3000:] + binary[3000:]
+    cases.append(Case("fmt_mixed", RAW, writer.bytes(), data, OK,
+                      "dynamic, stored, fixed, stored LEN 0, dynamic and fixed blocks"))
+
+    text = text_like(20000, 25)
+    rng = random.Random(26)
+    extra = bytes(rng.randrange(256) for _ in range(5000))
+    name = bytes(rng.choice(b"abcdefghij.-_") for _ in range(400))
+    stream = gzip_wrap(deflate_raw(text), text, extra=extra, name=name,
+                       comment=b"catalina-infl header skip case", header_crc=True)
+    cases.append(Case("fmt_gzip_all", GZIP, stream, text, OK,
+                      "gzip with FEXTRA (5000 bytes), FNAME (400 bytes), FCOMMENT, FHCRC"))
+
+    text = text_like(5000, 27)
+    stream = gzip_wrap(deflate_raw(text, 1), text, name=b"notes.txt")
+    cases.append(Case("fmt_gzip_name", GZIP, stream, text, OK,
+                      "gzip with FNAME only, level 1 body"))
+
+    text = text_like(8000, 28)
+    stream = zlib_wrap(deflate_raw(text, 9, window_bits=10), text, level_bits=3,
+                       window_bits=2)
+    cases.append(Case("fmt_zlib_window", ZLIB, stream, text, OK,
+                      "zlib header with CINFO 2 and FLEVEL 3, level 9 body"))
+
+    text = text_like(2000, 29)
+    cases.append(Case("fmt_raw3", 3, deflate_raw(text), text, OK,
+                      "format value 3, decoded as raw Deflate"))
+    return cases
+
+
+# Long and unusual codes
+def long_code_cases():
+    cases = []
+
+    rng = random.Random(31)
+    symbols = list(range(270))
+    litlen = lengths_from_counts(rng, {8: 242, 9: 28}, symbols)
+    dist = [3] * 8
+    tokens, _ = draw_tokens(rng, 20000, [1 if n else 0 for n in litlen], dist)
+    writer = BitWriter()
+    write_dynamic_block(writer, tokens, litlen, dist, final=True)
+    data = tokens_to_bytes(tokens)
+    cases.append(Case("long_flat", RAW, writer.bytes(), data, OK,
+                      "270 near-equally used symbols: 242 codes of 8 bits, 28 of 9"))
+
+    rng = random.Random(32)
+    profile = {4: 8, 5: 8, 6: 8, 7: 8, 8: 8, 9: 8, 10: 8, 11: 8, 12: 8, 13: 8,
+               14: 8, 15: 16}
+    symbols = rng.sample(range(256), 90) + [END_OF_BLOCK] + list(range(257, 270))
+    writer = BitWriter()
+    all_tokens, produced = [], 0
+    for final in (False, True):
+        litlen = lengths_from_counts(rng, profile, symbols)
+        dist = [4] * 16
+        tokens, produced = draw_tokens(rng, 8000, litlen, dist, long_share=0.5,
+                                       produced=produced, first_long=True)
+        write_dynamic_block(writer, tokens, litlen, dist, final=final)
+        all_tokens += tokens
+    data = tokens_to_bytes(all_tokens)
+    cases.append(Case("long_litlen", RAW, writer.bytes(), data, OK,
+                      "literal/length codes of 4 to 15 bits, half the tokens 11 bits or more"))
+
+    rng = random.Random(33)
+    profile = {1: 1, 2: 1, 3: 1, 4: 1, 5: 1, 11: 20, 12: 30, 13: 50, 14: 83, 15: 98}
+    litlen = lengths_from_counts(rng, profile, range(286))
+    dist = [4] * 16
+    tokens, _ = draw_tokens(rng, 12000, litlen, dist, long_share=0.6, first_long=True)
+    writer = BitWriter()
+    write_dynamic_block(writer, tokens, litlen, dist, final=True)
+    data = tokens_to_bytes(tokens)
+    cases.append(Case("long_list", ZLIB, zlib_wrap(writer.bytes(), data), data, OK,
+                      "281 codes of 11 to 15 bits, list positions past 255 in use"))
+
+    rng = random.Random(34)
+    profile = {1: 1, 2: 1, 3: 1, 4: 1, 5: 1, 6: 1, 9: 4, 10: 4, 11: 3, 12: 9,
+               13: 1, 14: 1, 15: 2}
+    dist = lengths_from_counts(rng, profile, range(30))
+    tokens, produced = draw_tokens(rng, 16000, [1] * 286, [1] * 30)
+    assert produced >= 32768
+    tokens.append(match_token(258, 32768))
+    tokens.append(match_token(3, 32768))
+    writer = BitWriter()
+    write_dynamic_block(writer, tokens, None, dist, final=True)
+    data = tokens_to_bytes(tokens)
+    cases.append(Case("long_dist", RAW, writer.bytes(), data, OK,
+                      "distance codes of 1 to 15 bits, distances up to 32768"))
+
+    rng = random.Random(36)
+    text = text_like(3000, 37)
+    tokens = [literal_token(byte) for byte in text[:10]]
+    for index in range(400):
+        if rng.random() < 0.4:
+            tokens.append(match_token(rng.randint(3, 40), rng.randint(5, 6)))
+        else:
+            tokens.append(literal_token(text[10 + index]))
+    dist = [0] * 30
+    dist[4] = 1
+    writer = BitWriter()
+    write_dynamic_block(writer, tokens, None, dist, final=True)
+    data = tokens_to_bytes(tokens)
+    cases.append(Case("dist_single", RAW, writer.bytes(), data, OK,
+                      "distance code of one 1-bit symbol (distances 5 and 6)"))
+
+    text = text_like(3000, 38)
+    tokens = [literal_token(byte) for byte in text]
+    writer = BitWriter()
+    write_dynamic_block(writer, tokens, None, [0] * 30, final=True)
+    cases.append(Case("dist_empty", GZIP, gzip_wrap(writer.bytes(), text), text, OK,
+                      "empty distance code, literals only"))
+    return cases
+
+
+# Errors
+def put(writer, lengths, symbol):
+    writer.code(canonical_codes(lengths)[symbol], lengths[symbol])
+
+
+def put_fixed(writer, symbol):
+    put(writer, FIXED_LITLEN, symbol)
+
+
+def dynamic_fields(writer, litlen_count, dist_count, code_lengths):
+    writer.bits(1, 1)
+    writer.bits(2, 2)
+    writer.bits(litlen_count - 257, 5)
+    writer.bits(dist_count - 1, 5)
+    writer.bits(len(code_lengths) - 4, 4)
+    for length in code_lengths:
+        writer.bits(length, 3)
+
+
+def with_lengths(pairs, size):
+    lengths = [0] * size
+    for symbols, length in pairs:
+        for symbol in symbols:
+            lengths[symbol] = length
+    return lengths
+
+
+def header_error(litlen, dist):
+    writer = BitWriter()
+    writer.bits(1, 1)
+    writer.bits(2, 2)
+    write_dynamic_header(writer, litlen, dist)
+
+    # data that is never read
+    writer.bits(0x5A5, 11)
+    return writer.bytes()
+
+
+def fixed_prefix(text):
+    writer = BitWriter()
+    writer.bits(1, 1)
+    writer.bits(1, 2)
+    for byte in text:
+        put_fixed(writer, byte)
+    return writer
+
+
+def late_error_stream(words, error_word):
+    tokens = zlib_tokens(text_like(200000, 41))
+    writer = BitWriter()
+    writer.bits(1, 1)
+    writer.bits(1, 2)
+    injected = False
+    for token in tokens:
+        if not injected and writer.count >= 128 * error_word:
+            put_fixed(writer, 286)
+            injected = True
+        write_tokens(writer, [token], FIXED_LITLEN, FIXED_DIST)
+        if writer.count >= 128 * words:
+            break
+    assert writer.count >= 128 * words
+    return writer.bytes()[:16 * words]
+
+
+def error_cases():
+    cases = []
+
+    def add(name, fmt, stream, status, description):
+        cases.append(Case(name, fmt, stream, None, status, description))
+
+    writer = BitWriter()
+    write_stored_block(writer, b"abc")
+    writer.bits(1, 1)
+    writer.bits(3, 2)
+    add("err_block_type", RAW, writer.bytes(), BAD_BLOCK_TYPE,
+        "stored block, then a block with BTYPE 3")
+
+    writer = BitWriter()
+    writer.bits(1, 1)
+    writer.bits(0, 2)
+    writer.align()
+    writer.bits(5, 16)
+    writer.bits(5 ^ 0xFFFF ^ 0x0100, 16)
+    for byte in b"hello":
+        writer.bits(byte, 8)
+    add("err_stored_length", RAW, writer.bytes(), STORED_LENGTH,
+        "stored LEN 5 with NLEN not its complement")
+
+    writer = BitWriter()
+    dynamic_fields(writer, 287, 1, [0, 0, 0, 0])
+    add("err_hlit", RAW, writer.bytes(), BAD_CODE_LENGTHS, "HLIT gives 287 codes")
+
+    writer = BitWriter()
+    dynamic_fields(writer, 257, 31, [0, 0, 0, 0])
+    add("err_hdist", RAW, writer.bytes(), BAD_CODE_LENGTHS, "HDIST gives 31 codes")
+
+    writer = BitWriter()
+    dynamic_fields(writer, 257, 1, [0, 0, 1, 0])
+    add("err_clen_incomplete", RAW, writer.bytes(), BAD_CODE_LENGTHS,
+        "code-length code with a single 1-bit code")
+
+    writer = BitWriter()
+    dynamic_fields(writer, 257, 1, [1, 1, 1, 0])
+    add("err_clen_oversubscribed", ZLIB, zlib_wrap(writer.bytes(), b""),
+        BAD_CODE_LENGTHS, "code-length code with three 1-bit codes")
+
+    writer = BitWriter()
+    dynamic_fields(writer, 257, 1, [1, 0, 0, 0, 1])
+    writer.bits(1, 1)
+    writer.bits(3, 2)
+    add("err_repeat_first", RAW, writer.bytes(), BAD_CODE_LENGTHS,
+        "repeat code 16 as the first code length")
+
+    writer = BitWriter()
+    dynamic_fields(writer, 257, 1, [0, 0, 1, 0, 1])
+    writer.bits(1, 1)
+    writer.bits(127, 7)
+    writer.bits(1, 1)
+    writer.bits(127, 7)
+    add("err_repeat_past", RAW, writer.bytes(), BAD_CODE_LENGTHS,
+        "repeat code 18 runs past HLIT + HDIST lengths")
+
+    add("err_no_end_code", RAW, header_error(with_lengths([(range(256), 8)], 286), [1, 1]),
+        BAD_CODE_LENGTHS, "literal/length code without symbol 256")
+    add("err_litlen_oversubscribed", RAW,
+        header_error(with_lengths([(range(257), 8)], 286), [1, 1]),
+        BAD_CODE_LENGTHS, "literal/length code over-subscribed (257 codes of 8 bits)")
+    add("err_litlen_incomplete", RAW,
+        header_error(with_lengths([(range(200), 8), ([256], 8)], 286), [1, 1]),
+        BAD_CODE_LENGTHS, "literal/length code incomplete (201 codes of 8 bits)")
+    complete = with_lengths([(range(256), 9), ([256], 1)], 286)
+    add("err_dist_oversubscribed", RAW, header_error(complete, [1, 1, 1]),
+        BAD_CODE_LENGTHS, "distance code over-subscribed (three 1-bit codes)")
+    add("err_dist_incomplete", RAW, header_error(complete, [2, 2]),
+        BAD_CODE_LENGTHS, "distance code incomplete (two 2-bit codes)")
+
+    writer = fixed_prefix(b"abc")
+    put_fixed(writer, 286)
+    writer.bits(0, 8)
+    add("err_symbol_fixed", RAW, writer.bytes(), BAD_SYMBOL,
+        "fixed block literal/length symbol 286")
+
+    # Six 9-bit and eight 8-bit literals end at bit 121, so seven code bits
+    # fill the word and the eighth, a zero, lies past the end.
+    writer = fixed_prefix(b"\xf0" * 6 + b"abcdefgh")
+    assert writer.count == 121
+    writer.code(0b1100011, 7)
+    add("err_symbol_fixed_end", RAW, writer.bytes(), BAD_SYMBOL,
+        "symbol 286 whose last code bit lies past the end of the stream")
+
+    litlen = with_lengths([([256], 1)], 286)
+    writer = BitWriter()
+    writer.bits(1, 1)
+    writer.bits(2, 2)
+    write_dynamic_header(writer, litlen, [0] * 30)
+    writer.bits(1, 1)
+    add("err_symbol_single", RAW, writer.bytes(), BAD_SYMBOL,
+        "unused codeword of a single 1-bit literal/length code")
+
+    writer = fixed_prefix(b"aaa")
+    put_fixed(writer, 257)
+    writer.code(30, 5)
+    add("err_dist_fixed", RAW, writer.bytes(), BAD_SYMBOL,
+        "fixed block distance symbol 30")
+
+    litlen = with_lengths([(b"ab", 2), ([256, 257], 2)], 286)
+    writer = BitWriter()
+    writer.bits(1, 1)
+    writer.bits(2, 2)
+    write_dynamic_header(writer, litlen, [0] * 30)
+    for symbol in (97, 98, 97, 257):
+        put(writer, litlen, symbol)
+    add("err_dist_empty", RAW, writer.bytes(), BAD_SYMBOL,
+        "match in a block whose distance code is empty")
+
+    dist = [1]
+    writer = BitWriter()
+    writer.bits(1, 1)
+    writer.bits(2, 2)
+    write_dynamic_header(writer, litlen, dist)
+    for symbol in (97, 98, 97, 257):
+        put(writer, litlen, symbol)
+    writer.bits(1, 1)
+    add("err_dist_single", GZIP, gzip_wrap(writer.bytes(), b""), BAD_SYMBOL,
+        "unused codeword of a single 1-bit distance code")
+
+    writer = fixed_prefix(b"ab")
+    put_fixed(writer, 257)
+    writer.code(2, 5)
+    put_fixed(writer, END_OF_BLOCK)
+    add("err_distance_far", RAW, writer.bytes(), DISTANCE_TOO_FAR,
+        "distance 3 after 2 bytes")
+
+    writer = BitWriter()
+    write_stored_block(writer, b"0123456789abcd")
+    write_dynamic_block(writer, zlib_tokens(text_like(3000, 42)), final=True)
+    assert writer.count > 256 + 64
+    add("err_trunc_header", RAW, writer.bytes()[:32], TRUNCATED,
+        "stream ends inside a dynamic block header")
+
+    text = text_like(30000, 43)
+    stream = deflate_raw(text)
+    add("err_trunc_data", RAW, stream[:16 * (len(stream) // 32)], TRUNCATED,
+        "dynamic-block stream cut after half its words")
+
+    writer = BitWriter()
+    write_stored_block(writer, bytes(range(100)), final=True)
+    add("err_trunc_stored", RAW, writer.bytes()[:48], TRUNCATED,
+        "stored block of 100 bytes cut after 43")
+
+    header = bytes([0x1F, 0x8B, 8, 0x08, 0, 0, 0, 0, 0, 3]) + b"name.."
+    add("err_trunc_gzip", GZIP, header, TRUNCATED,
+        "gzip FNAME without its terminating zero before the end")
+
+    text = text_like(1000, 44)
+    body = deflate_raw(text)
+    add("err_wrapper_zlib", ZLIB, bytes([0x78, 0x9D]) + body, BAD_WRAPPER,
+        "zlib header check bits wrong")
+    flags = 0x20 | 0x80
+    flags |= 31 - (0x78 * 256 + flags) % 31
+    add("err_wrapper_zlib_dict", ZLIB, bytes([0x78, flags]) + bytes(4) + body,
+        BAD_WRAPPER, "zlib header with FDICT set")
+    stream = gzip_wrap(body, text)
+    add("err_wrapper_gzip", GZIP, stream[:1] + b"\x8c" + stream[2:], BAD_WRAPPER,
+        "gzip ID2 wrong")
+    add("err_wrapper_gzip_flags", GZIP, stream[:3] + b"\x20" + stream[4:],
+        BAD_WRAPPER, "gzip reserved flag bit 5 set")
+
+    add("err_late", RAW, late_error_stream(2000, 100), BAD_SYMBOL,
+        "2000 words of fixed-code data, symbol 286 in word 100")
+    return cases
+
+
+# Small streams
+def small_cases():
+    cases = []
+    text = b"hello, world\n"
+    writer = BitWriter()
+    write_stored_block(writer, text, final=True)
+    cases.append(Case("small_stored", RAW, writer.bytes(), text, OK,
+                      "one final stored block"))
+
+    text = b"hello hello hello hello"
+    body = deflate_raw(text, 6, zlib.Z_FIXED)
+    cases.append(Case("small_fixed", ZLIB, zlib_wrap(body, text), text, OK,
+                      "one fixed block"))
+
+    text = text_like(160, 51)
+    writer = BitWriter()
+    write_dynamic_block(writer, zlib_tokens(text), final=True)
+    cases.append(Case("small_dynamic", RAW, writer.bytes(), text, OK,
+                      "one short dynamic block"))
+
+    cases.append(Case("small_empty", ZLIB, zlib.compress(b""), b"", OK,
+                      "no data: one fixed block with only its end code"))
+
+    text = text_like(300, 52)
+    cases.append(Case("small_gzip", GZIP, gzip_wrap(deflate_raw(text), text), text, OK,
+                      "short gzip stream"))
+
+    writer = BitWriter()
+    write_stored_block(writer, b"hello world ")
+    write_fixed_block(writer, [match_token(11, 12), literal_token(33)], final=True)
+    text = b"hello world hello world!"
+    cases.append(Case("small_crossblock", RAW, writer.bytes(), text, OK,
+                      "fixed-block match into the previous stored block"))
+
+    litlen = with_lengths([([256], 1)], 286)
+    writer = BitWriter()
+    writer.bits(0, 1)
+    writer.bits(2, 2)
+    write_dynamic_header(writer, litlen, [0] * 30)
+    writer.bits(0, 1)
+    write_fixed_block(writer, [literal_token(byte) for byte in b"ok"], final=True)
+    cases.append(Case("small_single_end", RAW, writer.bytes(), b"ok", OK,
+                      "dynamic block whose only code is symbol 256 (1 bit), then fixed"))
+    return cases
+
+
+# Checks and output
+def check_case(case):
+    tokens, status, blocks = decode_stream(case.stream, case.fmt)
+    if status != case.status:
+        raise AssertionError("%s: status %s, expected %s" % (
+            case.name, STATUS_NAMES[status], STATUS_NAMES[case.status]))
+    if case.data is not None:
+        if tokens_to_bytes(tokens) != case.data:
+            raise AssertionError("%s: tokens do not rebuild the data" % case.name)
+        if zlib_inflate(case.stream, case.fmt) != case.data:
+            raise AssertionError("%s: zlib output differs from the data" % case.name)
+    return tokens, status, blocks
+
+
+def all_cases():
+    return (workload_cases() + virus_cases() + format_cases() + long_code_cases()
+            + error_cases() + small_cases())
+
+
+def write_all(directory):
+    started = time.time()
+    cases = all_cases()
+    names = [case.name for case in cases]
+    assert len(set(names)) == len(names)
+
+    lines = [HEADER.replace("//", "#"),
+             "# zlib %s; columns: name, format, status, words, tokens, description\n"
+             % zlib.ZLIB_VERSION]
+    written = set()
+    for case in cases:
+        tokens, status, blocks = check_case(case)
+        info = write_case(directory, case.name, case.stream, case.fmt, tokens,
+                          status, blocks)
+        written.update(case.name + suffix
+                       for suffix in (".words.hex", ".tokens.hex", ".info.hex"))
+        fmt_name = {RAW: "raw", ZLIB: "zlib", GZIP: "gzip"}.get(case.fmt, "raw(3)")
+        lines.append("%-26s %-6s %-17s %5d %6d  %s\n" % (
+            case.name, fmt_name, STATUS_NAMES[status], info[0], info[1],
+            case.description))
+    with open(os.path.join(directory, "manifest.txt"), "w") as handle:
+        handle.write("".join(lines))
+
+    for name in os.listdir(directory):
+        if name.endswith(".hex") and name not in written:
+            os.remove(os.path.join(directory, name))
+    return cases, time.time() - started
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=HERE, help="output folder")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    cases, seconds = write_all(args.out)
+    size = sum(os.path.getsize(os.path.join(args.out, name))
+               for name in os.listdir(args.out))
+    print("%d cases, %.2f MB in %s, %.1f s" % (len(cases), size / 1e6, args.out, seconds))
+
+
+if __name__ == "__main__":
+    main()
