@@ -145,7 +145,9 @@ A configuration word (``fetch_config`` high) sets the stream's registers.
      - ``credit_limit``
      - 0
      - beats that copy engine N can hold, 0 to 15. With 0 the lane sends
-       nothing.
+       nothing, so the stream never ends and its later words eventually
+       hold the fetch port. The fetch unit must give an enabled stream a
+       limit of 1 or more.
    * - 127:12
      - reserved
      - 0
@@ -270,7 +272,8 @@ stream produces none. Stored-block bytes come out as literal tokens.
      - a match reaches before the first byte of the stream
    * - 6
      - ``TRUNCATED``
-     - the stream's data ended inside the Deflate data
+     - the stream's data ended inside the wrapper header or the Deflate
+       data
    * - 7
      - ``BAD_WRAPPER``
      - the zlib or gzip header is not accepted
@@ -359,9 +362,10 @@ the first position within 48 bits of the end of its words.
 Seen from the ports, the fetch handshake edge of a word is followed by
 the first core edge after it, then 2 core edges of pointer
 synchronization, then the FIFO read, the buffer write and the buffer read,
-so the word leaves the buffer at the 5th core edge after the first core
-edge that follows its handshake. Latency is measured from there to the
-first token beat that follows, with the lane waiting for the word.
+so the word leaves the buffer at the 4th or 5th core edge after the first
+core edge that follows its handshake, depending on the phase of the two
+clocks. Latency is measured from the 4th, which can only overstate it, to
+the first token beat that follows, with the lane waiting for the word.
 
 Lane partition ports
 --------------------
@@ -461,7 +465,10 @@ A beat with ``link_in_ctrl`` high is a command in ``link_in_data``:
      - bits 6:3 credit limit. Takes effect at once.
 
 The top sends ``START`` and ``FINISH`` only when the lane has raised
-``stat_done`` for the command before. The lane counts the bytes of its
+``stat_done`` for the command before, with one exception: after a fabric
+reset the top sends ``FINISH`` while a block runs. The lane then raises
+``stat_done`` after the end token, and a block's ``stat_done`` raised
+before it is ignored. The lane counts the bytes of its
 stream (up to 32768) to check distances, and bit 11 of ``START`` clears the
 count.
 

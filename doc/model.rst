@@ -123,8 +123,9 @@ end token included, and ``NAME.info.hex`` holds 32 values.
    * - 22, 23
      - the first word ``w`` such that the first token of a Huffman block
        that starts at or after bit 128 ``w`` - 48, and is not the block's
-       first token, has a code of 8 bits or less, and that token's index
-       (FFFFFFFF if none)
+       first token, has a code of 8 bits or less, with ``w`` at least 21
+       words past the block's first word so that the builder has taken its
+       header, and that token's index (FFFFFFFF if none)
    * - 24, 25
      - the same for a code of 11 bits or more
    * - 26 to 31

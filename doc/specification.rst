@@ -140,9 +140,16 @@ request only when the stream's buffer already holds the worst-case dynamic
 header from the block start, or the stream's last word, or is full, and
 otherwise serves another stream. The worst-case dynamic header is 3 + 14 +
 19 x 3 + 316 x 7 = 2,286 bits of fields. With a start offset of up to 127
-bits it ends within 2,413 bits of the start of the block's first word, so
-20 words (2,560 bits) always hold it. A header therefore never waits on
-input behind a full buffer.
+bits it ends within 2,413 bits of the start of the block's first word. The
+rule admits a header once the words holding the 2,440 bits from its first
+bit are in the buffer, which is 20 words, or 21 when the header starts
+past bit 120 of its word. A header therefore never waits on input behind a
+full buffer.
+
+Each input buffer keeps the end pointers of at most four complete streams.
+The first word of a fifth stream on the same ID waits at the head of the
+crossing FIFO, and so does a word for a full buffer, which holds up the
+other IDs behind it until the buffer drains.
 
 The zlib and gzip wrapper headers are parsed per stream by a resumable
 wrapper unit, which retires the words it passes and holds nothing shared

@@ -38,6 +38,10 @@ def measured_blocks(blocks):
     return pairs[:MEASURED_MAX]
 
 
+# Words that the builder needs from a block's first bit before it takes the header
+ADMISSION_WORDS = 21
+
+
 def latency_word(blocks, word_count, short):
     """First word w whose first waiting token suits the latency check.
 
@@ -46,8 +50,10 @@ def latency_word(blocks, word_count, short):
     that starts at or after bit 128 w - 48, and that token is the first to
     leave once word w arrives. It must have a literal/length code of 8 bits
     or less (short) or of 11 bits or more, and must not be the first token
-    of its block, so that no header lies between. Stored bytes have no code
-    and never qualify.
+    of its block, so that no header lies between. Word w lies at least 21
+    words past the block's first word, so that the builder has taken the
+    header from the words before it. Stored bytes have no code and never
+    qualify.
     """
     for word in range(1, word_count):
         begin = WORD_BITS * word - 48
@@ -57,6 +63,8 @@ def latency_word(blocks, word_count, short):
             if position == 0 or position == len(starts):
                 continue
             if starts[position] >= WORD_BITS * word:
+                continue
+            if word < block["start"] // WORD_BITS + ADMISSION_WORDS:
                 continue
             code_length = block["code_lengths"][position]
             if not (1 <= code_length <= 8 if short else code_length >= 11):

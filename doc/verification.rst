@@ -1,0 +1,293 @@
+catalina-infl verification
+==========================
+
+The top-level testbench ``catalina_infl_tb`` checks the block at its ports
+against the catalina-infl interface specification. It drives the fetch port
+on ``fabric_clk``, models the four copy engines on ``core_clk``, and compares
+every token of every beat with the token file of its case in
+``tests/cases``, which the reference model writes. The block stands once, as
+``dut``, with its default parameters, so a beat carries up to four tokens.
+The bench looks at ports only, reads the case files with ``$readmemh`` and
+writes nothing.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - part
+     - function
+   * - fetch driver
+     - Keeps one queue of words per stream ID and picks the next word in
+       push order, round robin, at random, or by keeping each lane's input
+       buffer about 160 words ahead (estimated from the tokens that have
+       left). It can leave idle cycles between words and holds a word until
+       it is taken. Inputs change a quarter period after the ``fabric_clk``
+       edge.
+   * - configuration model
+     - Gives each stream the configuration in force when its first data word
+       is queued on its ID, which is the stream-order rule of the
+       specification. A core reset returns it to the reset values.
+   * - lane checker
+     - One per lane. Holds the expected streams of the lane in order and
+       takes every token of every beat against them.
+   * - copy engine model
+     - One per lane. Holds each beat for a fixed or random number of cycles,
+       then returns its credit, one per cycle at most and oldest first. It
+       can also hold every beat, or keep exactly the stream's limit. On core
+       reset it drops its beats and returns nothing.
+   * - port monitors
+     - Check the fetch port at every ``fabric_clk`` edge and the token ports
+       at every ``core_clk`` edge once the power-on reset has acted.
+
+The power-on reset holds both resets for 24 core cycles. Outputs are judged
+from its 16th core cycle on, because a gate-level run starts with random
+register and memory contents.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - check
+     - specification section
+   * - Every token equals the next token of its stream's case, and every
+       decoded stream ends with exactly one end token
+     - Tokens, Stream decoding
+   * - A beat carries 1 to 4 tokens of one stream, and the end token travels
+       alone
+     - Tokens
+   * - In every cycle, with or without a beat, ``tokN_count`` is at most 4
+       and the slots at and above it are zero (below)
+     - Tokens
+   * - A beat arrives only while the copy engine holds fewer beats than the
+       stream's credit limit
+     - Credits
+   * - No beat while ``core_rst_n`` is low, and no token output unknown
+     - Resets
+   * - ``fetch_ready`` is low at every ``fabric_clk`` edge while
+       ``fabric_rst_n`` is low, and from the fourth edge after
+       ``core_rst_n`` falls until it rises
+     - Resets
+   * - ``fetch_ready`` rises within 16 core cycles after the last reset ends
+     - Resets
+   * - ``fetch_ready`` changes only at a ``fabric_clk`` edge or with a reset,
+       and the token outputs only at a ``core_clk`` edge or with a reset
+     - Top-level ports
+   * - Each case file is whole: the last-word flag only on the last word and
+       the end token only at the end, with the status of the info file
+     - (test data)
+
+A run stops at the first error with ``BENCH FAIL`` and the reason, and
+``+errors=N`` lets it go on to the Nth. Two watchdogs end a run: no beat and
+no transfer for 30,000 core cycles while work is outstanding, and a limit of
+300,000 core cycles for the whole run.
+
+Runs
+----
+
+Every run is one plusargs entry of the bench. The core clock period comes
+from ``+period_ns`` and ``fabric_clk`` runs at 1.25 times it, with its edges
+at least a tenth of a core period away from every core edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 18 12
+
+   * - run
+     - stimulus and checks of its own
+     - specification
+     - review
+   * - ``workload``
+     - The four workload streams, one per ID, at credit limit 15 with
+       credits returned in the next cycle. The port carries about 100 bits
+       per core cycle, enough for two lanes at full rate, so a stream starts
+       when the one before it is half done and the one before that has
+       finished. Prints tokens per cycle over each measured dynamic block,
+       from its first to its last token, for each lane, and
+       ``FIGURE tokens_per_cycle`` for the lowest lane.
+     - Stream decoding, Credits
+     - DR-01
+   * - ``virus``
+     - The four virus streams at once, words interleaved at full port rate,
+       credits returned in the next cycle. Every lane runs at four tokens
+       per beat for about 8,000 cycles, which is the activity for IR
+       sign-off.
+     - Tokens
+     -
+   * - ``latency``
+     - Lane 3 with a short and a long first code, and lane 0 with the short
+       one (below). Prints ``FIGURE first_token_latency_cycles``, the worst
+       of the three.
+     - Latency
+     - DR-04
+   * - ``reset_core``, ``reset_fabric``
+     - The reset alone in mid-traffic, twice: with 3 and with 8 entries
+       queued in the crossing FIFO, held for the minimum length and for
+       40 core cycles (below).
+     - Resets, Credits
+     - DR-06, DR-09
+   * - ``config_order``
+     - The example of the specification, merged configuration words,
+       reserved bits set with ``fetch_last`` high, format 3, a word after a
+       stream's first data word, back-to-back streams on one ID that change
+       format, credit limit and enable, and a configuration word that waits
+       at the FIFO head (below).
+     - Fetch words
+     - DR-08
+   * - ``admission``
+     - A dynamic header with 2 of its words and a gzip header inside its
+       5,000-byte FEXTRA wait on IDs 1 and 3, while a slow lane 2 fills its
+       buffer with a three-block stream and short streams run on ID 0. All
+       but the two waiting streams must end before the rest of their words
+       is sent.
+     - Stream decoding
+     - DR-07
+   * - ``fill_overlap``
+     - Lane 0 decodes the flat-code case with its input ahead while lanes 1
+       to 3 run multi-block streams back to back. Prints lane 0's tokens per
+       cycle and the blocks that ended on the other lanes meanwhile (at
+       least 10).
+     - Lane partition ports
+     - DR-03, DR-13
+   * - ``credits``
+     - Each lane filled to limits 1, 2, 15 and 8, beats left outstanding by
+       one stream against the next stream's lower limit, credit pulses with
+       no beat outstanding, random limits and delays, and a limit of 0 that
+       only a core reset clears, with credit pulses during that reset.
+     - Credits
+     - DR-09
+   * - ``errors``
+     - Every error case, each followed by a good stream on its ID, and the
+       2,000-word stream with an invalid code in word 100, while the other
+       IDs run.
+     - Stream decoding, Tokens
+     -
+   * - ``formats``
+     - Every format, long-code and short case, spread over the four lanes,
+       with raw streams configured as format 0 or 3. In a good zlib or gzip
+       stream the zero bytes at the end of the last word are padding or an
+       unchecked trailer, so the bench fills them with other values.
+     - Stream decoding
+     - DR-01, DR-05, DR-13
+   * - ``random``
+     - ``+seed=1``: random cases, IDs, configuration (some disabled, some
+       words in mid-stream), padding, fetch gaps and pauses, credit delays
+       and limits, and a core reset (with the fabric reset half the time) in
+       mid-traffic. The fabric clock runs 0.37% slow so that the two clocks
+       drift.
+     - all
+     -
+
+Two decoding cases that the review asked for run in ``formats``: a block
+whose distance code is a single 1-bit symbol (``dist_single``) and one whose
+distance code is empty (``dist_empty``).
+
+Credit limit checks
+~~~~~~~~~~~~~~~~~~~
+
+The check at each beat is against the count that the lane had before that
+edge: beats received minus credit pulses sampled at earlier edges. Where a
+run says that a lane is filled to its limit, its copy engine returns credits
+only for beats beyond the limit, and the lane must end up holding exactly
+that many beats, all of the stream under test. This catches a lane that
+stops one beat short as well as one that sends one beat too many.
+
+Latency
+~~~~~~~
+
+The info file of a case names a word ``w`` and the token that first needs
+it, for a short and for a long first code, and the run takes both from
+``workload0``. It sends the words before ``w`` on one ID with no other
+traffic, waits until every token before the measured one has left and 100
+more cycles, then sends ``w``. The point must lie where its block already
+runs with its tables loaded. If the tokens before it never come out, the run
+fails and says so. A core reset ends the stream after each measurement. The word leaves
+the buffer at the fifth core edge after the first core edge that follows its
+handshake, and the latency is the number of core edges from there to the
+edge at which the copy engine samples the token's beat. It must be at most 8
+for a short first code, 11 for a long one, and 12 in any case.
+
+Resets
+~~~~~~
+
+Each reset scenario first stops lane 0 at its credit limit of 2 in a stream
+whose words are all in the buffer, with streams running on the other lanes
+and their copy engines holding beats for up to 40 cycles. A configuration
+word for ID 0 then goes to the next stream, which gets two data words, and
+a second configuration word for the stream after that follows. It must wait
+at the head of the crossing FIFO, and first words of new streams on IDs 1
+to 3 queue behind it. For 8 entries the bench keeps offering words until
+the port stops taking them.
+
+The reset is asserted at a random phase while a word is offered, held for at
+least 16 core cycles, and released at a random phase. During the reset the
+bench offers the first word that follows, so that it is taken at the first
+edge where ``fetch_ready`` is high.
+
+After a core reset nothing that was sent before is expected. The bench sends
+configuration words again, and one stream ahead of its ID's configuration
+word must return nothing, because the configuration is back at its reset
+value. The restarted stream on lane 0 must then fill exactly its new limit,
+which shows that the credit count restarted at zero.
+
+After a fabric reset the bench accepts these outcomes for each stream that
+had taken words:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - stream
+     - accepted
+   * - its last word taken before the reset, or an error case
+     - the whole case, or a prefix of its tokens and ``FABRIC_RESET``
+   * - its last word not taken
+     - a prefix of its tokens and ``FABRIC_RESET``
+   * - its first word among the last 16 words taken
+     - also nothing at all, since its words may all have been in the FIFO
+   * - disabled
+     - nothing, or ``FABRIC_RESET`` alone
+
+The scenario narrows these where the specification is definite. The stream
+that got two words ahead of the waiting configuration word must end with
+``FABRIC_RESET``, and the next stream on ID 0 must take the pending
+configuration (gzip, limit 5) and not the lost one at the FIFO head (which
+disables the stream).
+
+Bounds the specification leaves open
+------------------------------------
+
+The specification says that the unused slots of a beat are zero. The bench
+holds the slots above ``tokN_count`` at zero in cycles without a beat too,
+so that a fault in the output register shows even while the lane waits for
+credit.
+
+The bench also needs three numbers that the specification does not give:
+
+* ``fetch_ready`` may still take a word at the first three ``fabric_clk``
+  edges after ``core_rst_n`` falls (two synchronizer stages and the
+  register that drops it).
+* A fabric reset may lose only the last 16 words taken (the fetch register,
+  the 8-entry FIFO and margin). A stream whose first word is older must
+  return its ``FABRIC_RESET`` token.
+* Latency is counted to the edge at which the beat is sampled.
+
+Running
+-------
+
+The bench builds with Verilator from the repository root, with the RTL files
+of ``designs/catalina_infl.json``, the SRAM models and the two files under
+``tb/``::
+
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal \
+      --top-module catalina_infl_tb rtl/models/*.v <RTL files> \
+      tb/infl_tb_pkg.sv tb/catalina_infl_tb.sv
+    obj_dir/Vcatalina_infl_tb +test=workload +period_ns=1
+
+``+cases=DIR`` reads the cases from another folder and ``+errors=N`` lets a
+run go on to its Nth error.
