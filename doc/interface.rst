@@ -240,7 +240,8 @@ Each token is 32 bits. Bits that the table leaves out are zero.
      -
 
 Tokens leave in stream order. A beat carries 1 to ``SLOTS`` tokens in its
-low slots, and the unused slots are zero. The end-of-stream token always
+low slots, and the unused slots are zero. While ``tokN_valid`` is low,
+``tokN_count`` and ``tokN_data`` are zero. The end-of-stream token always
 travels alone in a beat (``tokN_count`` = 1). Every stream that is decoded,
 whatever its outcome, ends with exactly one end-of-stream token. A disabled
 stream produces none. Stored-block bytes come out as literal tokens.
@@ -562,8 +563,29 @@ are free.
      - distance code length L = 9 to 15: bits 14:0 first canonical code,
        bits 19:15 number of codes, bits 24:20 position in the distance
        symbol list
+   * - 16
+     - candidate offsets: bits 6k+5:6k hold the offset of candidate k+1
+       (k = 0 to 4), 1 to 56, or 0 to leave the candidate out
    * - 32 to 61
      - distance symbol list, position 0 to 29: bits 4:0 symbol
+
+The builder derives the candidate offsets from the images it has just
+written, as an estimate of where the next tokens start. Let D be the total
+length of distance entry 0 when that entry is of type 0, and 0 otherwise.
+For each total t, h(t) counts the type-1 entries of total t, the type-0
+entries of a literal or symbol 256 with total t, and the type-0 entries of
+a length symbol with total t - D. T1 is the t with the largest h(t), and T2
+the next, both among t with h(t) above zero and the smaller t first on a
+tie. The offsets are the first five distinct values of 56 or less in the
+list T1, 2 T1, T2, 3 T1, T1 + T2, 2 T2, in that order, with the terms that
+use a missing T2 left out, and zero for any offset the list does not
+fill. Images without entries of type 0 or 1 get five zeros.
+
+The registers of a fixed-code block are computed over the symbols that
+can appear, 0 to 285 and 0 to 29, so they count no code for symbols 286,
+287, 30 and 31. A length with no codes still gets its first code, which
+is never compared because its count is zero, and a first code of 2^15 is
+stored as 0.
 
 Canonical codes are read most-significant bit first from the stream, as
 RFC 1951 packs them. A code c of length L is valid when c minus the first

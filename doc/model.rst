@@ -170,60 +170,88 @@ of two links, and a round carries one beat.
 two-cycle round has two output cycles, and the candidates are placed to
 give the longest expected chain.
 
+(d) As (c), but with one beat a round, and the offsets taken from long-code
+register 16, which the builder fills by the cheap rule of the interface
+page (Table entries) while it writes the images.
+
 The bound row keeps the rounds of (c) but puts the candidates at the true
 next link starts. No placement can beat it under this round timing.
 
 .. list-table:: Tokens per cycle
    :header-rows: 1
-   :widths: 20 32 12 12 12 12
+   :widths: 18 28 10 10 10 10 10
 
    * - data class
      - cases
      - (a)
      - (b)
      - (c)
+     - (d)
      - bound
    * - text-like
      - ``workload0``, ``workload2``
      - 0.265
      - 0.476
      - 0.480
+     - 0.443
      - 0.826
    * - binary-like
      - ``workload1``, ``workload3``
      - 0.313
      - 0.676
      - 0.681
+     - 0.620
      - 1.602
    * - short-code virus
      - ``virus0`` to ``3``
      - 0.666
      - 1.880
      - 2.367
+     - 1.666
      - 3.990
    * - flat codes
      - ``long_flat``
      - 0.328
      - 1.340
      - 1.940
+     - 1.521
      - 2.659
    * - long codes
      - ``long_litlen``, ``long_list``, ``long_dist``
      - 0.308
      - 0.396
      - 0.404
+     - 0.393
      - 0.436
 
 The lowest workload block under (c) is in ``workload2`` at 0.471, and the
-lowest lane is ``workload2`` at 0.474. All figures are model estimates.
+lowest lane is ``workload2`` at 0.474. Under (d) the lowest block reads
+0.434. All figures are model estimates.
 
 Chosen policy
 -------------
 
-We chose (c). It is the best or equal best in every class, and it never
-misses, because every round starts at the exact position. Policy (a) misses
-2.8 times per hit on text, since it must guess the sum of two chains it has
-not yet seen.
+Policy (c) is the best or equal best in every class, and it never misses,
+because every round starts at the exact position. Policy (a) misses 2.8
+times per hit on text, since it must guess the sum of two chains it has
+not yet seen. The lane implements (d), which keeps the exact rounds of (c)
+with two changes. A round carries one beat, because a second output beat
+per round did not fit the lane's output stage in time. The offsets come
+from a rule that the builder can apply with two small histograms while it
+writes the images, where the greedy search of (c) costs about 10,000
+multiply-adds per block. Against (c), (d) gives up 8% on text-like data,
+9% on binary-like data and 30% on the short-code virus.
+
+The cycle table below is that of (c). The lane differs from it in a few
+places that the model's round simulation showed to cost nothing on the
+workload (0.475 to 0.478 on text): it has no ``R+1`` beat, so a chain stops
+at 4 tokens, the first distance copy reads only at candidate 0 or its
+successor, and after the first match the chain takes at most one more
+link. A literal/length code of 11 bits or more takes 2 extra cycles
+instead of 3, and a distance code over 8 bits also takes 2 extra cycles,
+because the comparison beside the distance read did not fit the cycle. A
+stored block is sent at 4 bytes every 2 cycles. The model does not yet
+count these long-code and stored-block cycles of the lane.
 
 A round has an address cycle ``A`` and a resolve cycle ``R``, and ``R`` of
 one round is ``A`` of the next.
@@ -290,34 +318,30 @@ a literal and 8 as a match, and 3 more with a code of 11 bits or more.
 Offsets
 ~~~~~~~
 
-The builder computes the five offsets for each Huffman block from the
-images it has just written. They reach the lane as a long-code register
-at address 16 (bits 6k+5:6k hold offset k+1, k = 0 to 4), which the
-interface page does not list yet.
+Under (d) the offsets are those of register 16, computed by the builder
+from the literal/length and distance images as the interface page gives.
+A length symbol's link is taken to run on through distance entry 0, the
+shortest distance code. For the first block of ``workload0`` this gives
+17, 34, 18, 51 and 35, and for ``virus0`` 5, 10, 4, 15 and 9.
 
-First the link-length distribution ``p(t)`` is summed exactly in units of
-2^-30 and truncated to units of 2^-16. Each entry of type 0 or 1 adds 2^-8 at
-its total length, each overflow slot with a total adds 2^-10 at 8 plus its
-field, and each code of 11 bits or more adds 2^-L at L plus its extra bits.
-For a length symbol the weight is spread over the distance codes, 2^-Ld at
-the total plus Ld plus the distance extra bits.
-
-Then five offsets are chosen one at a time from 1 to 56. For a set ``S`` the
-reach of candidate 0 is 2^16, and the reach of each ``s`` in ``S``, in
-increasing order, is the sum over the smaller members ``u`` (and 0) of
-reach(u) x p(s - u), shifted right by 16. The score of ``S`` is the sum of
-the reaches. Each step adds the offset with the highest score, the smallest
-one on a tie. For the first block of ``workload0`` this gives 8, 16, 17,
-18 and 19, and for ``long_flat`` 8, 16, 24, 32 and 40.
-
-This costs about 10,000 multiply-adds per block, so the builder must
-overlap it with the lane's previous block.
+The offsets of (c) are chosen greedily. The link-length distribution
+``p(t)`` is summed exactly in units of 2^-30 and truncated to units of
+2^-16. Each entry of type 0 or 1 adds 2^-8 at its total length, each
+overflow slot with a total adds 2^-10 at 8 plus its field, and each code of
+11 bits or more adds 2^-L at L plus its extra bits. For a length symbol the
+weight is spread over the distance codes, 2^-Ld at the total plus Ld plus
+the distance extra bits. Then five offsets are chosen one at a time from 1
+to 56. For a set ``S`` the reach of candidate 0 is 2^16, and the reach of
+each ``s`` in ``S``, in increasing order, is the sum over the smaller
+members ``u`` (and 0) of reach(u) x p(s - u), shifted right by 16. The
+score of ``S`` is the sum of the reaches. Each step adds the offset with
+the highest score, the smallest one on a tie.
 
 Shortfall against 2.0
 ---------------------
 
 The goal of 2.0 tokens per cycle is not met on the workload, and it stays
-open with 0.474 for the lowest lane. Placement alone cannot close it, since
+open with 0.474 for the lowest lane under (c) and 0.434 under (d). Placement alone cannot close it, since
 even the bound reaches only 0.83 on text-like and 1.60 on binary-like data.
 
 On text-like data 78% of the tokens are matches, so 86% of the rounds wait

@@ -8,7 +8,7 @@ import time
 
 from deflate import DIST_BASE, LENGTH_BASE, literal_token, match_token
 from inflate import BitReader, pad_to_words, decode_stream
-from tables import Images, litlen_link, dist_link
+from tables import Images, OFFSETS_REGISTER, litlen_link, dist_link
 import casefile
 import placement
 from placement import CANDIDATES, PLACEMENT_LIMIT
@@ -215,6 +215,20 @@ class PolicyC(Policy):
         self.fixed = placement.offsets_c(links)
 
 
+class PolicyD(Policy):
+    """Policy c's exact rounds with one beat each, offsets from register 16.
+
+    This is the policy that the lane implements: the builder writes the
+    offsets by the rule of the interface page, from the images alone.
+    """
+    name = "d"
+
+    def prepare(self, links, images=None):
+        register = images.registers[OFFSETS_REGISTER]
+        offsets = [(register >> (6 * index)) & 0x3F for index in range(CANDIDATES - 1)]
+        self.fixed = tuple(offset for offset in offsets if offset)
+
+
 class PlacementBound(PolicyC):
     """Policy c's rounds with candidates at the true next link starts.
 
@@ -349,7 +363,8 @@ def run_pipelined(view, start, policy, trace=False):
 
 
 POLICIES = {"a": (PolicyA, run_pipelined), "b": (PolicyB, run_exact),
-            "c": (PolicyC, run_exact), "bound": (PlacementBound, run_exact)}
+            "c": (PolicyC, run_exact), "d": (PolicyD, run_exact),
+            "bound": (PlacementBound, run_exact)}
 
 
 # Measured blocks of the case files
@@ -378,8 +393,12 @@ def simulate_block(block, reader, expected, policy_name, trace=False):
     policy_class, runner = POLICIES[policy_name]
     images = Images(block["litlen_lengths"], block["dist_lengths"])
     policy = policy_class()
-    policy.prepare(placement.link_length_distribution(
-        block["litlen_lengths"], block["dist_lengths"], images.litlen))
+    links = placement.link_length_distribution(
+        block["litlen_lengths"], block["dist_lengths"], images.litlen)
+    if isinstance(policy, PolicyD):
+        policy.prepare(links, images)
+    else:
+        policy.prepare(links)
     result = runner(BlockView(reader, images), block["data_start"], policy, trace)
     if result.tokens() != expected:
         raise AssertionError("lane model tokens differ from the decoder")
@@ -439,7 +458,7 @@ def main():
     here = os.path.dirname(os.path.abspath(__file__))
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cases", default=os.path.join(here, "..", "tests", "cases"))
-    parser.add_argument("--policies", default="a,b,c,bound")
+    parser.add_argument("--policies", default="a,b,c,d,bound")
     parser.add_argument("--trace", metavar="CASE", help="print the rounds of the first measured block")
     parser.add_argument("--rounds", type=int, default=40)
     args = parser.parse_args()

@@ -14,6 +14,11 @@ DIST_LIST_BASE = 32
 INVALID_SLOT = 511
 
 
+
+# Candidate offsets
+OFFSETS_REGISTER = 16
+MAX_OFFSET = 56
+
 def code_lookup(lengths, invalid_symbols):
     """15-bit stream-order index -> (symbol, length), None when invalid."""
     return Huffman(lengths, invalid_symbols).lookup
@@ -126,7 +131,53 @@ def build_tables(litlen_lengths, dist_lengths):
     registers = {}
     litlen_long_registers(litlen_lengths[:286], registers)
     dist_long_registers(dist_lengths[:30], registers)
+    registers[OFFSETS_REGISTER] = offsets_register(candidate_offsets(litlen, dist))
     return litlen, dist, registers
+
+
+def total_length_counts(litlen, dist):
+    """Entries of type 0 and 1 by the total length of their link.
+
+    A length symbol's link runs on through the distance code, which is
+    estimated by distance entry 0, the shortest distance code.
+    """
+    distance = (dist[0] >> 11) & 0x1F if dist[0] & 3 == 0 else 0
+    counts = [0] * 64
+    for entry in litlen:
+        if entry & 3 == 0:
+            symbol, total = (entry >> 2) & 0x1FF, (entry >> 15) & 0xF
+            counts[total + (distance if symbol > END_OF_BLOCK else 0)] += 1
+        elif entry & 3 == 1:
+            counts[(entry >> 21) & 0xF] += 1
+    return counts
+
+
+def candidate_offsets(litlen, dist):
+    """The five candidate offsets that the builder writes to register 16."""
+    counts = total_length_counts(litlen, dist)
+    ranked = sorted((length for length in range(64) if counts[length]),
+                    key=lambda length: (-counts[length], length))
+    if not ranked:
+        return [0] * 5
+    first = ranked[0]
+    terms = [first, 2 * first]
+    if len(ranked) > 1:
+        second = ranked[1]
+        terms += [second, 3 * first, first + second, 2 * second]
+    else:
+        terms += [3 * first]
+    offsets = []
+    for term in terms:
+        if term <= MAX_OFFSET and term not in offsets and len(offsets) < 5:
+            offsets.append(term)
+    return offsets + [0] * (5 - len(offsets))
+
+
+def offsets_register(offsets):
+    value = 0
+    for index, offset in enumerate(offsets):
+        value |= offset << (6 * index)
+    return value
 
 
 # Table-driven decode
