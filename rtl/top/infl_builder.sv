@@ -359,13 +359,55 @@ module infl_builder
     .done(distance_done)
   );
 
+  localparam logic [7:0] OFFSETS_ADDRESS = 8'd16;
+
+  logic        offsets_valid;
+  logic [29:0] offsets_data;
+  logic        offsets_take;
+  logic        offsets_done;
+
+  infl_builder_offsets u_offsets (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .start(fill_start),
+    .litlen_valid(litlen_valid),
+    .litlen_address(litlen_address),
+    .litlen_type(litlen_data[1:0]),
+    .litlen_symbol(litlen_data[10:2]),
+    .litlen_single_total(litlen_data[18:15]),
+    .litlen_pair_total(litlen_data[24:21]),
+    .distance_valid(item_take && item_table == TABLE_DISTANCE),
+    .distance_address(item_address),
+    .distance_type(item_data[1:0]),
+    .distance_single_total(item_data[15:11]),
+    .take(offsets_take),
+    .item_valid(offsets_valid),
+    .item_data(offsets_data),
+    .done(offsets_done)
+  );
+
   // Fill bus: literal/length entries first, the rest in the free cycles
   assign item_take = item_valid && !litlen_valid;
-  assign fill_valid = litlen_valid || item_valid;
+  assign offsets_take = offsets_valid && !litlen_valid && !item_valid;
+  assign fill_valid = litlen_valid || item_valid || offsets_valid;
   assign fill_lane = request_stream;
-  assign fill_table = litlen_valid ? TABLE_LITLEN : item_table;
-  assign fill_addr = litlen_valid ? litlen_address : item_address;
-  assign fill_data = litlen_valid ? litlen_data : {31'd0, item_data};
+
+  always_comb begin
+    if (litlen_valid) begin
+      fill_table = TABLE_LITLEN;
+      fill_addr = litlen_address;
+      fill_data = litlen_data;
+    end else if (item_valid) begin
+      fill_table = item_table;
+      fill_addr = item_address;
+      fill_data = {31'd0, item_data};
+    end else begin
+      fill_table = TABLE_LONG;
+      fill_addr = OFFSETS_ADDRESS;
+      fill_data = {34'd0, offsets_data};
+    end
+  end
 
   // Request sequencing
   always_ff @(posedge core_clk) begin
@@ -422,7 +464,7 @@ module infl_builder
           end
         end
         STATE_FILL: begin
-          if (litlen_done && distance_done) begin
+          if (litlen_done && distance_done && offsets_done) begin
             state <= STATE_RESULT;
           end
         end
