@@ -42,9 +42,10 @@ Testbench
      - Check the fetch port at every ``fabric_clk`` edge and the token ports
        at every ``core_clk`` edge once the power-on reset has acted.
 
-The power-on reset holds both resets for 24 core cycles. Outputs are judged
-from its 16th core cycle on, because a gate-level run starts with random
-register and memory contents.
+The power-on reset holds both resets for 24 core cycles and releases the
+core reset about three cycles after the fabric reset. Outputs are judged from
+its 16th core cycle on, because a gate-level run starts with random register
+and memory contents.
 
 Checks in every run
 -------------------
@@ -85,7 +86,7 @@ Checks in every run
 A run stops at the first error with ``BENCH FAIL`` and the reason, and
 ``+errors=N`` lets it go on to the Nth. Two watchdogs end a run: no beat and
 no transfer for 30,000 core cycles while work is outstanding, and a limit of
-300,000 core cycles for the whole run.
+300,000 core cycles for the whole run (600,000 for ``workload``).
 
 Runs
 ----
@@ -114,9 +115,8 @@ at least a tenth of a core period away from every core edge.
      - DR-01
    * - ``virus``
      - The four virus streams at once, words interleaved at full port rate,
-       credits returned in the next cycle. Every lane runs at four tokens
-       per beat for about 8,000 cycles, which is the activity for IR
-       sign-off.
+       credits returned in the next cycle. Every lane decodes 32,000 short
+       codes at its full rate, which is the activity for IR sign-off.
      - Tokens
      -
    * - ``latency``
@@ -142,9 +142,10 @@ at least a tenth of a core period away from every core edge.
    * - ``admission``
      - A dynamic header with 2 of its words and a gzip header inside its
        5,000-byte FEXTRA wait on IDs 1 and 3, while a slow lane 2 fills its
-       buffer with a three-block stream and short streams run on ID 0. All
-       but the two waiting streams must end before the rest of their words
-       is sent.
+       buffer with a six-block stream of 390 words and short streams run on
+       ID 0. All but the two waiting streams must end before the rest of
+       their words is sent, and the port must have stalled on the full
+       buffer.
      - Stream decoding
      - DR-07
    * - ``fill_overlap``
@@ -206,11 +207,14 @@ it, for a short and for a long first code, and the run takes both from
 traffic, waits until every token before the measured one has left and 100
 more cycles, then sends ``w``. The point must lie where its block already
 runs with its tables loaded. If the tokens before it never come out, the run
-fails and says so. A core reset ends the stream after each measurement. The word leaves
-the buffer at the fifth core edge after the first core edge that follows its
-handshake, and the latency is the number of core edges from there to the
-edge at which the copy engine samples the token's beat. It must be at most 8
-for a short first code, 11 for a long one, and 12 in any case.
+fails and says so.
+
+The word leaves the buffer at the fifth core edge after the first core edge
+that follows its handshake, and the latency is the number of core edges from
+there to the edge at which the copy engine samples the token's beat. It must
+be at most 8 for a short first code, 11 for a long one, and 12 in any case.
+A core reset ends the stream after each measurement, which keeps the run
+short.
 
 Resets
 ~~~~~~
@@ -280,13 +284,16 @@ The bench also needs three numbers that the specification does not give:
 Running
 -------
 
-The bench builds with Verilator from the repository root, with the RTL files
-of ``designs/catalina_infl.json``, the SRAM models and the two files under
-``tb/``::
+The sign-off tool builds and runs the bench
+(``signoff run signoff/catalina_infl.toml --only design,bench``) and adds
+the models of the kit cells. A build by hand uses Verilator from the
+repository root with the RTL files of ``designs/catalina_infl.json``, the
+SRAM models, a behavioural model of the ASAP7 clock gate cell and the two
+files under ``tb/``::
 
     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal \
-      --top-module catalina_infl_tb rtl/models/*.v <RTL files> \
-      tb/infl_tb_pkg.sv tb/catalina_infl_tb.sv
+      --top-module catalina_infl_tb <clock gate model> rtl/models/*.v \
+      <RTL files> tb/infl_tb_pkg.sv tb/catalina_infl_tb.sv
     obj_dir/Vcatalina_infl_tb +test=workload +period_ns=1
 
 ``+cases=DIR`` reads the cases from another folder and ``+errors=N`` lets a

@@ -1,0 +1,37 @@
+# Timing view of a routed block for one corner, and its abstract LEF
+# Run once for each corner, in a session of its own: with several corners loaded, every view gets the
+# slow corner's clock-to-output, which hides hold misses at the top.
+
+set folder $::env(VIEW_FOLDER)
+set design $::env(VIEW_DESIGN)
+set corner $::env(VIEW_CORNER)
+set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set suffix [dict get {slow SS typical TT fast FF} $corner]
+set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
+
+# Views of that corner only
+foreach vt {LVT RVT SLVT} {
+  foreach library [lsort [glob $libraries/asap7sc7p5t_*_${vt}_${suffix}_nldm_2*.lib*]] {
+    if {[string match *SIMPLE_RVT_FF_nldm_250407* $library]} continue
+    read_liberty $library
+  }
+}
+foreach library [glob $libraries/fakeram_256x64.lib $libraries/fakeram7_256x32.lib $libraries/fakeram_256x128.lib] {
+  read_liberty $library
+}
+
+read_db $folder/6_final.odb
+read_spef $folder/6_final.spef
+
+# The SDC is read without drivers: write_timing_model would count the clock port's driver into every arc.
+set ::writing_views 1
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name ${design}_$corner $folder/${design}_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $folder/$design.lef
+}

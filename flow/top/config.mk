@@ -1,0 +1,43 @@
+# catalina_infl, the top level with its four hardened lanes
+
+export DESIGN_NAME = catalina_infl
+export DESIGN_NICKNAME = catalina_infl
+export FLOW_LEVEL = top
+include flow/common/asap7.mk
+
+# The lane's views, written by its abstract stage. Synthesis needs none of them, because the lane stays a black
+# box there, so the top's netlist can be made before the lane is routed.
+LANE = build/flow/lane/results/asap7/infl_lane/base
+
+# Design
+export VERILOG_FILES := $(shell python3 flow/common/sources.py top)
+export SDC_FILE = flow/top/func.sdc
+export FLOW_SDC = flow/top/func.sdc
+export ADDITIONAL_LEFS = $(ASAP7_DIR)/lef/fakeram_256x128.lef $(LANE)/infl_lane.lef
+export SYNTH_BLACKBOXES = infl_lane
+export SYNTH_CANONICALIZE_TCL = flow/top/black_box.tcl
+# The lane's SRAM views are read too, because the lane's RTL names them even where it is a black box.
+export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib \
+  $(ASAP7_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_GDS = $(LANE)/6_final.gds
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib $(LANE)/infl_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib $(LANE)/infl_lane_fast.lib
+
+# Floorplan
+export DIE_AREA := $(shell python3 flow/common/outline.py top die)
+export CORE_AREA := $(shell python3 flow/common/outline.py top core)
+export FOOTPRINT_TCL = flow/top/pins.tcl
+export MACRO_PLACEMENT_TCL = flow/top/macros.tcl
+export PDN_TCL = flow/top/pdn.tcl
+export MACRO_ROWS_HALO_X := $(shell python3 flow/common/outline.py top halo)
+export MACRO_ROWS_HALO_Y := $(shell python3 flow/common/outline.py top halo)
+export MACRO_PLACE_HALO = 0.54 0.54
+export SCAN_CHAINS = core_clk 16 17 18 fabric_clk 19
+export SCAN_EXCLUDE = *u_sync.stage1*
+
+# Placement
+export PLACE_DENSITY = 0.55
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

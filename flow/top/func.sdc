@@ -1,0 +1,85 @@
+# catalina_infl constraints, function mode (ps, fF)
+
+# Clocks
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name fabric_clk -period 1250 [get_ports fabric_clk]
+set_clock_uncertainty -setup 30 [get_clocks {core_clk fabric_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {core_clk fabric_clk}]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only, so they get twice the cells' derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# Test controls
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # Sign-off holds scan off in this mode. The flow leaves both controls free so that repair sees the shift paths too.
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set fabric [at_mean_arrival fabric_clk]
+
+# Fetch unit, on the fabric clock
+set fetch_inputs [get_ports {fetch_valid fetch_data* fetch_stream* fetch_config fetch_last}]
+set_input_delay {*}$fabric -max 500 $fetch_inputs
+set_input_delay {*}$fabric -min 0 $fetch_inputs
+set_output_delay {*}$fabric -max 500 [get_ports fetch_ready]
+set_output_delay {*}$fabric -min 0 [get_ports fetch_ready]
+
+# Copy engines, on the core clock
+set token_outputs [get_ports {tok*_valid tok*_count* tok*_data*}]
+set_output_delay {*}$core -max 450 $token_outputs
+set_output_delay {*}$core -min 0 $token_outputs
+set_input_delay {*}$core -max 450 [get_ports tok*_credit]
+set_input_delay {*}$core -min 0 [get_ports tok*_credit]
+
+# Scan ports, on the clock of their chain: chains 0 to 18 are core, chain 19 is fabric
+# Scan enable and scan mode settle during slow shift cycles before any capture edge, so they arrive with the clock
+# edge here and keep the whole period to spread over the block.
+set_input_delay {*}$core -max 0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 400 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 400 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$fabric -max 400 [get_ports {scan_in[19]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$fabric -max 400 [get_ports {scan_out[19]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]
+
+# Asynchronous resets
+set_input_delay {*}$core 0 [get_ports core_rst_n]
+set_input_delay {*}$fabric 0 [get_ports fabric_rst_n]
+# Both resets are asserted asynchronously and released through a synchronizer in each domain, so they
+# get a bound of one core period instead of a setup check, and no hold check. This also covers the
+# gate from fabric_rst_n to fetch_ready.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+
+# Fabric to core crossing and its acknowledgements back
+# The FIFO pointers cross in Gray code into two-flop synchronizers, and the FIFO data is read only
+# under a synchronized pointer, two core cycles after it was written. A bound of one core period on
+# every path between the clocks keeps the pointer bits together and the data ahead of its pointer.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+# The two clocks are asynchronous, so a hold check between them compares unrelated edges.
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

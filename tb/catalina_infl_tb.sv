@@ -1,0 +1,1366 @@
+`timescale 1ns / 1ps
+
+// Top-level testbench of catalina_infl
+module catalina_infl_tb;
+  import infl_tb_pkg::*;
+
+  // Fabric edges may carry a transfer for up to this many edges after core_rst_n falls
+  localparam int CORE_RESET_READY_EDGES = 3;
+
+  // Words that a fabric reset may still find in the fetch register and crossing FIFO
+  localparam int RECENT_WORDS = 16;
+
+  localparam int POLICY_ORDERED = 0;
+  localparam int POLICY_ROUND_ROBIN = 1;
+  localparam int POLICY_BALANCED = 2;
+  localparam int POLICY_RANDOM = 3;
+
+  // Clocks and resets
+  real core_period = 1.0;
+  real fabric_period = 1.25;
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
+
+  // Fetch port
+  logic fetch_valid = 1'b0;
+  logic fetch_ready;
+  logic [127:0] fetch_data = '0;
+  logic [1:0] fetch_stream = '0;
+  logic fetch_config = 1'b0;
+  logic fetch_last = 1'b0;
+
+  // Token ports
+  logic [3:0] token_valid;
+  logic [2:0] token_count [LANES];
+  logic [127:0] token_data [LANES];
+  logic [3:0] token_credit = '0;
+
+  // Scan, held off
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  catalina_infl dut (
+    .core_clk(core_clk),
+    .fabric_clk(fabric_clk),
+    .core_rst_n(core_rst_n),
+    .fabric_rst_n(fabric_rst_n),
+    .fetch_valid(fetch_valid),
+    .fetch_ready(fetch_ready),
+    .fetch_data(fetch_data),
+    .fetch_stream(fetch_stream),
+    .fetch_config(fetch_config),
+    .fetch_last(fetch_last),
+    .tok0_valid(token_valid[0]),
+    .tok0_count(token_count[0]),
+    .tok0_data(token_data[0]),
+    .tok0_credit(token_credit[0]),
+    .tok1_valid(token_valid[1]),
+    .tok1_count(token_count[1]),
+    .tok1_data(token_data[1]),
+    .tok1_credit(token_credit[1]),
+    .tok2_valid(token_valid[2]),
+    .tok2_count(token_count[2]),
+    .tok2_data(token_data[2]),
+    .tok2_credit(token_credit[2]),
+    .tok3_valid(token_valid[3]),
+    .tok3_count(token_count[3]),
+    .tok3_data(token_data[3]),
+    .tok3_credit(token_credit[3]),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run state
+  string test_name;
+  int seed;
+  bit judge;
+  longint core_cycle;
+  longint fabric_cycle;
+  longint cycle_limit;
+  longint last_progress;
+  realtime core_edge_time;
+  realtime fabric_edge_time;
+  realtime reset_change_time;
+  realtime reset_begin_time;
+  realtime ready_rise_time;
+
+  copy_engine engines [LANES];
+  lane_checker checkers [LANES];
+  stream_record streams [$];
+
+  // Configuration that the next stream on each ID will take
+  typedef struct {
+    bit enable;
+    int format;
+    int limit;
+    bit uncertain;
+  } config_t;
+
+  config_t config_now [LANES];
+
+  // Fetch driver
+  typedef struct {
+    logic [127:0] data;
+    int id;
+    bit is_config;
+    bit last;
+    int stream;
+    int word;
+    longint serial;
+  } fetch_item_t;
+
+  fetch_item_t id_queue [LANES][$];
+  fetch_item_t offer;
+  bit offer_valid;
+  bit driver_stopped;
+  int policy;
+  int gap_low;
+  int gap_high;
+  int pause_percent;
+  int feed_target;
+  int gap_left;
+  int last_id;
+  longint serial;
+  longint taken_count;
+  longint config_taken [LANES];
+  int core_reset_edges;
+  longint stalled_edges;
+
+  // Latency probe
+  int watch_stream = -1;
+  int watch_word = -1;
+  realtime watch_handshake_time;
+  longint watch_first_edge;
+
+  // Workload measurement
+  int lowest_ahead [LANES];
+
+  // Core edge: token checks, copy engines, watchdogs
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    core_edge_time = $realtime;
+    if (judge) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (token_valid[lane] === 1'b1)
+          last_progress = core_cycle;
+        checkers[lane].edge_check(core_cycle, token_valid[lane], token_count[lane], token_data[lane], core_rst_n !== 1'b1);
+      end
+    end else begin
+      for (int lane = 0; lane < LANES; lane++)
+        engines[lane].reset();
+    end
+
+    if (watch_handshake_time >= 0 && watch_first_edge < 0 && $realtime > watch_handshake_time)
+      watch_first_edge = core_cycle;
+
+    for (int lane = 0; lane < LANES; lane++)
+      if (checkers[lane].queue.size() > 0 && checkers[lane].queue[0].position > 0 && !checkers[lane].queue[0].finished
+          && checkers[lane].queue[0].words_taken < cases[checkers[lane].queue[0].case_index].words)
+        if (checkers[lane].queue[0].words_ahead() < lowest_ahead[lane])
+          lowest_ahead[lane] = checkers[lane].queue[0].words_ahead();
+
+    if (core_cycle > cycle_limit)
+      stop_with_state($sformatf("watchdog: the run exceeded %0d core cycles", cycle_limit));
+    if (judge && core_cycle - last_progress > 30000 && !everything_settled())
+      stop_with_state("watchdog: no beat and no fetch transfer for 30000 core cycles");
+  end
+
+  // Credits change a quarter period after the edge
+  always @(posedge core_clk) begin
+    #(core_period / 4);
+    for (int lane = 0; lane < LANES; lane++)
+      token_credit[lane] = engines[lane].pulse;
+  end
+
+  // Fabric edge: port checks and the fetch driver
+
+  always @(posedge fabric_clk) begin
+    bit taken;
+    fabric_cycle++;
+    fabric_edge_time = $realtime;
+
+    if (judge) begin
+      if ($isunknown(fetch_ready))
+        fail($sformatf("fetch_ready unknown at fabric cycle %0d", fabric_cycle));
+      if (fetch_ready === 1'b1 && fabric_rst_n !== 1'b1)
+        fail($sformatf("fetch_ready high at a fabric edge during fabric reset (fabric cycle %0d)", fabric_cycle));
+      if (fetch_ready === 1'b1 && core_reset_edges >= CORE_RESET_READY_EDGES)
+        fail($sformatf("fetch_ready high at fabric edge %0d of a core reset", core_reset_edges + 1));
+    end
+
+    taken = fetch_valid === 1'b1 && fetch_ready === 1'b1;
+    if (fetch_valid === 1'b1 && fetch_ready !== 1'b1 && core_rst_n === 1'b1 && fabric_rst_n === 1'b1)
+      stalled_edges++;
+    if (taken) begin
+      if (!offer_valid)
+        fail("bench error: a transfer with no word offered");
+      else
+        note_taken(offer);
+      offer_valid = 1'b0;
+      gap_left = random_range(gap_low, gap_high);
+      if (pause_percent > 0 && random_chance(pause_percent))
+        gap_left += random_range(20, 200);
+    end
+    if (core_rst_n !== 1'b1)
+      core_reset_edges++;
+    else
+      core_reset_edges = 0;
+
+    if (!offer_valid && !driver_stopped) begin
+      if (gap_left > 0)
+        gap_left--;
+      else
+        offer_valid = pick_item(offer);
+    end
+  end
+
+  always @(posedge fabric_clk) begin
+    #(fabric_period / 4);
+    drive_offer();
+  end
+
+  function automatic void drive_offer();
+    fetch_valid = offer_valid;
+    fetch_data = offer_valid ? offer.data : '0;
+    fetch_stream = offer_valid ? 2'(offer.id) : '0;
+    fetch_config = offer_valid && offer.is_config;
+    fetch_last = offer_valid && offer.last;
+  endfunction
+
+  function automatic void note_taken(fetch_item_t item);
+    taken_count++;
+    last_progress = core_cycle;
+    if (item.is_config) begin
+      config_taken[item.id] = taken_count;
+      return;
+    end
+    if (streams[item.stream].first_serial < 0)
+      streams[item.stream].first_serial = taken_count;
+    streams[item.stream].words_taken++;
+    if (item.last)
+      streams[item.stream].last_taken = 1'b1;
+    if (item.stream == watch_stream && item.word == watch_word)
+      watch_handshake_time = $realtime;
+  endfunction
+
+  function automatic int lane_ahead(int id);
+    int ahead = 0;
+    foreach (checkers[id].queue[index])
+      ahead += checkers[id].queue[index].words_ahead();
+    return ahead;
+  endfunction
+
+  function automatic bit pick_item(output fetch_item_t item);
+    int chosen = -1;
+    int open_ids [$];
+    case (policy)
+      POLICY_ORDERED: begin
+        for (int id = 0; id < LANES; id++)
+          if (id_queue[id].size() > 0 && (chosen < 0 || id_queue[id][0].serial < id_queue[chosen][0].serial))
+            chosen = id;
+      end
+      POLICY_ROUND_ROBIN, POLICY_BALANCED: begin
+        for (int step = 1; step <= LANES && chosen < 0; step++) begin
+          int id = (last_id + step) % LANES;
+          if (id_queue[id].size() > 0
+              && (policy == POLICY_ROUND_ROBIN || id_queue[id][0].is_config || lane_ahead(id) < feed_target
+                  || core_cycle - checkers[id].last_beat_cycle > 1000))
+            chosen = id;
+        end
+      end
+      default: begin
+        for (int id = 0; id < LANES; id++)
+          if (id_queue[id].size() > 0)
+            open_ids.push_back(id);
+        if (open_ids.size() > 0)
+          chosen = open_ids[random_range(0, open_ids.size() - 1)];
+      end
+    endcase
+    if (chosen < 0)
+      return 1'b0;
+    item = id_queue[chosen].pop_front();
+    last_id = chosen;
+    return 1'b1;
+  endfunction
+
+  // Output timing: registered outputs change only at their clock edge or with a reset
+
+  always @(posedge fetch_ready)
+    ready_rise_time = $realtime;
+
+  always @(fetch_ready)
+    if (judge && $realtime != fabric_edge_time && $realtime != reset_change_time)
+      fail("fetch_ready changed between fabric_clk edges, so it depends on an input combinationally");
+
+  always @(token_valid or token_count[0] or token_count[1] or token_count[2] or token_count[3]
+           or token_data[0] or token_data[1] or token_data[2] or token_data[3])
+    if (judge && $realtime != core_edge_time && $realtime != reset_change_time)
+      fail("a token output changed between core_clk edges, so it depends on an input combinationally");
+
+  // Stimulus
+
+  function automatic void push_item(int id, bit is_config, logic [127:0] data, bit last, int stream, int word);
+    fetch_item_t item;
+    item.id = id;
+    item.is_config = is_config;
+    item.data = data;
+    item.last = last;
+    item.stream = stream;
+    item.word = word;
+    item.serial = serial++;
+    id_queue[id].push_back(item);
+  endfunction
+
+  function automatic logic [127:0] config_word(bit enable, int format, int limit);
+    return {116'd0, 4'(limit), 5'd0, 2'(format), enable};
+  endfunction
+
+  // A configuration word, and the configuration that the next stream on the ID will take
+  function automatic void send_config(int id, bit enable, int format, int limit, bit reserved_set = 1'b0);
+    logic [127:0] word = config_word(enable, format, limit);
+    if (reserved_set)
+      word = word | {{116{1'b1}}, 4'd0, 5'h1f, 3'd0};
+    push_item(id, 1'b1, word, reserved_set, -1, -1);
+    config_now[id] = '{enable: enable, format: format, limit: limit, uncertain: 1'b0};
+  endfunction
+
+  function automatic void assume_config(int id, bit enable, int format, int limit);
+    config_now[id] = '{enable: enable, format: format, limit: limit, uncertain: 1'b0};
+  endfunction
+
+  function automatic int case_format(string name);
+    int index = find_case(name);
+    return index < 0 ? 0 : cases[index].format;
+  endfunction
+
+  // Configuration for the case's own format
+  function automatic void configure_for(int id, string name, int limit);
+    send_config(id, 1'b1, case_format(name), limit);
+  endfunction
+
+  function automatic stream_record open_stream(int id, string name);
+    stream_record stream;
+    int index = find_case(name);
+    if (config_now[id].uncertain)
+      fail($sformatf("bench error: the configuration of ID %0d is not known after a reset, so %s has no expected outcome", id, name));
+    if (config_now[id].enable && decoded_format(config_now[id].format) != decoded_format(cases[index].format))
+      fail($sformatf("bench error: %s is format %0d but ID %0d is configured for %0d", name, cases[index].format, id,
+                     config_now[id].format));
+    stream = new(streams.size(), id, index, config_now[id].enable, config_now[id].format, config_now[id].limit);
+    streams.push_back(stream);
+    checkers[id].expect_stream(stream);
+    return stream;
+  endfunction
+
+  function automatic void push_words(stream_record stream, int first, int count);
+    int base = cases[stream.case_index].word_base;
+    for (int word = first; word < first + count && word < cases[stream.case_index].words; word++) begin
+      logic [127:0] data = word_pool[base + word][127:0];
+      if (stream.noisy_padding && word == cases[stream.case_index].words - 1)
+        data = noisy_padding(data);
+      push_item(stream.id, 1'b0, data, word_pool[base + word][128], stream.number, word);
+      stream.words_queued++;
+    end
+  endfunction
+
+  // The zero bytes at the end of the last word are padding or an unchecked trailer, so they may carry anything
+  function automatic logic [127:0] noisy_padding(logic [127:0] data);
+    for (int index = 15; index >= 0 && data[8 * index +: 8] == 8'h00; index--)
+      data[8 * index +: 8] = 8'(8'ha5 ^ index);
+    return data;
+  endfunction
+
+  function automatic bit padding_is_free(string name);
+    int index = find_case(name);
+    return cases[index].status == STATUS_OK && (cases[index].format == FORMAT_ZLIB || cases[index].format == FORMAT_GZIP);
+  endfunction
+
+  function automatic stream_record send_stream(int id, string name);
+    stream_record stream = open_stream(id, name);
+    push_words(stream, 0, cases[stream.case_index].words);
+    return stream;
+  endfunction
+
+  function automatic void set_engine(int lane, int delay_low, int delay_high);
+    engines[lane].hold = 1'b0;
+    engines[lane].keep = -1;
+    engines[lane].delay_low = delay_low;
+    engines[lane].delay_high = delay_high;
+  endfunction
+
+  function automatic void set_driver(int new_policy, int new_gap_low, int new_gap_high, int new_pause_percent = 0);
+    policy = new_policy;
+    gap_low = new_gap_low;
+    gap_high = new_gap_high;
+    pause_percent = new_pause_percent;
+  endfunction
+
+  // Waiting
+
+  function automatic bit driver_idle();
+    if (offer_valid)
+      return 1'b0;
+    for (int id = 0; id < LANES; id++)
+      if (id_queue[id].size() > 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit everything_settled();
+    if (!driver_idle())
+      return 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (!checkers[lane].settled())
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void stop_with_state(string message);
+    int pending = 0;
+    for (int id = 0; id < LANES; id++)
+      pending += id_queue[id].size();
+    $display("state at core cycle %0d: %0d words waiting in the driver, word offered %b, fetch_ready %b, %0d taken",
+             core_cycle, pending, offer_valid, fetch_ready, taken_count);
+    for (int lane = 0; lane < LANES; lane++)
+      $display("  %s", checkers[lane].state_text());
+    error_limit = 1;
+    fail(message);
+  endfunction
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  task automatic wait_driver_idle(int timeout = 200000);
+    longint start = core_cycle;
+    while (!driver_idle()) begin
+      @(negedge core_clk);
+      if (core_cycle - start > timeout)
+        stop_with_state("timeout waiting for the fetch driver to hand over its words");
+    end
+  endtask
+
+  task automatic wait_tokens(stream_record stream, int count, int timeout = 200000);
+    longint start = core_cycle;
+    while (stream.position < count && !stream.finished) begin
+      @(negedge core_clk);
+      if (core_cycle - start > timeout)
+        stop_with_state($sformatf("timeout waiting for token %0d of %s", count, stream.label()));
+    end
+  endtask
+
+  task automatic wait_finished(stream_record stream, int timeout = 200000);
+    longint start = core_cycle;
+    while (!stream.finished) begin
+      @(negedge core_clk);
+      if (core_cycle - start > timeout)
+        stop_with_state($sformatf("timeout waiting for the end of %s", stream.label()));
+    end
+  endtask
+
+  // Everything sent and returned, then quiet for a while
+  task automatic drain(string what, int timeout = 400000);
+    longint start = core_cycle;
+    while (!everything_settled()) begin
+      @(negedge core_clk);
+      if (core_cycle - start > timeout)
+        stop_with_state($sformatf("timeout waiting for %s to complete", what));
+    end
+    wait_cycles(400);
+    for (int lane = 0; lane < LANES; lane++) begin
+      checkers[lane].drop_settled();
+      if (!checkers[lane].idle())
+        stop_with_state($sformatf("%s: lane %0d still expects tokens", what, lane));
+    end
+  endtask
+
+  // The copy engine returns credits only above the limit, so the lane must end up with exactly its limit outstanding,
+  // every one of them a beat of this stream
+  task automatic expect_fill(stream_record stream, int timeout = 20000);
+    longint start = core_cycle;
+    int lane = stream.id;
+    engines[lane].hold = 1'b0;
+    engines[lane].keep = stream.limit;
+    engines[lane].keep_stream = stream.number;
+    while (!engines[lane].full_with(stream.number, stream.limit)) begin
+      @(negedge core_clk);
+      if (core_cycle - start > timeout)
+        stop_with_state($sformatf("lane %0d: %s has %0d beats outstanding against its credit limit of %0d", lane, stream.label(),
+                                  engines[lane].held, stream.limit));
+    end
+    wait_cycles(200);
+    if (engines[lane].held != stream.limit)
+      fail($sformatf("lane %0d: copy engine holds %0d beats against a credit limit of %0d", lane, engines[lane].held, stream.limit));
+    $display("lane %0d: %s holds %0d beats at its credit limit of %0d", lane, stream.label(), engines[lane].held, stream.limit);
+  endtask
+
+  // The port stops taking words: fetch_ready low with a word offered
+  task automatic wait_port_stalled(int edges, int timeout = 20000);
+    longint start = core_cycle;
+    int quiet = 0;
+    while (quiet < edges) begin
+      @(posedge fabric_clk);
+      #(fabric_period / 8);
+      quiet = (offer_valid && fetch_ready !== 1'b1) ? quiet + 1 : 0;
+      if (core_cycle - start > timeout)
+        stop_with_state("timeout waiting for the fetch port to stall");
+    end
+  endtask
+
+  // Resets
+
+  task automatic random_phase();
+    @(negedge core_clk);
+    #(core_period * (0.12 + 0.01 * random_range(0, 20)));
+  endtask
+
+  // Assert one or both resets at a random phase. The word on offer stays there for a few edges.
+  task automatic reset_begin(bit core, bit fabric);
+    random_phase();
+    reset_change_time = $realtime;
+    if (core)
+      core_rst_n = 1'b0;
+    if (fabric)
+      fabric_rst_n = 1'b0;
+    reset_begin_time = $realtime;
+    $display("%0.3f ns: %s reset asserted, %0d words taken so far", $realtime, core ? (fabric ? "core and fabric" : "core") : "fabric",
+             taken_count);
+    if (core)
+      forget_core();
+    else
+      cut_streams();
+    for (int id = 0; id < LANES; id++)
+      id_queue[id].delete();
+    driver_stopped = 1'b1;
+    repeat (CORE_RESET_READY_EDGES + 1) @(posedge fabric_clk);
+    #(fabric_period / 8);
+    offer_valid = 1'b0;
+    drive_offer();
+    gap_left = 0;
+    driver_stopped = 1'b0;
+  endtask
+
+  // Release after at least hold core cycles, then fetch_ready must rise within 16 core cycles
+  task automatic reset_end(int hold);
+    realtime release_time;
+    while ($realtime < reset_begin_time + hold * core_period + 0.05)
+      @(negedge core_clk);
+    random_phase();
+    reset_change_time = $realtime;
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
+    release_time = $realtime;
+    fork
+      begin
+        #(16 * core_period);
+        if (!(ready_rise_time >= release_time || fetch_ready === 1'b1))
+          fail("fetch_ready did not rise within 16 core cycles after the reset ended");
+      end
+    join_none
+  endtask
+
+  // Core reset: every stream, credit and configuration is gone
+  function automatic void forget_core();
+    for (int lane = 0; lane < LANES; lane++) begin
+      checkers[lane].abandon_all();
+      config_now[lane] = '{enable: 1'b0, format: 0, limit: 0, uncertain: 1'b0};
+    end
+  endfunction
+
+  // Fabric reset: open streams end with FABRIC_RESET, and words near the port may be lost
+  function automatic void cut_streams();
+    for (int lane = 0; lane < LANES; lane++) begin
+      stream_record kept [$];
+      foreach (checkers[lane].queue[index]) begin
+        stream_record stream = checkers[lane].queue[index];
+        if (stream.words_taken == 0) begin
+          stream.abandoned = 1'b1;
+          continue;
+        end
+        stream.may_cut = 1'b1;
+        if (!stream.last_taken && cases[stream.case_index].status == STATUS_OK)
+          stream.may_complete = 1'b0;
+        if (stream.first_serial > taken_count - RECENT_WORDS)
+          stream.may_vanish = 1'b1;
+        kept.push_back(stream);
+      end
+      checkers[lane].queue = kept;
+
+      if (config_taken[lane] > taken_count - RECENT_WORDS)
+        config_now[lane].uncertain = 1'b1;
+      foreach (id_queue[lane][index])
+        if (id_queue[lane][index].is_config)
+          config_now[lane].uncertain = 1'b1;
+    end
+    if (offer_valid && offer.is_config)
+      config_now[offer.id].uncertain = 1'b1;
+  endfunction
+
+  // Reporting
+
+  function automatic string outcome_text(stream_record stream);
+    if (stream.abandoned)
+      return "was lost to the core reset";
+    if (stream.end_status < 0)
+      return "returned nothing";
+    return $sformatf("ended with status %0d after %0d tokens", stream.end_status, stream.position);
+  endfunction
+
+  function automatic real rate(longint tokens, longint cycles);
+    return cycles > 0 ? real'(tokens) / real'(cycles) : 0.0;
+  endfunction
+
+  // Tokens per cycle over the measured dynamic blocks of a stream
+  function automatic real measured_rate(stream_record stream, output longint tokens, output longint cycles);
+    tokens = 0;
+    cycles = 0;
+    for (int block = 0; block < cases[stream.case_index].measured; block++) begin
+      if (stream.block_start[block] < 0 || stream.block_end[block] < 0) begin
+        fail($sformatf("%s: measured block %0d was not seen", stream.label(), block));
+        continue;
+      end
+      tokens += cases[stream.case_index].measured_last[block] - cases[stream.case_index].measured_first[block] + 1;
+      cycles += stream.block_end[block] - stream.block_start[block] + 1;
+    end
+    return rate(tokens, cycles);
+  endfunction
+
+  // Runs
+
+  // Workload: the four workload streams, each lane measured with its input ahead
+
+  task automatic run_workload();
+    stream_record stream [LANES];
+    real lowest = 1.0e9;
+
+    set_driver(POLICY_BALANCED, 0, 0);
+    for (int id = 0; id < LANES; id++) begin
+      set_engine(id, 0, 0);
+      configure_for(id, $sformatf("workload%0d", id), 15);
+      stream[id] = open_stream(id, $sformatf("workload%0d", id));
+    end
+
+    // The port carries about 100 bits per core cycle, enough for two lanes at full rate, so a stream starts when the one
+    // before it is half done and the one before that has finished
+    push_words(stream[0], 0, cases[stream[0].case_index].words);
+    for (int id = 1; id < LANES; id++) begin
+      wait_tokens(stream[id - 1], stream[id - 1].tokens / 2, 400000);
+      if (id >= 2)
+        wait_finished(stream[id - 2], 400000);
+      push_words(stream[id], 0, cases[stream[id].case_index].words);
+    end
+    drain("the workload streams");
+
+    for (int id = 0; id < LANES; id++) begin
+      longint tokens;
+      longint cycles;
+      real value;
+      if (cases[stream[id].case_index].measured == 0)
+        fail($sformatf("%s has no measured dynamic block", stream[id].label()));
+      for (int block = 0; block < cases[stream[id].case_index].measured; block++)
+        $display("lane %0d %s block %0d: tokens %0d to %0d in cycles %0d to %0d", id, stream[id].name, block,
+                 cases[stream[id].case_index].measured_first[block], cases[stream[id].case_index].measured_last[block],
+                 stream[id].block_start[block], stream[id].block_end[block]);
+      value = measured_rate(stream[id], tokens, cycles);
+      $display("lane %0d %s: %0d tokens in %0d cycles, %0.3f tokens per cycle, input at least %0d words ahead (estimated)",
+               id, stream[id].name, tokens, cycles, value, lowest_ahead[id]);
+      if (value < lowest)
+        lowest = value;
+    end
+    $display("FIGURE tokens_per_cycle %0.3f", lowest);
+  endtask
+
+  // Power virus: every lane at full token rate, the port at full rate
+
+  task automatic run_virus();
+    stream_record stream [LANES];
+    int most_words = 0;
+
+    set_driver(POLICY_ORDERED, 0, 0);
+    for (int id = 0; id < LANES; id++) begin
+      set_engine(id, 0, 0);
+      configure_for(id, $sformatf("virus%0d", id), 15);
+      stream[id] = open_stream(id, $sformatf("virus%0d", id));
+      if (cases[stream[id].case_index].words > most_words)
+        most_words = cases[stream[id].case_index].words;
+    end
+    for (int word = 0; word < most_words; word++)
+      for (int id = 0; id < LANES; id++)
+        push_words(stream[id], word, 1);
+    drain("the virus streams");
+
+    for (int id = 0; id < LANES; id++)
+      $display("lane %0d %s: %0d tokens in %0d cycles, %0.3f tokens per cycle", id, stream[id].name, stream[id].tokens,
+               stream[id].end_cycle - stream[id].first_beat_cycle + 1,
+               rate(stream[id].tokens, stream[id].end_cycle - stream[id].first_beat_cycle + 1));
+  endtask
+
+  // Latency: words up to the measured one, then the cycles from the word leaving the buffer to its first token
+
+  task automatic measure_latency(int id, string name, bit long_code, output int latency);
+    stream_record stream;
+    int index = find_case(name);
+    int word = long_code ? cases[index].long_word : cases[index].short_word;
+    int token = long_code ? cases[index].long_token : cases[index].short_token;
+    int bound = long_code ? 11 : 8;
+    string kind = long_code ? "long" : "short";
+
+    latency = -1;
+    if (word < 0 || word >= cases[index].words || token < 0 || token >= cases[index].tokens - 1) begin
+      fail($sformatf("%s: no latency point for a %s first code", name, kind));
+      return;
+    end
+    set_driver(POLICY_ORDERED, 0, 0);
+    set_engine(id, 0, 0);
+    configure_for(id, name, 15);
+    stream = open_stream(id, name);
+    stream.watch_token = token;
+
+    // The lane stops before the measured token, waiting for the word
+    push_words(stream, 0, word);
+    while (stream.position < token) begin
+      @(negedge core_clk);
+      if (core_cycle - last_progress > 20000)
+        stop_with_state($sformatf("%s: tokens before %0d did not come out with words 0 to %0d sent, so the block never ran with its tables loaded",
+                                  stream.label(), token, word - 1));
+    end
+    wait_driver_idle();
+    wait_cycles(100);
+    if (stream.position != token) begin
+      fail($sformatf("%s: token %0d came out before word %0d was sent", stream.label(), token, word));
+      return;
+    end
+
+    watch_stream = stream.number;
+    watch_word = word;
+    watch_handshake_time = -1;
+    watch_first_edge = -1;
+    push_words(stream, word, 1);
+    wait_tokens(stream, token + 1, 5000);
+    if (watch_first_edge < 0 || stream.watch_cycle < 0) begin
+      fail($sformatf("%s: latency probe saw no handshake or no token", stream.label()));
+      return;
+    end
+
+    // The word leaves the buffer at the fifth core edge after the first core edge that follows its handshake
+    latency = int'(stream.watch_cycle - (watch_first_edge + 5));
+    $display("lane %0d %s: word %0d taken at %0.3f ns, leaves the buffer at core cycle %0d, token %0d (%s) at cycle %0d: %0d cycles (%s code, limit %0d)",
+             id, name, word, watch_handshake_time, watch_first_edge + 5, token, token_text(stream.expected(token)), stream.watch_cycle,
+             latency, kind, bound);
+    if (latency > 12)
+      fail($sformatf("lane %0d: first token latency %0d cycles, over 12", id, latency));
+    else if (latency > bound)
+      fail($sformatf("lane %0d: first token latency %0d cycles with a %s first code, over %0d", id, latency, kind, bound));
+    watch_stream = -1;
+
+    // A core reset ends the stream, which keeps the run short
+    reset_begin(1'b1, 1'b0);
+    reset_end(16);
+    wait_cycles(40);
+  endtask
+
+  task automatic run_latency();
+    int worst = -1;
+    int latency;
+    string short_case = "workload0";
+    string long_case = "workload0";
+
+    measure_latency(3, short_case, 1'b0, latency);
+    if (latency > worst)
+      worst = latency;
+    measure_latency(3, long_case, 1'b1, latency);
+    if (latency > worst)
+      worst = latency;
+    measure_latency(0, short_case, 1'b0, latency);
+    if (latency > worst)
+      worst = latency;
+    $display("FIGURE first_token_latency_cycles %0d", worst);
+  endtask
+
+  // Resets: each alone in mid-traffic, with entries queued in the crossing FIFO behind a waiting configuration word
+
+  task automatic reset_scenario(bit core, int queued, int hold);
+    string traffic_names [LANES] = '{"", "fmt_gzip_name", "fmt_zlib_window", "dist_empty"};
+    string queued_names [LANES] = '{"", "fmt_gzip_all", "long_list", "small_gzip"};
+    stream_record stuck;
+    stream_record next_stream;
+    stream_record restarted;
+    stream_record traffic [LANES];
+    stream_record waiting [LANES];
+    longint start_count;
+
+    $display("--- %s reset with %0d entries queued, held %0d core cycles", core ? "core" : "fabric", queued, hold);
+
+    // Traffic on every lane, with lane 0 stopped at its credit limit
+    set_driver(POLICY_ROUND_ROBIN, 0, 1);
+    set_engine(0, 0, 0);
+    engines[0].hold = 1'b1;
+    configure_for(0, "dist_single", 2);
+    stuck = send_stream(0, "dist_single");
+    for (int id = 1; id < LANES; id++) begin
+      set_engine(id, 2, 40);
+      configure_for(id, traffic_names[id], 8);
+      traffic[id] = send_stream(id, traffic_names[id]);
+    end
+    wait_driver_idle();
+    expect_fill(stuck);
+    for (int id = 1; id < LANES; id++)
+      wait_tokens(traffic[id], 50);
+
+    // The next stream on ID 0 gets a word, so a configuration word for the stream after it waits at the FIFO head
+    set_driver(POLICY_ORDERED, 0, 0);
+    configure_for(0, "small_gzip", 5);
+    next_stream = open_stream(0, "small_gzip");
+    push_words(next_stream, 0, 2);
+    wait_driver_idle();
+    start_count = taken_count;
+    send_config(0, 1'b0, FORMAT_RAW, 1);
+    for (int entry = 0; entry < (queued == 8 ? 11 : queued - 1); entry++) begin
+      int id = 1 + entry % 3;
+      if (entry < 3)
+        waiting[id] = open_stream(id, queued_names[id]);
+      push_words(waiting[id], entry / 3, 1);
+    end
+    if (queued == 8) begin
+      wait_port_stalled(40);
+    end else begin
+      wait_driver_idle();
+      wait_cycles(30);
+    end
+    $display("%0d entries taken behind the waiting configuration word", taken_count - start_count);
+
+    reset_begin(core, !core);
+    if (core) begin
+      configure_for(0, "small_gzip", 4);
+      engines[0].hold = 1'b1;
+      // Configuration is back at its reset value, so this stream is disabled and returns nothing
+      void'(send_stream(2, "small_dynamic"));
+      for (int id = 1; id < LANES; id++)
+        configure_for(id, traffic_names[id], 8);
+    end else begin
+      // The pending configuration is kept and the one at the FIFO head is lost
+      next_stream.may_vanish = 1'b0;
+      assume_config(0, 1'b1, FORMAT_GZIP, 5);
+      set_engine(0, 0, 3);
+    end
+    restarted = send_stream(0, "small_gzip");
+    for (int id = 1; id < LANES; id++)
+      void'(send_stream(id, traffic_names[id]));
+    reset_end(hold);
+
+    if (!core)
+      wait_finished(next_stream);
+    expect_fill(restarted);
+    set_engine(0, 0, 3);
+    drain("the streams after the reset");
+
+    $display("outcome: %s %s", stuck.label(), outcome_text(stuck));
+    $display("outcome: %s %s", next_stream.label(), outcome_text(next_stream));
+    for (int id = 1; id < LANES; id++) begin
+      $display("outcome: %s %s", traffic[id].label(), outcome_text(traffic[id]));
+      if (waiting[id] != null)
+        $display("outcome: %s %s", waiting[id].label(), outcome_text(waiting[id]));
+    end
+  endtask
+
+  task automatic run_reset(bit core);
+    reset_scenario(core, 3, 16);
+    reset_scenario(core, 8, 40);
+  endtask
+
+  // Configuration in stream order
+
+  task automatic run_config_order();
+    stream_record first;
+    stream_record second;
+    stream_record split;
+    stream_record stuck;
+    stream_record other;
+    stream_record next_stream;
+    stream_record last_stream;
+    stream_record merged;
+    stream_record reserved_stream;
+
+    set_driver(POLICY_ORDERED, 0, 0);
+    for (int lane = 0; lane < LANES; lane++)
+      set_engine(lane, 0, 2);
+
+    // A zlib stream still in its buffer keeps its own format and limit when the next stream's configuration arrives
+    engines[2].hold = 1'b1;
+    configure_for(2, "fmt_zlib_window", 9);
+    first = send_stream(2, "fmt_zlib_window");
+    configure_for(2, "small_dynamic", 4);
+    second = send_stream(2, "small_dynamic");
+    wait_driver_idle();
+    expect_fill(first);
+    set_engine(2, 0, 0);
+    wait_finished(first);
+    expect_fill(second);
+    set_engine(2, 0, 2);
+
+    // Several words for one stream merge and the last one wins
+    send_config(0, 1'b0, FORMAT_GZIP, 3);
+    send_config(0, 1'b1, FORMAT_ZLIB, 1);
+    configure_for(0, "small_dynamic", 6);
+    merged = send_stream(0, "small_dynamic");
+    expect_fill(merged);
+    set_engine(0, 0, 2);
+
+    // Settings stay in force for the streams after it
+    merged = send_stream(0, "small_crossblock");
+    merged = send_stream(0, "small_dynamic");
+    expect_fill(merged);
+    set_engine(0, 0, 2);
+
+    // Reserved bits and fetch_last are ignored on a configuration word
+    send_config(1, 1'b1, FORMAT_ZLIB, 7, 1'b1);
+    reserved_stream = send_stream(1, "fmt_fixed_zlib");
+    expect_fill(reserved_stream);
+    set_engine(1, 0, 2);
+
+    // Format 3 is raw Deflate
+    configure_for(3, "fmt_raw3", 5);
+    void'(send_stream(3, "fmt_raw3"));
+    drain("the merge and field cases");
+
+    // A word that arrives after the stream's first data word applies to the next stream
+    configure_for(1, "small_gzip", 3);
+    split = open_stream(1, "small_gzip");
+    push_words(split, 0, 5);
+    send_config(1, 1'b0, FORMAT_GZIP, 3);
+    push_words(split, 5, cases[split.case_index].words - 5);
+    void'(send_stream(1, "err_late"));
+    configure_for(1, "small_fixed", 2);
+    void'(send_stream(1, "small_fixed"));
+
+    // Back-to-back streams change format, credit limit and enable
+    set_engine(3, 5, 30);
+    configure_for(3, "small_dynamic", 2);
+    void'(send_stream(3, "small_dynamic"));
+    configure_for(3, "small_fixed", 9);
+    void'(send_stream(3, "small_fixed"));
+    send_config(3, 1'b0, FORMAT_RAW, 4);
+    void'(send_stream(3, "small_gzip"));
+    configure_for(3, "small_gzip", 1);
+    void'(send_stream(3, "small_gzip"));
+    configure_for(3, "fmt_raw3", 15);
+    void'(send_stream(3, "fmt_raw3"));
+    send_config(3, 1'b1, FORMAT_ZLIB, 6);
+    void'(send_stream(3, "small_empty"));
+    configure_for(3, "small_single_end", 3);
+    void'(send_stream(3, "small_single_end"));
+    drain("the back-to-back streams");
+    set_engine(3, 0, 2);
+
+    // With stream A stopped, configuration words for the stream after it merge and wait for nothing
+    configure_for(0, "dist_single", 2);
+    stuck = send_stream(0, "dist_single");
+    wait_driver_idle();
+    expect_fill(stuck);
+    send_config(0, 1'b1, FORMAT_GZIP, 3);
+    configure_for(0, "small_gzip", 4);
+    configure_for(1, "small_dynamic", 8);
+    other = send_stream(1, "small_dynamic");
+    wait_finished(other, 20000);
+
+    // Once that next stream has a word, a word for the stream after it may wait at the FIFO head
+    next_stream = open_stream(0, "small_gzip");
+    push_words(next_stream, 0, 2);
+    send_config(0, 1'b1, FORMAT_RAW, 7);
+    configure_for(2, "small_stored", 5);
+    void'(send_stream(2, "small_stored"));
+    push_words(next_stream, 2, cases[next_stream.case_index].words - 2);
+    last_stream = send_stream(0, "small_dynamic");
+    wait_cycles(500);
+    if (stuck.finished)
+      fail($sformatf("%s ended while its copy engine held every credit", stuck.label()));
+    set_engine(0, 0, 2);
+    wait_finished(next_stream);
+    expect_fill(last_stream);
+    set_engine(0, 0, 2);
+  endtask
+
+  // Admission: a header still arriving never holds the builder while another buffer is full
+
+  task automatic run_admission();
+    stream_record partial_header;
+    stream_record partial_wrapper;
+    stream_record full;
+    stream_record shorts [$];
+    string short_names [$] = '{"small_dynamic", "small_fixed", "small_gzip", "small_stored", "fmt_raw3", "small_crossblock"};
+
+    set_driver(POLICY_ORDERED, 0, 0);
+    for (int lane = 0; lane < LANES; lane++)
+      set_engine(lane, 0, 1);
+
+    // A dynamic header with two of its words, and a gzip header inside its 5000-byte FEXTRA
+    configure_for(1, "long_dist", 15);
+    partial_header = open_stream(1, "long_dist");
+    push_words(partial_header, 0, 2);
+    configure_for(3, "fmt_gzip_all", 15);
+    partial_wrapper = open_stream(3, "fmt_gzip_all");
+    push_words(partial_wrapper, 0, 40);
+
+    // A slow lane fills its buffer and needs the builder at each block, with short streams interleaved on ID 0
+    set_engine(2, 0, 8);
+    configure_for(2, "fmt_mixed", 2);
+    full = open_stream(2, "fmt_mixed");
+    for (int word = 0; word < cases[full.case_index].words; word++) begin
+      push_words(full, word, 1);
+      if (word % 29 == 0) begin
+        string name = short_names[(word / 29) % short_names.size()];
+        configure_for(0, name, random_range(1, 15));
+        shorts.push_back(send_stream(0, name));
+      end
+    end
+    wait_finished(full, 300000);
+    foreach (shorts[index])
+      wait_finished(shorts[index], 20000);
+    if (partial_header.finished || partial_wrapper.finished)
+      fail("a stream ended before its last words were sent");
+    $display("the fetch port stalled at %0d fabric edges while lane 2 held its buffer full", stalled_edges);
+    if (stalled_edges == 0)
+      fail("lane 2 never filled its buffer, so the admission case did not arise");
+
+    push_words(partial_header, 2, cases[partial_header.case_index].words - 2);
+    push_words(partial_wrapper, 40, cases[partial_wrapper.case_index].words - 40);
+  endtask
+
+  // Table fills for other lanes while lane 0 decodes a long block
+
+  task automatic run_fill_overlap();
+    string fill_names [$] = '{"fmt_mixed", "small_dynamic", "small_single_end", "small_gzip", "fmt_zlib_window", "err_dist_single",
+                               "small_fixed", "dist_single"};
+    stream_record measured;
+    stream_record others [$];
+    longint tokens;
+    longint cycles;
+    int next_name = 0;
+    int blocks = 0;
+    real value;
+
+    set_driver(POLICY_BALANCED, 0, 0);
+    set_engine(0, 0, 0);
+    configure_for(0, "long_flat", 15);
+    measured = send_stream(0, "long_flat");
+    for (int id = 1; id < LANES; id++)
+      set_engine(id, 0, 3);
+
+    while (!measured.finished) begin
+      for (int id = 1; id < LANES; id++) begin
+        if (checkers[id].queue.size() < 2) begin
+          string name = fill_names[next_name % fill_names.size()];
+          next_name++;
+          configure_for(id, name, 15);
+          others.push_back(send_stream(id, name));
+        end
+      end
+      wait_cycles(20);
+    end
+    drain("the fill overlap streams");
+
+    value = measured_rate(measured, tokens, cycles);
+    foreach (others[index])
+      if (others[index].end_cycle >= measured.block_start[0] && others[index].end_cycle <= measured.block_end[0])
+        blocks += cases[others[index].case_index].blocks;
+    $display("lane 0 %s: %0d tokens in %0d cycles, %0.3f tokens per cycle, while lanes 1 to 3 ended streams of %0d blocks",
+             measured.name, tokens, cycles, value, blocks);
+    if (blocks < 10)
+      fail($sformatf("only %0d blocks on other lanes overlapped the measured block", blocks));
+  endtask
+
+  // Credits
+
+  task automatic run_credits();
+    string fill_names [LANES] = '{"fmt_gzip_name", "fmt_stored", "fmt_zlib_window", "dist_single"};
+    int limits [LANES] = '{1, 2, 15, 8};
+    string random_names [$] = '{"small_dynamic", "small_gzip", "fmt_raw3", "dist_single", "small_stored", "fmt_stored", "small_fixed"};
+    stream_record first;
+    stream_record second;
+    stream_record at_limit [LANES];
+    stream_record after;
+
+    // Each lane holds exactly its limit
+    set_driver(POLICY_ROUND_ROBIN, 0, 2);
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_engine(lane, 0, 0);
+      engines[lane].hold = 1'b1;
+      configure_for(lane, fill_names[lane], limits[lane]);
+      at_limit[lane] = send_stream(lane, fill_names[lane]);
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      expect_fill(at_limit[lane]);
+    for (int lane = 0; lane < LANES; lane++)
+      set_engine(lane, 0, 6);
+    drain("the streams at their credit limits");
+
+    // Beats left outstanding by one stream count against the next one's lower limit
+    set_engine(1, 0, 0);
+    engines[1].hold = 1'b1;
+    configure_for(1, "small_single_end", 8);
+    first = send_stream(1, "small_single_end");
+    configure_for(1, "fmt_stored", 2);
+    second = send_stream(1, "fmt_stored");
+    wait_finished(first);
+    wait_cycles(300);
+    if (second.position != 0)
+      fail($sformatf("%s started with %0d beats outstanding against its limit of 2", second.label(), engines[1].held));
+    set_engine(1, 20, 20);
+    expect_fill(second);
+    set_engine(1, 0, 3);
+
+    // Credit pulses with no beat outstanding are ignored
+    drain("the carried-over credits");
+    engines[3].spurious = 1'b1;
+    wait_cycles(100);
+    engines[3].spurious = 1'b0;
+    configure_for(3, "fmt_gzip_name", 3);
+    after = send_stream(3, "fmt_gzip_name");
+    expect_fill(after);
+    set_engine(3, 0, 3);
+
+    // Random limits and delays on every lane
+    set_driver(POLICY_RANDOM, 0, 3);
+    for (int count = 0; count < 24; count++) begin
+      int id = random_range(0, LANES - 1);
+      string name = random_names[random_range(0, random_names.size() - 1)];
+      set_engine(id, 0, random_range(0, 24));
+      configure_for(id, name, random_range(1, 15));
+      void'(send_stream(id, name));
+    end
+    drain("the random credit streams");
+
+    // A limit of 0 stops the lane until a core reset, and credit pulses during the reset are ignored
+    configure_for(2, "small_dynamic", 0);
+    void'(send_stream(2, "small_dynamic"));
+    wait_cycles(3000);
+    for (int lane = 0; lane < LANES; lane++)
+      engines[lane].pulse_in_reset = 1'b1;
+    reset_begin(1'b1, 1'b0);
+    configure_for(2, "small_dynamic", 3);
+    after = send_stream(2, "small_dynamic");
+    reset_end(20);
+    wait_cycles(4);
+    for (int lane = 0; lane < LANES; lane++)
+      engines[lane].pulse_in_reset = 1'b0;
+    expect_fill(after);
+    set_engine(2, 0, 2);
+  endtask
+
+  // Error statuses, each stream followed by a good one on the same ID
+
+  task automatic run_errors();
+    string error_names [$] = '{"err_block_type", "err_stored_length", "err_hlit", "err_hdist", "err_clen_incomplete",
+      "err_clen_oversubscribed", "err_repeat_first", "err_repeat_past", "err_no_end_code", "err_litlen_oversubscribed",
+      "err_litlen_incomplete", "err_dist_oversubscribed", "err_dist_incomplete", "err_symbol_fixed", "err_symbol_fixed_end",
+      "err_symbol_single", "err_dist_fixed", "err_dist_empty", "err_dist_single", "err_distance_far", "err_trunc_header",
+      "err_trunc_data", "err_trunc_stored", "err_trunc_gzip", "err_wrapper_zlib", "err_wrapper_zlib_dict", "err_wrapper_gzip",
+      "err_wrapper_gzip_flags"};
+    string good_names [$] = '{"small_dynamic", "small_fixed", "small_gzip", "small_crossblock"};
+
+    set_driver(POLICY_RANDOM, 0, 2);
+    for (int lane = 0; lane < LANES; lane++)
+      set_engine(lane, 0, 4);
+
+    // A long stream with an error in word 100: the rest is discarded while the other IDs go on
+    configure_for(0, "err_late", 6);
+    void'(send_stream(0, "err_late"));
+    configure_for(0, "small_dynamic", 6);
+    void'(send_stream(0, "small_dynamic"));
+
+    foreach (error_names[index]) begin
+      int id = 1 + index % 3;
+      string good = good_names[index % good_names.size()];
+      configure_for(id, error_names[index], random_range(1, 15));
+      void'(send_stream(id, error_names[index]));
+      configure_for(id, good, random_range(1, 15));
+      void'(send_stream(id, good));
+    end
+  endtask
+
+  // Formats, long codes and short streams on every lane
+
+  task automatic run_formats();
+    string names [$] = '{"fmt_stored", "fmt_fixed_zlib", "fmt_mixed", "fmt_gzip_all", "fmt_gzip_name", "fmt_zlib_window", "fmt_raw3",
+      "long_flat", "long_litlen", "long_list", "long_dist", "dist_single", "dist_empty", "small_stored", "small_fixed",
+      "small_dynamic", "small_empty", "small_gzip", "small_crossblock", "small_single_end"};
+    stream_record stream;
+
+    set_driver(POLICY_RANDOM, 0, 2, 1);
+    for (int lane = 0; lane < LANES; lane++)
+      set_engine(lane, 0, 3);
+    foreach (names[index]) begin
+      int id = index % LANES;
+      int format = case_format(names[index]);
+      if (format == FORMAT_RAW && random_chance(50))
+        format = FORMAT_RAW_ALIAS;
+      send_config(id, 1'b1, format, random_range(4, 15));
+      stream = open_stream(id, names[index]);
+      stream.noisy_padding = padding_is_free(names[index]);
+      push_words(stream, 0, cases[stream.case_index].words);
+    end
+  endtask
+
+  // Random mix of cases, gaps, credits and a reset in mid-traffic
+
+  task automatic random_streams(int count, ref string names [$]);
+    for (int index = 0; index < count; index++) begin
+      int id = random_range(0, LANES - 1);
+      string name = names[random_range(0, names.size() - 1)];
+      int format = case_format(name);
+      stream_record stream;
+      if (format == FORMAT_RAW && random_chance(30))
+        format = FORMAT_RAW_ALIAS;
+      if (random_chance(8))
+        send_config(id, 1'b0, random_range(0, 3), random_range(0, 15));
+      else
+        send_config(id, 1'b1, format, random_range(1, 15));
+      stream = open_stream(id, name);
+      stream.noisy_padding = padding_is_free(name) && random_chance(50);
+      if (random_chance(20) && cases[stream.case_index].words > 1) begin
+        // A configuration word in mid-stream is for the stream after it
+        int split = random_range(1, cases[stream.case_index].words - 1);
+        push_words(stream, 0, split);
+        send_config(id, 1'b1, FORMAT_RAW, random_range(1, 15));
+        push_words(stream, split, cases[stream.case_index].words - split);
+      end else begin
+        push_words(stream, 0, cases[stream.case_index].words);
+      end
+      if (random_chance(10))
+        set_engine(id, 0, random_range(0, 40));
+    end
+  endtask
+
+  task automatic run_random();
+    string names [$] = '{"small_stored", "small_fixed", "small_dynamic", "small_empty", "small_gzip", "small_crossblock",
+      "small_single_end", "fmt_stored", "fmt_gzip_name", "fmt_zlib_window", "fmt_raw3", "fmt_mixed", "dist_single", "dist_empty",
+      "err_block_type", "err_stored_length", "err_hlit", "err_repeat_past", "err_litlen_incomplete", "err_symbol_fixed_end",
+      "err_dist_single", "err_distance_far", "err_trunc_header", "err_trunc_stored", "err_wrapper_zlib", "err_wrapper_gzip"};
+
+    set_driver(POLICY_RANDOM, 0, 4, 2);
+    for (int lane = 0; lane < LANES; lane++)
+      set_engine(lane, 0, random_range(0, 30));
+    random_streams(30, names);
+    wait_cycles(random_range(500, 3000));
+
+    reset_begin(1'b1, random_chance(50));
+    random_streams(30, names);
+    reset_end(random_range(16, 40));
+  endtask
+
+  // Main
+
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      engines[lane] = new(lane);
+      checkers[lane] = new(lane, engines[lane]);
+      config_now[lane] = '{enable: 1'b0, format: 0, limit: 0, uncertain: 1'b0};
+      config_taken[lane] = -1;
+      lowest_ahead[lane] = 1 << 30;
+    end
+    judge = 1'b0;
+    core_cycle = 0;
+    fabric_cycle = 0;
+    last_progress = 0;
+    taken_count = 0;
+    serial = 0;
+    offer_valid = 1'b0;
+    driver_stopped = 1'b0;
+    gap_left = 0;
+    last_id = 0;
+    core_reset_edges = 0;
+    stalled_edges = 0;
+    watch_handshake_time = -1;
+    watch_first_edge = -1;
+    ready_rise_time = -1;
+    reset_change_time = 0;
+    cycle_limit = 300000;
+    feed_target = 160;
+    error_limit = 1;
+    case_folder = "tests/cases";
+    set_driver(POLICY_ORDERED, 0, 0);
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "none";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("cases=%s", case_folder));
+    void'($value$plusargs("errors=%d", error_limit));
+    void'($value$plusargs("feed_target=%d", feed_target));
+    random_seed(seed);
+    fabric_period = 1.25 * core_period;
+    // The random run lets the fabric clock drift against the core clock
+    if (test_name == "random")
+      fabric_period = fabric_period * 1.0037;
+    $display("catalina_infl_tb: test %s, seed %0d, core_clk %0.3f ns, fabric_clk %0.4f ns, cases from %s",
+             test_name, seed, core_period, fabric_period, case_folder);
+
+    // Fabric edges fall at least a tenth of a core period away from every core edge
+    fork
+      forever begin
+        #(core_period / 2);
+        core_clk = !core_clk;
+      end
+      begin
+        #(0.6 * core_period);
+        forever begin
+          fabric_clk = 1'b1;
+          #(fabric_period / 2);
+          fabric_clk = 1'b0;
+          #(fabric_period / 2);
+        end
+      end
+    join_none
+
+    // Power-on reset, judged once it has acted
+    repeat (16) @(negedge core_clk);
+    judge = 1'b1;
+    repeat (8) @(negedge core_clk);
+    #(core_period * 0.2);
+    reset_change_time = $realtime;
+    fabric_rst_n = 1'b1;
+    reset_begin_time = $realtime;
+    repeat (3) @(negedge core_clk);
+    reset_end(0);
+    wait_cycles(20);
+
+    if (test_name == "workload")
+      cycle_limit = 600000;
+    case (test_name)
+      "workload": run_workload();
+      "virus": run_virus();
+      "latency": run_latency();
+      "reset_core": run_reset(1'b1);
+      "reset_fabric": run_reset(1'b0);
+      "config_order": run_config_order();
+      "admission": run_admission();
+      "fill_overlap": run_fill_overlap();
+      "credits": run_credits();
+      "errors": run_errors();
+      "formats": run_formats();
+      "random": run_random();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+
+    drain("the run");
+    $display("%0d streams, %0d words taken, %0d core cycles", streams.size(), taken_count, core_cycle);
+    for (int lane = 0; lane < LANES; lane++)
+      $display("lane %0d: %0d beats, %0d tokens, at most %0d beats held", lane, checkers[lane].beats, checkers[lane].tokens,
+               engines[lane].most_held);
+    if (error_count > 0) begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,66 @@
+# catalina-infl
+
+catalina-infl is a speculative multi-symbol Deflate decoder for a storage
+decompression accelerator, in ASAP7 at a 1.0 GHz core clock. It takes four
+compressed streams from the fetch unit on a 128-bit port (800 MHz fabric
+clock), keeps each in its own 256x128 input buffer, parses block headers in
+one shared table builder, and decodes each stream in one of four identical
+hardened lane partitions. A lane looks up six candidate bit positions at once
+in its own copies of the literal/length table and emits up to four literal or
+match tokens per beat on a credit-based port to its copy engine. The block
+holds 36 SRAM macros.
+
+![Top level after global placement: the top region with its four input buffers at the west end, then lanes 0 to 3](runs/pictures/top_place.png)
+
+**Status: not signed off.** Both levels are synthesized at full size and
+placed. Routing, the full sign-off runs and the IR analysis are the next
+work, and the throughput goal is missed (below).
+
+## Targets and measured results
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (bench); 0.434 model estimate of the implemented policy | bench `test=workload`, FILLED_BY_RUNS |
+| first-token latency | at most 12 core cycles | 8 | bench `test=latency` |
+| core clock, setup at SS with 5% OCV | 1.0 ns | lane WNS -135.5 ps, top WNS -196.2 ps after global placement | FILLED_BY_RUNS |
+| lane cells | about 22,000 (limit 44,000) | 33,915 placed | FILLED_BY_RUNS |
+| top cells, lanes apart | about 12,000 (limit 24,000) | 29,544 placed | FILLED_BY_RUNS |
+| SLVT share | at most 32% of cells | lane 11.2%, top 9.4% after placement | FILLED_BY_RUNS |
+| lane utilization | 53% | 51.1% after placement | FILLED_BY_RUNS |
+| static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | not run yet | |
+| clock skew | 80 ps in a lane, 100 ps across levels | not run yet | |
+| DRC, LVS, sign-off timing | clean | not run yet | |
+
+## Layout of the repository
+
+| path | contents |
+|---|---|
+| `doc/` | specification, interface (ports, formats, behaviour), design review, reference model, verification plan |
+| `rtl/` | SystemVerilog: `common/` wrappers, `lane/` the lane partition, `top/` the top level; `models/` the project's SRAM simulation models |
+| `tb/` | self-checking top-level testbench |
+| `model/` | Python reference model: bit-exact decoder, table images, Deflate encoder, lane cycle model |
+| `tests/cases/` | test streams and expected tokens, written by `tests/cases/generate.py` |
+| `flow/` | OpenROAD-flow-scripts configuration, constraints by mode and the project's floorplan, power grid, scan, clock tree and report hooks |
+| `designs/` | design descriptions for sign-off, written by `designs/gen_designs.py` |
+| `signoff/` | sign-off configurations, locked limits and open items |
+| `scripts/` | the floorplan and scan check |
+| `runs/` | run table, run records and layout pictures |
+
+## Building and checking
+
+The tools are those installed on the project machine: OpenROAD-flow-scripts
+with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, Python 3.11 and
+the `signoff` command, which is the project's sign-off and the only source
+of a SIGNOFF PASS.
+
+```sh
+ln -s /var/cache/catalina-infl build      # build outputs live outside the checkout
+python3 model/selftest.py                  # model and test cases
+signoff run signoff/catalina_infl.toml --only lock,design,bench
+make lane-place                            # lane through global placement
+make top-place                             # top level through global placement
+.ci/run                                    # the landing checks
+```
+
+Every flow stage keeps its database under `build/flow/LEVEL/` and reruns only
+when the content of its inputs changes.
