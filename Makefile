@@ -10,7 +10,7 @@ LANE_STAGES = synth floorplan place cts route finish abstract
 TOP_STAGES = synth floorplan place cts route finish
 
 .PHONY: all lane top $(addprefix lane-,$(LANE_STAGES)) $(addprefix top-,$(TOP_STAGES))
-.PHONY: lane-placed-odb top-synth-netlist check-lane-floorplan check-top-floorplan
+.PHONY: top-netlist lane-placed-odb top-synth-netlist check-lane-floorplan check-top-floorplan
 
 all: top-finish
 
@@ -28,6 +28,10 @@ top-synth:
 
 $(addprefix top-,$(filter-out synth,$(TOP_STAGES))): lane-abstract
 	$(STAGE) top $(@:top-%=%)
+
+# The top's netlist alone, for its early sign-off before the lane has views
+top-netlist:
+	python3 -c "import sys; sys.path.insert(0, 'flow/common'); import stage; stage.make('top', ['do-yosys-canonicalize', 'do-yosys'], [], '$(NUM_CORES)')"
 
 # Databases for early sign-off
 lane-placed-odb:

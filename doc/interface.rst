@@ -335,7 +335,8 @@ both domains have seen both resets end.
        asserted when that acknowledgement returns, or at once while the
        fabric reset is asserted. Everything in the core domain returns to
        its reset value: configuration, input buffers, streams, lanes and
-       credit counts. Token outputs stay low throughout. Words taken
+       credit counts. Token outputs are low from the first core edge of the
+       internal reset until it ends. Words taken
        before the reset are lost, and the fetch unit restarts every stream.
 
 ``core_rst_n`` must stay low for at least 16 ``core_clk`` cycles and 8

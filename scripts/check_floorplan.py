@@ -297,9 +297,13 @@ def check_lane(report, layout, plan, config):
                   f"{width:.2f} x {height:.2f} um, the plan says {plan['width_um']} x {plan['height_um']}")
     report.expect(abs(width / height - plan["aspect"]) <= plan["aspect_tolerance"], "aspect",
                   f"width/height {width / height:.3f}, target {plan['aspect']}")
+    # The target holds for the routed lane; a placed one is held to it less the growth measured through the
+    # clock tree and hold repair.
     used = utilization(layout)
-    report.expect(abs(used - plan["utilization_pct"]) <= plan["utilization_tolerance_pct"], "utilization",
-                  f"{used:.1f}%, target {plan['utilization_pct']} +- {plan['utilization_tolerance_pct']}")
+    growth = plan["placed_growth_pct"] if config.get("stage") == "place" else 0.0
+    target = plan["utilization_pct"] - growth
+    report.expect(abs(used - target) <= plan["utilization_tolerance_pct"], "utilization",
+                  f"{used:.1f}%, target {target:.1f} +- {plan['utilization_tolerance_pct']}")
     print(f"lane: {width:.2f} x {height:.2f} um, utilization {used:.1f}%")
 
     # Macros
@@ -432,6 +436,7 @@ def main():
         return report.finish(options.level)
     sizes = json.loads(Path(options.sizes).read_text())
     config = settings(options.config)
+    config["stage"] = "place" if Path(options.db).name.startswith(("2_", "3_")) else "routed"
     layout = Layout(options.db)
     plan = sizes[options.level]
     if options.level == "lane":

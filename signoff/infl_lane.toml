@@ -28,3 +28,75 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after global placement"
+
+# Port budgets of the partition, from the top's allocation of the core cycle (specification, Timing budget).
+# Every input is driven by a top-level or neighbouring lane's buffer, and every output drives one pin.
+[[timing.port]]
+name = "link_in_*"
+input_ns = [0.04, 0.735]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "fill_in_*"
+input_ns = [0.04, 0.735]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "link_out_*"
+output_ns = [0.0, 0.15]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "fill_out_*"
+output_ns = [0.0, 0.15]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "stat_*"
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "tok_*"
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.04, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "lane_id*"
+input_ns = [0.04, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3

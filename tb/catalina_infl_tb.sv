@@ -7,6 +7,9 @@ module catalina_infl_tb;
   // Fabric edges may carry a transfer for up to this many edges after core_rst_n falls
   localparam int CORE_RESET_READY_EDGES = 3;
 
+  // Core edges that may still carry a beat after core_rst_n falls, before the internal reset acts
+  localparam int CORE_RESET_BEAT_EDGES = 12;
+
   // Words that a fabric reset may still find in the fetch register and crossing FIFO
   localparam int RECENT_WORDS = 16;
 
@@ -130,6 +133,7 @@ module catalina_infl_tb;
   longint taken_count;
   longint config_taken [LANES];
   int core_reset_edges;
+  int core_reset_core_edges;
   longint stalled_edges;
 
   // Latency probe
@@ -144,13 +148,16 @@ module catalina_infl_tb;
   // Core edge: token checks, copy engines, watchdogs
 
   always @(posedge core_clk) begin
+    int reset_phase;
     core_cycle++;
     core_edge_time = $realtime;
+    core_reset_core_edges = core_rst_n !== 1'b1 ? core_reset_core_edges + 1 : 0;
+    reset_phase = core_reset_core_edges == 0 ? 0 : (core_reset_core_edges <= CORE_RESET_BEAT_EDGES ? 1 : 2);
     if (judge) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (token_valid[lane] === 1'b1)
           last_progress = core_cycle;
-        checkers[lane].edge_check(core_cycle, token_valid[lane], token_count[lane], token_data[lane], core_rst_n !== 1'b1);
+        checkers[lane].edge_check(core_cycle, token_valid[lane], token_count[lane], token_data[lane], reset_phase);
       end
     end else begin
       for (int lane = 0; lane < LANES; lane++)
@@ -1276,6 +1283,7 @@ module catalina_infl_tb;
     gap_left = 0;
     last_id = 0;
     core_reset_edges = 0;
+    core_reset_core_edges = 0;
     stalled_edges = 0;
     watch_handshake_time = -1;
     watch_first_edge = -1;

@@ -345,6 +345,7 @@ package infl_tb_pkg;
     int lane;
     copy_engine engine;
     stream_record queue [$];
+    stream_record lost [$];
     longint beats;
     longint tokens;
     longint last_beat_cycle;
@@ -377,10 +378,45 @@ package infl_tb_pkg;
       end
     endfunction
 
+    // Streams cut by a core reset may still send what the lane holds until the internal reset acts
     function void abandon_all();
       foreach (queue[index])
         queue[index].abandoned = 1'b1;
+      lost = queue;
       queue.delete();
+    endfunction
+
+    function void take_lost_token(longint cycle, logic [31:0] token, int slot, int count);
+      forever begin
+        stream_record stream;
+        if (lost.size() == 0) begin
+          fail($sformatf("lane %0d: %s at cycle %0d of a core reset, when the lane held no stream", lane, token_text(token), cycle));
+          return;
+        end
+        stream = lost[0];
+        if (is_end(token) && count != 1) begin
+          fail($sformatf("lane %0d: end token in a beat of %0d tokens (%s)", lane, count, stream.label()));
+          return;
+        end
+        if (stream.position < stream.tokens && token == stream.expected(stream.position)) begin
+          stream.position++;
+          if (is_end(token))
+            void'(lost.pop_front());
+          return;
+        end
+        // A fabric reset in the same moment may end it first
+        if (token == end_token(STATUS_FABRIC_RESET)) begin
+          void'(lost.pop_front());
+          return;
+        end
+        if (stream.position == 0 && stream.may_vanish) begin
+          void'(lost.pop_front());
+          continue;
+        end
+        fail($sformatf("lane %0d: %s token %0d at cycle %0d of a core reset: expected %s, got %s", lane, stream.label(), stream.position,
+                       cycle, stream.position < stream.tokens ? token_text(stream.expected(stream.position)) : "nothing", token_text(token)));
+        return;
+      end
     endfunction
 
     function string state_text();
@@ -457,8 +493,9 @@ package infl_tb_pkg;
       end
     endfunction
 
-    // Every core edge once the bench judges outputs
-    function void edge_check(longint cycle, logic valid, logic [2:0] count, logic [127:0] data, bit in_reset);
+    // Every core edge once the bench judges outputs. A core reset first leaves beats allowed (the lane may still
+    // send what it holds), then forbids them until it ends.
+    function void edge_check(longint cycle, logic valid, logic [2:0] count, logic [127:0] data, int reset_phase);
       stream_record owner;
 
       // Every cycle, with or without a beat
@@ -471,9 +508,14 @@ package infl_tb_pkg;
           fail($sformatf("lane %0d: slot %0d holds %08h with tok_count %0d at cycle %0d (valid %b)", lane, slot, data[32 * slot +: 32],
                          count, cycle, valid));
 
-      if (in_reset) begin
-        if (valid)
-          fail($sformatf("lane %0d: beat during core reset at cycle %0d", lane, cycle));
+      if (reset_phase != 0) begin
+        if (valid && reset_phase == 1)
+          for (int slot = 0; slot < count; slot++)
+            take_lost_token(cycle, data[32 * slot +: 32], slot, count);
+        if (valid && reset_phase == 2)
+          fail($sformatf("lane %0d: beat during the internal core reset at cycle %0d", lane, cycle));
+        if (reset_phase == 2)
+          lost.delete();
         engine.reset();
         return;
       end

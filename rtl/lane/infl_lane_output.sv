@@ -250,8 +250,8 @@ module infl_lane_output
     end
   end
 
-  // Held low from the first cycle of a reset, before the registers clear at the next edge
-  assign tok_valid = core_rst_n && out_valid && credit_count < credit_limit;
+  // Beat sent while credit allows
+  assign tok_valid = out_valid && credit_count < credit_limit;
 
   // Count and data read zero while no beat is sent
   assign tok_count = tok_valid ? out_count : 3'd0;

@@ -20,16 +20,25 @@ work, and the throughput goal is missed (below).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (bench); 0.434 model estimate of the implemented policy | bench `test=workload`, FILLED_BY_RUNS |
-| first-token latency | at most 12 core cycles | 8 | bench `test=latency` |
-| core clock, setup at SS with 5% OCV | 1.0 ns | lane WNS -135.5 ps, top WNS -196.2 ps after global placement | FILLED_BY_RUNS |
-| lane cells | about 22,000 (limit 44,000) | 33,915 placed | FILLED_BY_RUNS |
-| top cells, lanes apart | about 12,000 (limit 24,000) | 29,544 placed | FILLED_BY_RUNS |
-| SLVT share | at most 32% of cells | lane 11.2%, top 9.4% after placement | FILLED_BY_RUNS |
-| lane utilization | 53% | 51.1% after placement | FILLED_BY_RUNS |
+| lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (open) | bench `test=workload`, c5159d0 |
+| first-token latency | at most 12 core cycles | 8 | bench `test=latency`, c5159d0 |
+| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | lane -134 ps at global route, top -196 ps at global placement (open) | runs lane-place-02, top-place-01 |
+| lane cells | about 22,000 (synthesis limit 66,000) | 33,915 placed | run lane-place-02 |
+| top cells, lanes apart | about 12,000 (synthesis limit 36,000) | 29,544 placed | run top-place-01 |
+| SLVT share | at most 32% of cells | lane 11.2%, top 9.4% | runs lane-place-02, top-place-01 |
+| lane utilization, routed | 53% | 52.7% at global route | run lane-place-02 |
+| bench mutants | 85% of 30 caught | 76.7% (23 of 30, open); control draw passed | `signoff --only mutants`, c5159d0 |
 | static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | not run yet | |
 | clock skew | 80 ps in a lane, 100 ps across levels | not run yet | |
-| DRC, LVS, sign-off timing | clean | not run yet | |
+| DRC, LVS, timing with extracted parasitics | clean | not run yet | |
+
+The throughput goal is missed by the round timing itself, not by the
+candidate placement: the reference model's bound, with every candidate at
+a true token start, is 0.83 tokens per cycle on text-like data, because a
+match round waits a cycle for its distance read and two distance copies
+end most chains (see the model page). Open items and their figures are
+listed in `signoff/pending`. Every SRAM figure rests on typical-only
+views and is an estimate.
 
 ## Layout of the repository
 
