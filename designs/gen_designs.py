@@ -52,7 +52,7 @@ top_design = {
     },
     "spec": "doc/specification.rst",
     "model": "model/inflate.py",
-    "macros": macros + ["fakeram_256x128"],
+    "macros": macros + ["fakeram_256x128", "infl_lane"],
     "platform": "asap7",
     "flow": {"config": "flow/top/config.mk", "sdc": ["flow/top/func.sdc"]},
     "goal": {"figure": "bench_tokens_per_cycle", "claimed": None},

@@ -90,21 +90,26 @@ their records in ``runs/``.
        buffer, which sign-off's electrical check requires.
      - high
      - A south strip of eight top-level rows inside the core.
-     - floorplan check in CI, top-level electrical check
+     - ``scripts/check_floorplan.py top`` on the placed top (run
+       top-place-01, passed); the top-level electrical check is not run
+       yet
    * - DR-11
      - A chain built link after link in the table-read cycle was about 1.0
        ns, 400 ps over.
      - medium
      - Total lengths stored in the entry, all-pairs end/start compare with
        pointer doubling, SLVT first in this cycle.
-     - placed timing at SS in ``runs/``, the SLVT share script
+     - placed timing at SS in ``runs/`` (lane-place-02: the table-read
+       cycle is still 123 ps over); SLVT share 11.2% from the flow's
+       figures
    * - DR-12
      - A lane sized from synthesized area came to 54 to 55% before hold
        buffers.
      - medium
      - The lane is sized from routed content, and its outline is fixed at
        RTL freeze from measured growth.
-     - the utilization script on the routed lane
+     - ``scripts/check_floorplan.py lane`` in CI; 52.7% at global route
+       in lane-place-02
    * - DR-13
      - 270 near-equally used symbols gave 28 codes of 9 bits, and each cost
        3 idle cycles, capping throughput at 1.87.
@@ -125,7 +130,8 @@ their records in ``runs/``.
      - high
      - One 50 um grid with VDD and VSS alternating; the bump map script
        writes it from the outline.
-     - the top's IR run with the bump map as feed points
+     - ``flow/top/bumps.py`` writes the map; the top's IR run is not run
+       yet
    * - R2-3
      - A stream with an invalid code in word 100 of 10,000 stopped
        retirement, filled its buffer and blocked the fetch port for every
