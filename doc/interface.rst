@@ -339,6 +339,15 @@ both domains have seen both resets end.
        internal reset until it ends. Words taken
        before the reset are lost, and the fetch unit restarts every stream.
 
+Bounds of the handshakes above: ``fetch_ready`` falls within 3
+``fabric_clk`` edges after ``core_rst_n`` falls, and token beats may still
+leave for up to 12 ``core_clk`` edges after it, until the internal reset
+acts. A fabric reset loses at most the words in the fetch register and the
+8-entry FIFO. A stream that has already sent its end token and is still
+discarding its words gets no second token. Where a fabric reset cuts a
+disabled stream, or a stream whose only words were still in the crossing
+FIFO, the outcome is free: no token or one ``FABRIC_RESET`` token.
+
 ``core_rst_n`` must stay low for at least 16 ``core_clk`` cycles and 8
 ``fabric_clk`` cycles, and ``fabric_rst_n`` for at least 8 ``fabric_clk``
 cycles and 16 ``core_clk`` cycles. Both clocks must run during either

@@ -68,7 +68,10 @@ Checks in every run
    * - A beat arrives only while the copy engine holds fewer beats than the
        stream's credit limit
      - Credits
-   * - No beat while ``core_rst_n`` is low, and no token output unknown
+   * - No token output unknown. After ``core_rst_n`` falls, beats of the
+       streams that the lane held may still leave until the internal reset
+       acts, and they are checked as their continuation. From the 13th core
+       edge until ``core_rst_n`` rises no beat may leave.
      - Resets
    * - ``fetch_ready`` is low at every ``fabric_clk`` edge while
        ``fabric_rst_n`` is low, and from the fourth edge after
@@ -271,11 +274,14 @@ holds the slots above ``tokN_count`` at zero in cycles without a beat too,
 so that a fault in the output register shows even while the lane waits for
 credit.
 
-The bench also needs three numbers that the specification does not give:
+The bench also needs four numbers that the specification does not give:
 
 * ``fetch_ready`` may still take a word at the first three ``fabric_clk``
   edges after ``core_rst_n`` falls (two synchronizer stages and the
   register that drops it).
+* A beat may still leave at the first 12 core edges after ``core_rst_n``
+  falls, before the internal reset acts. The handshake through the fabric
+  domain takes about seven, and the minimum reset length is 16.
 * A fabric reset may lose only the last 16 words taken (the fetch register,
   the 8-entry FIFO and margin). A stream whose first word is older must
   return its ``FABRIC_RESET`` token.
