@@ -304,3 +304,30 @@ files under ``tb/``::
 
 ``+cases=DIR`` reads the cases from another folder and ``+errors=N`` lets a
 run go on to its Nth error.
+
+Known misses
+------------
+
+``signoff run signoff/catalina_infl.toml --only mutants`` caught 23 of the
+30 mutants drawn over all modules (76.7%, against 85%), and the draw of 20
+in control logic passed. These seven survived and each needs a sharper
+check:
+
+* ``infl_stream.sv``: a bit of ``queue_count`` stuck in the end-pointer
+  load of stream 3, which only a fourth queued stream on one ID reaches.
+* ``infl_lane_distance.sv``: bit 1 of the long distance index stuck at 0.
+* ``infl_lane_candidate.sv``: a constant bit of the overflow successor
+  mask inverted.
+* ``infl_lane.sv``: the distance-table compare of the likely distance total
+  inverted, which changes only the candidate placement, so only cycle
+  counts can show it.
+* ``infl_builder_offsets.sv``: ``entries_done`` stuck at 1, which also
+  changes only the candidate offsets.
+* ``infl_side_read.sv``: the stream compare of the side read stuck at 1.
+* ``infl_lane_tables.sv``: the read enable of a table copy stuck at 1,
+  which only costs power.
+
+The three that change only cycle counts or power need a check on cycles:
+the bench could hold each lane's workload cycles to the model's count.
+A fabric reset that hits a stream while it discards its words after an
+error is not tested.
