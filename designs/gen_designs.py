@@ -77,7 +77,7 @@ lane_design = {
     },
     "spec": "doc/specification.rst",
     "model": "model/lane_model.py",
-    "macros": macros,
+    "macros": macros + ["fakeram_256x128"],
     "platform": "asap7",
     "flow": {"config": "flow/lane/config.mk", "sdc": ["flow/lane/func.sdc"]},
     "goal": {"figure": "bench_tokens_per_cycle", "claimed": None},

@@ -23,6 +23,11 @@ model = ["rtl/models/fakeram_256x64.v"]
 name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.v"]
 
+# The top's input buffers, for the bench that tests the lane where it stands
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
