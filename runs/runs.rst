@@ -46,6 +46,42 @@ the standard-cell area without taps and fill.
      - 33,915
      - 4,257
      - 52.7%
+   * - lane-route-01
+     - lane
+     - working tree of 05:50
+     - detailed route
+     - -173.9
+     - -25.0
+     - 17
+     - 0
+     - 0
+     - 39,206
+     - not recorded
+     - 53.1%
+   * - lane-route-02
+     - lane
+     - working tree of 07:20, BUFx6f port buffers
+     - detailed route
+     - -136.3
+     - -21.9
+     - 19
+     - 0
+     - 0
+     - 36,832
+     - not recorded
+     - 52.7%
+   * - lane-place-03
+     - lane
+     - 4e765d5 (CI run on a clean clone)
+     - global placement
+     - -74.5
+     - -8.4
+     - -5.1
+     - not routed
+     - not routed
+     - 33,338
+     - 4,212
+     - 50.8%
    * - top-place-01
      - top
      - working tree of 07:25, before e6afebb
@@ -58,6 +94,18 @@ the standard-cell area without taps and fill.
      - 29,544
      - 4,889
      - 77.3% with the lanes as macros
+   * - top-cts-01
+     - top
+     - working tree of about 08:50
+     - clock tree, stopped
+     - -219
+     - -9.5
+     - -121 (repair stalled)
+     - not routed
+     - not routed
+     - 30,841 before hold buffers
+     - not recorded
+     - not recorded
 
 Records
 -------
@@ -114,8 +162,48 @@ estimate of 12,000 and over the cell limit of 24,000 of the top's
 configuration, which the size check applies with a factor of 1.5 to the
 synthesized netlist.
 
+lane-route-01 and lane-route-02
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane went through clock tree, routing, GDS and its abstract on two
+earlier RTL states, with no router DRC markers and hold at +17 to +19 ps.
+The routed WNS was -136 ps on the second, on the same table-read cycle
+(``u_decoder.match_code_view`` -136 ps, distance SRAM address -120 ps) and
+on ``u_decoder.position`` to ``u_decoder.view`` (-89 ps). Register clock
+arrivals spread over 76 ps among flip-flops, and over 96 ps with the SRAM
+clock pins, which is over the 80 ps skew target: the hook hangs each SRAM
+clock pin on the nearest register's leaf net, which makes the SRAMs up to
+20 ps later than the latest flip-flop, exactly on the SRAM-launched worst
+paths. The full lane flow took 86 minutes on 8 threads, 55 to 63 of them
+in detailed routing. The top placement used these views.
+
+lane-place-03
+~~~~~~~~~~~~~
+
+The landing checks placed the lane from a clean clone at commit 4e765d5 in
+616 s. With the reworked output stage and the candidate offsets, WNS at
+placement is -74.5 ps, on the literal/length SRAM output into both
+distance SRAM addresses (32 endpoints) and into ``match_code_view`` (-68.5
+ps). SLVT is 18.3% of cells. Utilization fell to 50.8% as the RTL shrank,
+so the outline in ``flow/sizes.json`` is to be derived again at RTL freeze
+(about 119.7 x 149.6 um fits it).
+
+top-cts-01
+~~~~~~~~~~
+
+The top's clock tree step stopped in hold repair at -121 ps, on paths
+between entries of the builder's rank table (``g_entry[11]`` to
+``g_entry[154]``, ``value[7]/SI``), after about 4,800 hold buffers. The
+table has one clock gate per entry, so the likely cause is skew between
+the gated branches, and the scan path between neighbouring entries has no
+logic to absorb it. The run was stopped after 50 minutes. The worst setup
+path runs from an input buffer's output through the stream select to lane
+3's link register: about 320 ps to lane 0's west edge, where the budget
+leaves 210 ps after the SRAM output, then 162 to 171 ps in each lane, whose
+views were written with the smaller port buffers.
+
 Not run yet
 -----------
 
-Clock tree, detailed routing, GDS and the full sign-off at either level,
-and therefore DRC, LVS, IR drop, power and the clock skew figures.
+The top's routing and GDS, and the full sign-off at either level, and
+therefore sign-off DRC and LVS, IR drop, power and the clock skew figures.

@@ -38,7 +38,7 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
-# While the RTL misses the period by a fifth, setup repair works on the worst tenth of the failing
+# While the RTL misses the period, setup repair works on the worst tenth of the failing
 # endpoints only. Over all of them, it gained under 30 ps in its first 1,300 moves.
 export TNS_END_PERCENT = 10
 export SKIP_LAST_GASP = 1

@@ -44,7 +44,7 @@ foreach pair {0 1} {
 
 # Keep-outs
 # The tapcell step cuts rows for the halo on every side. The pin side of each buffer gets a wider hard
-# blockage, so that its 266 pins on M4 can escape.
+# blockage, so that its 267 pins on M4 can escape.
 set pin_side [expr {round([size top pin_side_halo_um] * $dbu)}]
 foreach name $buffers {
   set inst [$block findInst $name]

@@ -13,23 +13,24 @@ holds 36 SRAM macros.
 ![Top level after global placement: the top region with its four input buffers at the west end, then lanes 0 to 3](runs/pictures/top_place.png)
 
 **Status: not signed off.** Both levels are synthesized at full size and
-placed. Routing, the full sign-off runs and the IR analysis are the next
+placed, and the lane has been routed to GDS on earlier RTL. The top's clock
+tree, routing, the full sign-off runs and the IR analysis are the next
 work, and the throughput goal is missed (below).
 
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (open) | bench `test=workload`, c5159d0 |
-| first-token latency | at most 12 core cycles | 8 | bench `test=latency`, c5159d0 |
-| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | lane -134 ps at global route, top -196 ps at global placement (open) | runs lane-place-02, top-place-01 |
-| lane cells | about 22,000 (synthesis limit 66,000) | 33,915 placed | run lane-place-02 |
+| lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (open) | bench `test=workload`, 4e765d5 |
+| first-token latency | at most 12 core cycles | 8 | bench `test=latency`, 4e765d5 |
+| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | lane -74.5 ps after placement (-136.3 ps routed on earlier RTL), top -196 ps after placement (open) | runs lane-place-03, lane-route-02, top-place-01 |
+| lane cells | about 22,000 (synthesis limit 66,000) | 33,338 placed | run lane-place-03 |
 | top cells, lanes apart | about 12,000 (synthesis limit 36,000) | 29,544 placed | run top-place-01 |
-| SLVT share | at most 32% of cells | lane 11.2%, top 9.4% | runs lane-place-02, top-place-01 |
-| lane utilization, routed | 53% | 52.7% at global route | run lane-place-02 |
+| SLVT share | at most 32% of cells | lane 18.3% placed, 23.7% routed; top 9.4% | runs lane-place-03, lane-route-02, top-place-01 |
+| lane utilization, routed | 53% | 52.7% routed on earlier RTL, 50.8% placed now | runs lane-route-02, lane-place-03 |
 | bench mutants | 85% of 30 caught | 76.7% (23 of 30, open); control draw passed | `signoff --only mutants`, c5159d0 |
 | static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | not run yet | |
-| clock skew | 80 ps in a lane, 100 ps across levels | not run yet | |
+| clock skew | 80 ps in a lane, 100 ps across levels | 96 ps in the routed lane with its SRAM clock pins, 76 ps among its flip-flops (open); top not built | run lane-route-02 |
 | DRC, LVS, timing with extracted parasitics | clean | not run yet | |
 
 The throughput goal is missed by the round timing itself, not by the
