@@ -8,9 +8,9 @@ state behind them, in enough detail to verify the block from. The lane
 partition's ports are given too, because the lane is hardened on its own
 and the top drives it over fixed buses.
 
-The design parameter ``CANDIDATES`` (default 6, accepted 4 to 8) sets the
-number of token slots per beat, ``SLOTS = min(CANDIDATES - 1, 4)``. At the
-default a beat carries up to four tokens.
+The design parameter ``CANDIDATES`` (4, accepted 4 to 8) sets the number
+of token slots per beat, ``SLOTS = min(CANDIDATES - 1, 4)``. At 4 a beat
+carries up to three tokens, and slot 3 (bits 127:96) is always zero.
 
 Top-level ports
 ---------------

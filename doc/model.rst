@@ -142,8 +142,8 @@ Lane cycle model
 The model decodes each measured block from its data start through the table
 images, as the lane does, and counts cycles. A link is what one
 literal/length entry decodes: a pair, a literal, the end code, or a match
-together with its distance code and extra bits. Each round reads six
-literal/length copies at candidate positions in the 64-bit window from the
+together with its distance code and extra bits. Each round reads one
+literal/length copy per candidate at candidate positions in the 64-bit window from the
 round's base, and the chain builder joins links whose end is another
 candidate. A distance entry is read one cycle after the literal/length
 entry, by two copies, so a round holds at most two matches. Throughput is
@@ -228,6 +228,51 @@ The lowest workload block under (c) is in ``workload2`` at 0.471, and the
 lowest lane is ``workload2`` at 0.474. Under (d) the lowest block reads
 0.434. All figures are model estimates.
 
+The study above was made at the planned six candidates. The lane is built
+with four (see the specification, Candidate count), and the same study at
+four gives the figures below (``python3 model/lane_model.py`` with
+``CANDIDATES = 4`` in ``model/placement.py``, which is the committed value).
+
+.. list-table:: Tokens per cycle at four candidates against six
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - data class
+     - (d) at 4
+     - (d) at 6
+     - bound at 4
+     - bound at 6
+   * - text-like
+     - 0.441
+     - 0.443
+     - 0.817
+     - 0.826
+   * - binary-like
+     - 0.590
+     - 0.620
+     - 1.320
+     - 1.602
+   * - short-code virus
+     - 1.003
+     - 1.666
+     - 2.993
+     - 3.990
+   * - flat codes
+     - 1.232
+     - 1.521
+     - 1.837
+     - 2.659
+   * - long codes
+     - 0.383
+     - 0.393
+     - 0.425
+     - 0.436
+
+On the workload the lowest block under (d) reads 0.433 at four candidates
+against 0.434 at six, because text-like chains end at the first match
+whatever the count. Short codes lose most, since a beat then holds three
+tokens.
+
 Chosen policy
 -------------
 
@@ -245,7 +290,7 @@ multiply-adds per block. Against (c), (d) gives up 8% on text-like data,
 The cycle table below is that of (c). The lane differs from it in a few
 places that the model's round simulation showed to cost nothing on the
 workload (0.475 to 0.478 on text): it has no ``R+1`` beat, so a chain stops
-at 4 tokens, the first distance copy reads only at candidate 0 or its
+at one beat of ``SLOTS`` tokens, the first distance copy reads only at candidate 0 or its
 successor, and after the first match the chain takes at most one more
 link. A literal/length code of 11 bits or more takes 2 extra cycles
 instead of 3, and a distance code over 8 bits also takes 2 extra cycles,
@@ -263,9 +308,10 @@ one round is ``A`` of the next.
    * - cycle
      - action
    * - ``A``
-     - The resolver sets the exact position ``P``. The six addresses are the
-       8 window bits at ``P`` and at ``P`` plus the block's five offsets, and
-       they are registered into the six literal/length copies.
+     - The resolver sets the exact position ``P``. The ``CANDIDATES``
+       addresses are the 8 window bits at ``P`` and at ``P`` plus the first
+       ``CANDIDATES`` - 1 of the block's five offsets, and they are
+       registered into the literal/length copies.
    * - ``A+1``
      - Each entry is decoded. The chain is built from candidate 0, and the
        two distance addresses are chosen and registered.
@@ -283,8 +329,8 @@ The chain starts with the link at ``P`` and takes the next link while that
 link starts at a candidate. It stops before a link that would make more
 than 8 tokens, before a link with a bit past ``P + 63`` (code, extra bits,
 distance code and the 8-, 10- or 15-bit index alike), before a match whose
-distance code is not read, before a code of 11 bits or more, after six
-links and after the end code. A pair counts as two tokens, and a pair may
+distance code is not read, before a code of 11 bits or more, after
+``CANDIDATES`` links and after the end code. A pair counts as two tokens, and a pair may
 be split across the two beats.
 
 Copy 0 reads the distance code of the first match reached from ``P``
@@ -341,8 +387,10 @@ Shortfall against 2.0
 ---------------------
 
 The goal of 2.0 tokens per cycle is not met on the workload, and it stays
-open with 0.474 for the lowest lane under (c) and 0.434 under (d). Placement alone cannot close it, since
-even the bound reaches only 0.83 on text-like and 1.60 on binary-like data.
+open with 0.474 for the lowest lane under (c) and 0.434 under (d) at six
+candidates, and 0.433 under (d) at the four that the lane has. Placement
+alone cannot close it, since even the bound reaches only 0.83 on text-like
+and 1.60 on binary-like data.
 
 On text-like data 78% of the tokens are matches, so 86% of the rounds wait
 for a distance read and take three cycles. Chains average 1.4 tokens,

@@ -7,7 +7,7 @@ unit on its north edge and four copy engines on its south edge. The top level
 receives 128-bit words on the fabric clock, keeps each stream in its own input
 buffer, parses block headers in one shared table builder and loads the
 Huffman tables into four identical lane partitions. Each lane turns one
-stream into literal and match tokens, up to four per beat, on a credit-based
+stream into literal and match tokens, up to three per beat, on a credit-based
 port to its copy engine. The ports, formats and behaviour seen from outside
 are given in the interface page, which is part of this specification.
 
@@ -53,13 +53,14 @@ Memories
    * - literal/length table copy (lane)
      - ``fakeram_256x64``
      - 16.72 x 42.0
-     - ``CANDIDATES`` per lane (6)
+     - ``CANDIDATES`` per lane (4)
    * - distance table copy (lane)
      - ``fakeram7_256x32``
      - 8.36 x 42.0
      - 2 per lane
 
-That is 4 + 4 x (6 + 2) = 36 macros at the planned candidate count. The
+That is 4 + 4 x (4 + 2) = 28 macros at the candidate count of 4, and it
+would be 36 at the planned 6 (see Candidate count below). The
 kit's simulation models OR a write into the old word, so the project keeps
 its own models under ``rtl/models/`` and names them to sign-off. The macros'
 Liberty views are typical only, so every figure that depends on SRAM timing
@@ -186,6 +187,20 @@ literal/length codes of 11 bits or more go through the long-code unit.
 The candidate placement policy, its cycle-by-cycle behaviour and the
 throughput it reaches on each data class are given in the model page.
 
+Candidate count
+~~~~~~~~~~~~~~~
+
+``CANDIDATES`` may be 4 to 8, and the plan named 6. The lane is built with
+4, the count whose size comes nearest the estimate of 22,000 cells a lane.
+At 6 the lane synthesized to 32,867 cells and placed at 33,338; at 4 it
+synthesizes to 24,758. At 5 it would sit between the two, and above 6 it
+only grows. The model puts the cost on the workload at under 1% (0.441
+against 0.443 tokens per cycle on text-like data under the lane's policy),
+because text-like chains end at their first match long before the
+candidates run out. The short-code virus loses most, 1.00 against 1.67,
+since a beat then carries three tokens. The lane has 4 literal/length copies
+and 2 distance copies, and the block 28 macros.
+
 Throughput is defined per lane as tokens emitted per core cycle from a
 dynamic block's first token to its last, with its tables loaded, credits
 returned without delay and input never empty. The goal is 2.0 on the
@@ -267,17 +282,20 @@ lane pin cannot serve. The four lanes fill the height between the strips in
 one row, with 6 um channels between them. The top region is at the west
 end, next to lane 0 and the scan pins.
 
-The lane is sized from its routed content. The first numbers are about
-3,000 um2 of synthesized cells, which grow 16 to 24% through scan, hold
-repair (about five buffers on each SRAM input) and routing, and 4,915 um2
-of SRAM, so about 8,900 um2 at 53% utilization needs 16,700 um2, about 116
-um wide by 145 um high at a width of 0.8 of the height. With the top region
-of about 130 by 155 um for 5,616 um2 of input buffers and about 2,800 um2 of
-cells, the die is about 160 by 640 um. The flow recomputes these numbers
-from the first synthesis, and the runs record the measured ones.
+The lane is sized from its content. At four candidates synthesis gives
+2,831 um2 of cells, which grew 13% to placement at six candidates, and
+3,511 um2 of SRAM, so about 6,700 um2 placed at the placed target of
+51.3% (53% routed, less the growth through the clock tree and hold repair)
+needs a core of about 13,100 um2. At a width of 0.8 of the height on the
+row and site grid the lane is 104.328 by 130.41 um (``flow/sizes.json``).
+The strips and the 6 um channels then give a die of 585.36 by 146.34 um,
+and a top region of about 140 by 130 um for the 5,616 um2 of input buffers
+and about 4,900 um2 of top-level cells. The outline is fixed at RTL freeze
+from the routed lane's measured growth, and the runs record the measured
+figures.
 
-In each lane the six literal/length copies stand in two columns of three
-along the west and east edges, mirrored so that their pins face the lane's
+In each lane the literal/length copies stand in two columns, two in each at
+four candidates, along the west and east edges, mirrored so that their pins face the lane's
 centre. The two distance copies stand back to back in the centre near the
 south edge. The word FIFO and candidate generator sit in the north centre,
 the decode logic on the pin side of each macro, the chain builder and

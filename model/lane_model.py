@@ -14,7 +14,7 @@ import placement
 from placement import CANDIDATES, PLACEMENT_LIMIT
 
 WINDOW_BITS = 64
-BEAT_TOKENS = 4
+BEAT_TOKENS = min(CANDIDATES - 1, 4)
 DIST_COPIES = 2
 LONG_CODE_CYCLES = 3
 

@@ -4,7 +4,7 @@ import collections
 
 from deflate import DIST_EXTRA, END_OF_BLOCK, litlen_extra
 
-CANDIDATES = 6
+CANDIDATES = 4
 PLACEMENT_LIMIT = 56
 ONE = 1 << 16
 

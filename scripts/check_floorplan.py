@@ -22,6 +22,15 @@ DESIGNS = {"lane": "infl_lane", "top": "catalina_infl"}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
+def candidates():
+    """The candidate count, which sets the literal/length copies of a lane."""
+    package = Path("rtl/common/infl_pkg.sv").read_text()
+    found = re.search(r"localparam int CANDIDATES = (\d+);", package)
+    if not found:
+        sys.exit("check_floorplan: no CANDIDATES in rtl/common/infl_pkg.sv")
+    return int(found.group(1))
+
+
 def arguments():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("level", choices=DESIGNS)
@@ -309,8 +318,9 @@ def check_lane(report, layout, plan, config):
     # Macros
     literal = layout.macros("fakeram_256x64")
     distance = layout.macros("fakeram7_256x32")
-    report.expect(len(literal) == 6 and len(distance) == 2, "macros",
-                  f"{len(literal)} fakeram_256x64 and {len(distance)} fakeram7_256x32, expected 6 and 2")
+    copies = candidates()
+    report.expect(len(literal) == copies and len(distance) == 2, "macros",
+                  f"{len(literal)} fakeram_256x64 and {len(distance)} fakeram7_256x32, expected {copies} and 2")
     centre = (core[0] + core[2]) / 2
     for inst in literal + distance:
         report.expect(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"), f"macro {inst.getName()}",
@@ -335,7 +345,9 @@ def check_lane(report, layout, plan, config):
     for inst in literal:
         box = layout.box(inst)
         columns.setdefault(round(box[0], 1), []).append(box)
-    report.expect(sorted(len(column) for column in columns.values()) == [3, 3], "macros", "not two columns of three")
+    half = copies // 2
+    report.expect(sorted(len(column) for column in columns.values()) == [half, half], "macros",
+                  f"not two columns of {half}")
     check_keepouts(report, layout, literal + distance, plan["halo_um"], plan["pin_side_halo_um"])
 
     # Pins

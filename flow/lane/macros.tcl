@@ -18,8 +18,9 @@ proc instances_of {master_name} {
 
 set literal [instances_of fakeram_256x64]
 set distance [instances_of fakeram7_256x32]
-if {[llength $literal] != 6 || [llength $distance] != 2} {
-  error "expected 6 fakeram_256x64 and 2 fakeram7_256x32, found [llength $literal] and [llength $distance]"
+set copies [llength $literal]
+if {$copies < 4 || $copies % 2 != 0 || [llength $distance] != 2} {
+  error "expected an even number of fakeram_256x64 (4 to 8) and 2 fakeram7_256x32, found $copies and [llength $distance]"
 }
 
 set literal_master [[ord::get_db] findMaster fakeram_256x64]
@@ -28,16 +29,17 @@ set literal_height [expr {[$literal_master getHeight] / double($dbu)}]
 set distance_master [[ord::get_db] findMaster fakeram7_256x32]
 set distance_width [expr {[$distance_master getWidth] / double($dbu)}]
 
-# Literal/length copies, two columns of three
+# Literal/length copies, half in a column on each side edge
 # The kit puts every pin on the macro's west edge, so the west column is mirrored to face east.
 set gap [size lane macro_gap_um]
-set column_height [expr {3 * $literal_height + 2 * $gap}]
+set per_column [expr {$copies / 2}]
+set column_height [expr {$per_column * $literal_height + ($per_column - 1) * $gap}]
 set column_bottom [expr {$core_bottom + ($core_top - $core_bottom - $column_height) / 2}]
 set east_left [expr {$core_right - $literal_width}]
-for {set row 0} {$row < 3} {incr row} {
-  set y [expr {$column_bottom + (2 - $row) * ($literal_height + $gap)}]
+for {set row 0} {$row < $per_column} {incr row} {
+  set y [expr {$column_bottom + ($per_column - 1 - $row) * ($literal_height + $gap)}]
   place_macro -macro_name [lindex $literal $row] -location [list $core_left $y] -orientation MY
-  place_macro -macro_name [lindex $literal [expr {$row + 3}]] -location [list $east_left $y] -orientation R0
+  place_macro -macro_name [lindex $literal [expr {$row + $per_column}]] -location [list $east_left $y] -orientation R0
 }
 
 # Distance copies, back to back in the middle near the south edge

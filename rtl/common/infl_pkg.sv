@@ -2,7 +2,7 @@
 package infl_pkg;
 
   // Sizing
-  localparam int CANDIDATES = 6;
+  localparam int CANDIDATES = 4;
   localparam int SLOTS = (CANDIDATES - 1 < 4) ? CANDIDATES - 1 : 4;
   localparam int STREAMS = 4;
 
