@@ -47,6 +47,21 @@ module catalina_infl (
 
   import infl_pkg::*;
 
+  // Token bits that can be set: the kind and bits 24:0 in the low SLOTS slots. The end-of-stream
+  // token travels alone in slot 0, so the upper kind bit of every other slot stays low.
+  function automatic logic [127:0] beat_fields();
+    logic [127:0] fields;
+    fields = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      fields[32 * slot +: 25] = '1;
+      fields[32 * slot + 30] = 1'b1;
+    end
+    fields[31] = 1'b1;
+    return fields;
+  endfunction
+
+  localparam logic [127:0] BEAT_FIELDS = beat_fields();
+
   // Resets
   logic core_reset_n;
   logic core_request_n;
@@ -470,8 +485,9 @@ module catalina_infl (
       end
     end
 
+    // A lane reports statuses up to 7; the fabric reset's status 8 comes from the top alone
     always_ff @(posedge core_clk) begin
-      stat_error[n] <= lane_error[n];
+      stat_error[n] <= {1'b0, lane_error[n][2:0]};
       stat_offset[n] <= lane_offset[n];
     end
   end
@@ -632,21 +648,23 @@ module catalina_infl (
   assign scan_out[19:16] = 4'd0;
 
   // Token ports, held low from the start of a core reset
+  // Bits that the token format keeps at zero are tied here rather than taken from the lane,
+  // whose timing views have no arc for a constant pin.
   assign tok0_valid = lane_tok_valid[0] & core_request_n;
   assign tok0_count = lane_tok_count[0];
-  assign tok0_data = lane_tok_data[0];
+  assign tok0_data = lane_tok_data[0] & BEAT_FIELDS;
   assign lane_tok_credit[0] = tok0_credit;
   assign tok1_valid = lane_tok_valid[1] & core_request_n;
   assign tok1_count = lane_tok_count[1];
-  assign tok1_data = lane_tok_data[1];
+  assign tok1_data = lane_tok_data[1] & BEAT_FIELDS;
   assign lane_tok_credit[1] = tok1_credit;
   assign tok2_valid = lane_tok_valid[2] & core_request_n;
   assign tok2_count = lane_tok_count[2];
-  assign tok2_data = lane_tok_data[2];
+  assign tok2_data = lane_tok_data[2] & BEAT_FIELDS;
   assign lane_tok_credit[2] = tok2_credit;
   assign tok3_valid = lane_tok_valid[3] & core_request_n;
   assign tok3_count = lane_tok_count[3];
-  assign tok3_data = lane_tok_data[3];
+  assign tok3_data = lane_tok_data[3] & BEAT_FIELDS;
   assign lane_tok_credit[3] = tok3_credit;
 
 endmodule
