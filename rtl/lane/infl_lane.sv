@@ -49,13 +49,11 @@ module infl_lane
   logic link_ctrl;
   logic link_last;
   logic [127:0] link_data;
-  logic link_clk;
   logic link_hit;
   logic fill_valid;
   logic [1:0] fill_table;
   logic [7:0] fill_address;
   logic [63:0] fill_data;
-  logic fill_clk;
   logic fill_hit;
   logic long_write;
   logic offset_write;
@@ -117,17 +115,11 @@ module infl_lane
   assign scan_out = 4'd0;
 
   // Link register
+  // The data loads at every edge and counts only with link_valid. A clock gate here would take its
+  // enable from the far end of the feed-through, after the gate's early clock edge.
   assign link_hit = link_in_valid && link_in_lane == lane_id;
 
-  infl_clock_gate u_link_gate (
-    .clk(core_clk),
-    .enable(link_hit),
-    .reset(!core_rst_n),
-    .test_enable(scan_en),
-    .gated_clk(link_clk)
-  );
-
-  always_ff @(posedge link_clk) begin
+  always_ff @(posedge core_clk) begin
     link_data <= link_in_data;
   end
 
@@ -143,18 +135,10 @@ module infl_lane
     end
   end
 
-  // Fill register
+  // Fill register, loaded at every edge like the link register
   assign fill_hit = fill_in_valid && fill_in_lane == lane_id;
 
-  infl_clock_gate u_fill_gate (
-    .clk(core_clk),
-    .enable(fill_hit),
-    .reset(!core_rst_n),
-    .test_enable(scan_en),
-    .gated_clk(fill_clk)
-  );
-
-  always_ff @(posedge fill_clk) begin
+  always_ff @(posedge core_clk) begin
     fill_table <= fill_in_table;
     fill_address <= fill_in_addr;
     fill_data <= fill_in_data;
