@@ -17,12 +17,31 @@ module infl_builder_rank_table #(
   output logic [SYMBOL_WIDTH-1:0] read_symbol
 );
 
-  // The table is written only in the sort pass and read only after it, so one
-  // decoder serves both, steered by the pass rather than by the write itself.
-  logic [RANK_WIDTH-1:0] rank;
-  logic [ENTRIES-1:0]    selected;
+  // Writes land a cycle late, from registers, so that the rank arithmetic of
+  // the sort pass does not run into the decoder and the read multiplexer. The
+  // table is written only in the sort pass and read only after it, and the
+  // fill's first read comes at least two cycles after the last write, so one
+  // decoder serves both, steered by the delayed write.
+  logic                    write_delayed;
+  logic [RANK_WIDTH-1:0]   write_rank_delayed;
+  logic [SYMBOL_WIDTH-1:0] write_symbol_delayed;
+  logic [RANK_WIDTH-1:0]   rank;
+  logic [ENTRIES-1:0]      selected;
 
-  assign rank = sorting ? write_rank : read_rank;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_delayed <= 1'b0;
+    end else begin
+      write_delayed <= write && sorting;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_rank_delayed <= write_rank;
+    write_symbol_delayed <= write_symbol;
+  end
+
+  assign rank = write_delayed ? write_rank_delayed : read_rank;
 
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
@@ -39,14 +58,14 @@ module infl_builder_rank_table #(
 
     infl_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(write && selected[index]),
+      .enable(write_delayed && selected[index]),
       .reset(!rst_n),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      value <= write_symbol;
+      value <= write_symbol_delayed;
     end
 
     assign symbols[index] = value;

@@ -47,6 +47,7 @@ module infl_fetch_fifo (
   logic [DEPTH-1:0] entry_enable;
   logic [3:0] read_pointer;
   logic [3:0] read_pointer_next;
+  logic [3:0] read_gray_next;
   logic [3:0] read_gray;
   logic [3:0] write_gray_sync;
   logic core_reset;
@@ -141,15 +142,18 @@ module infl_fetch_fifo (
   // Read side
   assign head_valid = core_fifo_run && read_gray != write_gray_sync;
   assign head_word = entry[read_pointer[2:0]];
-  assign read_pointer_next = read_pointer + {3'b000, head_pop};
+
+  // Both next values are formed ahead of the pop, which decides last
+  assign read_pointer_next = read_pointer + 4'd1;
+  assign read_gray_next = read_pointer_next ^ {1'b0, read_pointer_next[3:1]};
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       read_pointer <= 4'd0;
       read_gray <= 4'd0;
-    end else begin
+    end else if (head_pop) begin
       read_pointer <= read_pointer_next;
-      read_gray <= read_pointer_next ^ {1'b0, read_pointer_next[3:1]};
+      read_gray <= read_gray_next;
     end
   end
 

@@ -9,13 +9,13 @@ module infl_reset_control (
   input  logic core_rst_n,
   input  logic fabric_rst_n,
   output logic core_reset_n,
-  output logic core_request_n,
   output logic core_fabric_rst_n,
   output logic core_fifo_run,
   output logic fabric_accept,
   output logic fabric_fifo_run
 );
 
+  logic core_request_n;
   logic core_fabric_n;
   logic fabric_core_n;
   logic fabric_fabric_n;
