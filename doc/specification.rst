@@ -261,11 +261,13 @@ pointer doubling, about 20 levels. The position loop itself is about 420
 ps. SLVT cells are held to 32% of the cells, so this cycle gets them first
 and the rest of the lane stays LVT.
 
-The link and the fill bus cross about 480 um of M6 in one cycle. From the
-top's launch register through four lanes to the last capture register,
-we allow 370 ps of wire and repeaters, 600 ps in all with the launch,
-capture and uncertainty, which leaves each lane 90 ps of its own
-feed-through. The port budgets are those of the requirements: 500 ps on
+The link and the fill bus cross about 420 um of M6 in one cycle. A link
+beat leaves an input buffer about 240 ps after the clock edge and reaches
+lane 0's west edge at about 540 ps, after the stream select and the top
+region's wiring. Each lane's feed-through takes up to 110 ps pin to pin, so
+lane 3's west edge sees the beat at 860 ps, and its capture registers get
+the remaining 110 ps less the uncertainty. The lane's constraints carry
+these two figures. The port budgets are those of the requirements: 500 ps on
 the fetch port against the fabric clock and 450 ps on the token ports
 against the core clock, both counted from the mean clock arrival at the
 port registers.

@@ -38,25 +38,25 @@ reason = "scan flops are swapped in and stitched by location after global placem
 # Every input is driven by a top-level or neighbouring lane's buffer, and every output drives one pin.
 [[timing.port]]
 name = "link_in_*"
-input_ns = [0.04, 0.735]
+input_ns = [0.04, 0.86]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = "fill_in_*"
-input_ns = [0.04, 0.735]
+input_ns = [0.04, 0.86]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = "link_out_*"
-output_ns = [0.0, 0.15]
+output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = "fill_out_*"
-output_ns = [0.0, 0.15]
+output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
 

@@ -35,13 +35,14 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Link and fill buses, west edge in and east edge out
-# A beat reaches lane 0's west edge 450 ps after the top launches it. Each lane then takes 85 ps pin to pin and each
-# channel 10 ps, so lane 3 sees it at 735 ps. The output delay leaves exactly the 85 ps for the feed-through.
+# A beat reaches lane 0's west edge about 540 ps after the top launches it from an input buffer. Each lane
+# then takes up to 110 ps pin to pin, so lane 3 sees it at 860 ps, which leaves 110 ps to its capture
+# registers. The same 860 ps with no output delay holds the feed-through to those 110 ps.
 set link_inputs [get_ports {link_in_* fill_in_*}]
 set link_outputs [get_ports {link_out_* fill_out_*}]
-set_input_delay {*}$core -max 735 $link_inputs
+set_input_delay {*}$core -max 860 $link_inputs
 set_input_delay {*}$core -min 40 $link_inputs
-set_output_delay {*}$core -max 150 $link_outputs
+set_output_delay {*}$core -max 0 $link_outputs
 set_output_delay {*}$core -min 0 $link_outputs
 
 # Status to the top region

@@ -33,7 +33,8 @@ export MACRO_ROWS_HALO_X := $(shell python3 flow/common/outline.py top halo)
 export MACRO_ROWS_HALO_Y := $(shell python3 flow/common/outline.py top halo)
 export MACRO_PLACE_HALO = 0.54 0.54
 export SCAN_CHAINS = core_clk 16 17 18 fabric_clk 19
-export SCAN_EXCLUDE = *u_sync.stage1*
+# Every synchronizer first stage stays off the chains: the FIFO pointers and the reset handshake alike
+export SCAN_EXCLUDE = *.stage1*
 
 # Placement
 export PLACE_DENSITY = 0.55
