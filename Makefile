@@ -10,7 +10,8 @@ LANE_STAGES = synth floorplan place cts route finish abstract
 TOP_STAGES = synth floorplan place cts route finish
 
 .PHONY: all lane top $(addprefix lane-,$(LANE_STAGES)) $(addprefix top-,$(TOP_STAGES))
-.PHONY: top-netlist lane-placed-odb top-synth-netlist check-lane-floorplan check-top-floorplan
+.PHONY: top-netlist lane-placed-odb top-synth-netlist check-lane-floorplan check-top-floorplan handoff signoff
+.PHONY: own-checks scan-shift-lane scan-shift-top reset-sim
 
 all: top-finish
 
@@ -46,3 +47,47 @@ check-lane-floorplan: lane-place
 
 check-top-floorplan: top-place
 	python3 scripts/check_floorplan.py top
+
+# Hand-off views: the routed top and the lane abstract
+LANE_RESULTS = build/flow/lane/results/asap7/infl_lane/base
+TOP_RESULTS = build/flow/top/results/asap7/catalina_infl/base
+HANDOFF = build/handoff
+
+handoff: top-finish
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/catalina_infl $(HANDOFF)/infl_lane
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/catalina_infl/catalina_infl.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/catalina_infl/catalina_infl.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/catalina_infl/catalina_infl.spef
+	cp flow/top/func.sdc flow/top/shift.sdc $(HANDOFF)/catalina_infl/
+	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/infl_lane/infl_lane.gds
+	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/infl_lane/infl_lane.v
+	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/infl_lane/infl_lane.spef
+	cp $(LANE_RESULTS)/infl_lane.lef $(LANE_RESULTS)/infl_lane_slow.lib $(LANE_RESULTS)/infl_lane_typical.lib \
+	  $(LANE_RESULTS)/infl_lane_fast.lib $(HANDOFF)/infl_lane/
+	cp flow/lane/func.sdc flow/lane/shift.sdc $(HANDOFF)/infl_lane/
+	ls -l $(HANDOFF)/*
+
+# Whole sign-off: both levels to GDS, the command at each level, then the project's own checks.
+# Each step runs even when an earlier one failed, and the target fails if any did.
+signoff: handoff
+	status=0; \
+	signoff run signoff/infl_lane.toml -j $(NUM_CORES) --out build/signoff/infl_lane || status=1; \
+	signoff run signoff/catalina_infl.toml -j $(NUM_CORES) --out build/signoff/catalina_infl || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+# The project's own checks, for what the signoff command does not measure
+own-checks: scan-shift-lane scan-shift-top reset-sim
+
+# Scan shift through every chain, in a four-state gate-level simulation of the latest database
+scan-shift-lane: lane-place
+	python3 scripts/scan_shift.py lane
+
+# The lanes inside the top are simulated from the lane's latest database
+scan-shift-top: top-place
+	python3 scripts/scan_shift.py top
+
+# Power-up reset of the RTL and of the top's synthesized netlist
+reset-sim: top-synth
+	python3 scripts/reset_sim.py

@@ -106,6 +106,54 @@ the standard-cell area without taps and fill.
      - 30,841 before hold buffers
      - not recorded
      - not recorded
+   * - lane-place-04
+     - lane
+     - 221018d, four candidates
+     - global placement
+     - -37.8
+     - -2.5
+     - -4.7
+     - not routed
+     - not routed
+     - 23,982
+     - 3,118
+     - 50.6%
+   * - lane-cts-02
+     - lane
+     - 221018d
+     - clock tree, stopped at global route
+     - -120.3
+     - not recorded
+     - 11.8
+     - not routed
+     - not routed
+     - 24,486
+     - 3,203
+     - 51%
+   * - lane-place-05
+     - lane
+     - 9b3d767, link and fill registers ungated
+     - global placement
+     - -39.6
+     - -2.4
+     - -4.3
+     - not routed
+     - not routed
+     - 24,311
+     - 3,178
+     - 51.1%
+   * - top-place-02
+     - top
+     - ad13def, lane views written from lane-place-04's placement
+     - global placement
+     - -60.3
+     - -0.7
+     - 10.5
+     - not routed
+     - not routed
+     - 30,306
+     - 5,022
+     - 78.8% with the lanes as macros
 
 Records
 -------
@@ -201,6 +249,88 @@ path runs from an input buffer's output through the stream select to lane
 3's link register: about 320 ps to lane 0's west edge, where the budget
 leaves 210 ps after the SRAM output, then 162 to 171 ps in each lane, whose
 views were written with the smaller port buffers.
+
+lane-place-04: four candidates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With six candidates the lane synthesized to 32,867 cells and placed at
+33,338, half again the estimate of 22,000. A generic synthesis of the lane
+at four candidates gave 19,275 cells against 28,009 at six, and the model
+put the workload cost at under 1%, so the candidate count was set to 4
+(specification, Candidate count). The flow's synthesis then gave 24,758
+cells and 2,831 um2 of standard cells. The outline was derived again for
+53% (104.328 x 130.41 um) and the two macro columns hold two copies each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane-place-03 (6 candidates)
+     - lane-place-04 (4 candidates)
+   * - placed cells
+     - 33,338
+     - 23,982
+   * - WNS at placement
+     - -74.5 ps
+     - -37.8 ps
+   * - utilization
+     - 50.8%
+     - 50.6%
+   * - SLVT share
+     - 18.3%
+     - 20.4%
+
+The worst path is still the table-read cycle, from a literal/length copy
+to a distance copy's address, with four candidates to select from instead
+of six::
+
+    u_tables.g_litlen[2].u_copy.u_ram/rd_out[0] (fakeram_256x64)        239.80
+    u_tables.g_distance[0].u_copy.u_ram/addr_in[5] (fakeram7_256x32)   928.99
+    slack (VIOLATED)                                                   -37.75
+
+lane-cts-02
+~~~~~~~~~~~
+
+The clock tree on lane-place-04 put every clock gate's clock pin about 210
+ps ahead of the registers under it::
+
+     321.83 source latency fill_valid$_SDFF_PN0_/CLK ^
+    -111.87 target latency u_long_table.u_gate.u_icg/CLK ^
+
+Repair then stopped at -120 ps on the enables of the link and fill
+register gates, whose enables come from the far end of the feed-through::
+
+    u_fill_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)  1050.06 1160.16 -110.10 (VIOLATED)
+    u_link_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)  1057.27 1157.24  -99.97 (VIOLATED)
+
+The next worst were the feed-throughs themselves, 12 to 40 ps over the
+lane's 85 ps budget. The run was stopped in global routing. The link and
+fill registers now load at every edge and count only with their valid
+flags (9b3d767), which removes both gates; lane-place-05 is that RTL.
+
+top-place-02
+~~~~~~~~~~~~
+
+To start the top before the lane is routed, timing views were written
+from lane-place-04's placement with placement parasitics (a scratch run,
+not a flow stage). With them the top placed at -60.3 ps. The worst paths
+were the builder's rank-table read (-60 ps), whose decoder is shared with
+the sort pass's writes, so the write-rank arithmetic ran into the read
+multiplexer; the crossing FIFO's read pointer (-37 ps), whose pop decided
+the increment; lane 3's link input (-28 ps); and ``tok3_valid`` (-16 ps),
+gated by a reset synchronizer 450 um away in the top region::
+
+    u_builder.u_litlen.capture_symbol[5]$_DFF_P_/D   946.54 1006.86  -60.31 (VIOLATED)
+    u_fifo.read_gray[2]$_SDFF_PN0_/D                 934.76  971.49  -36.72 (VIOLATED)
+    u_lane3/link_in_data[49] (infl_lane)             848.13  876.17  -28.04 (VIOLATED)
+    tok3_valid (output)                              520.00  535.86  -15.86 (VIOLATED)
+
+The RTL then registers the rank-table writes, lets the FIFO's pop choose
+between precomputed next pointers, and gives each token port its own
+reset synchronizer. A trial clock tree on this placement reached 3.7 ns of
+latency, because the placement-stage views carry an unbuilt lane clock
+net as the lane's insertion delay, so the top's tree waits for the routed
+lane's views.
 
 Not run yet
 -----------
