@@ -35,6 +35,13 @@ model = ["rtl/models/fakeram_256x64.v"]
 name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.v"]
 
+# Token bits that the format keeps at zero at four candidates: bits 29:25 of each token, the upper kind
+# bit of slots 1 and 2, which never carry the end-of-stream token, and slot 3, which a beat never fills.
+[[allow]]
+what = "constant_output"
+names = ["tok*_data[25]", "tok*_data[26]", "tok*_data[27]", "tok*_data[28]", "tok*_data[29]", "tok*_data[57]", "tok*_data[58]", "tok*_data[59]", "tok*_data[60]", "tok*_data[61]", "tok*_data[63]", "tok*_data[89]", "tok*_data[90]", "tok*_data[91]", "tok*_data[92]", "tok*_data[93]", "tok*_data[95]", "tok*_data[96]", "tok*_data[97]", "tok*_data[98]", "tok*_data[99]", "tok*_data[100]", "tok*_data[101]", "tok*_data[102]", "tok*_data[103]", "tok*_data[104]", "tok*_data[105]", "tok*_data[106]", "tok*_data[107]", "tok*_data[108]", "tok*_data[109]", "tok*_data[110]", "tok*_data[111]", "tok*_data[112]", "tok*_data[113]", "tok*_data[114]", "tok*_data[115]", "tok*_data[116]", "tok*_data[117]", "tok*_data[118]", "tok*_data[119]", "tok*_data[120]", "tok*_data[121]", "tok*_data[122]", "tok*_data[123]", "tok*_data[124]", "tok*_data[125]", "tok*_data[126]", "tok*_data[127]"]
+reason = "the token format leaves these bits at zero (interface, Tokens), and the top ties them"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -646,32 +646,23 @@ module catalina_infl (
   assign scan_out[19:16] = 4'd0;
 
   // Token ports, held low from the start of a core reset
-  // Each port has its own reset synchronizer beside its buffers, since one in the top region
-  // is 450 um of wire from lane 3's port. Bits that the token format keeps at zero are tied
-  // here rather than taken from the lane, whose timing views have no arc for a constant pin.
-  logic [3:0] token_enable;
-
-  for (genvar n = 0; n < 4; n++) begin : g_token
-    infl_reset_sync u_sync (
-      .clk(core_clk),
-      .raw_rst_n(core_rst_n),
-      .sync_rst_n(token_enable[n])
-    );
-  end
-
-  assign tok0_valid = lane_tok_valid[0] & token_enable[0];
+  // The valid outputs are gated by the raw reset input itself. It asserts as asynchronously as a
+  // synchronizer would, and the lanes behind stay in reset for the release handshake after it ends,
+  // so nothing passes early. Bits that the token format keeps at zero are tied here rather than
+  // taken from the lane, whose timing views have no arc for a constant pin.
+  assign tok0_valid = lane_tok_valid[0] & core_rst_n;
   assign tok0_count = lane_tok_count[0];
   assign tok0_data = lane_tok_data[0] & BEAT_FIELDS;
   assign lane_tok_credit[0] = tok0_credit;
-  assign tok1_valid = lane_tok_valid[1] & token_enable[1];
+  assign tok1_valid = lane_tok_valid[1] & core_rst_n;
   assign tok1_count = lane_tok_count[1];
   assign tok1_data = lane_tok_data[1] & BEAT_FIELDS;
   assign lane_tok_credit[1] = tok1_credit;
-  assign tok2_valid = lane_tok_valid[2] & token_enable[2];
+  assign tok2_valid = lane_tok_valid[2] & core_rst_n;
   assign tok2_count = lane_tok_count[2];
   assign tok2_data = lane_tok_data[2] & BEAT_FIELDS;
   assign lane_tok_credit[2] = tok2_credit;
-  assign tok3_valid = lane_tok_valid[3] & token_enable[3];
+  assign tok3_valid = lane_tok_valid[3] & core_rst_n;
   assign tok3_count = lane_tok_count[3];
   assign tok3_data = lane_tok_data[3] & BEAT_FIELDS;
   assign lane_tok_credit[3] = tok3_credit;
