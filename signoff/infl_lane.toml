@@ -36,6 +36,13 @@ what = "constant_output"
 names = ["stat_error[3]", "tok_data[25]", "tok_data[26]", "tok_data[27]", "tok_data[28]", "tok_data[29]", "tok_data[57]", "tok_data[58]", "tok_data[59]", "tok_data[60]", "tok_data[61]", "tok_data[63]", "tok_data[89]", "tok_data[90]", "tok_data[91]", "tok_data[92]", "tok_data[93]", "tok_data[95]", "tok_data[96]", "tok_data[97]", "tok_data[98]", "tok_data[99]", "tok_data[100]", "tok_data[101]", "tok_data[102]", "tok_data[103]", "tok_data[104]", "tok_data[105]", "tok_data[106]", "tok_data[107]", "tok_data[108]", "tok_data[109]", "tok_data[110]", "tok_data[111]", "tok_data[112]", "tok_data[113]", "tok_data[114]", "tok_data[115]", "tok_data[116]", "tok_data[117]", "tok_data[118]", "tok_data[119]", "tok_data[120]", "tok_data[121]", "tok_data[122]", "tok_data[123]", "tok_data[124]", "tok_data[125]", "tok_data[126]", "tok_data[127]"]
 reason = "the token format and the status codes leave these bits at zero (interface, Tokens and End-of-stream status)"
 
+# The lane needs no test-mode logic: every register has a synchronous reset and every clock gate's
+# test enable is scan_en, so scan_mode only stands at the port for the top's wiring.
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "no register or gate of the lane depends on test mode; the port keeps the lane's pins those of the specification"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

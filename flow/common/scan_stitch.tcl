@@ -139,10 +139,22 @@ dict for {clock chains} $plan {
       $buffer_input connect $source
       ::scan_drop_if_idle $old
     } else {
+      # A port that was tied low has no buffer yet, and sign-off wants one at every switching port
+      set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+      set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+      lassign [lindex $order end] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
       $scan_out disconnect
-      $scan_out connect $source
       ::scan_drop_if_idle $port_net
+      set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+      $scan_out connect $port_net
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $port_net
     }
     utl::info FLW 901 "Scan chain $chain on $clock: [llength $order] flops, from [[lindex $order 0 2] getName] to [[lindex $order end 2] getName]."
   }
 }
+
+# Supplies of the new port buffers
+global_connect
