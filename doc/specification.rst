@@ -264,10 +264,12 @@ and the rest of the lane stays LVT.
 The link and the fill bus cross about 420 um of M6 in one cycle. A link
 beat leaves an input buffer about 240 ps after the clock edge and reaches
 lane 0's west edge at about 540 ps, after the stream select and the top
-region's wiring. Each lane's feed-through takes up to 110 ps pin to pin, so
-lane 3's west edge sees the beat at 860 ps, and its capture registers get
-the remaining 110 ps less the uncertainty. The lane's constraints carry
-these two figures. The port budgets are those of the requirements: 500 ps on
+region's wiring. Each lane's feed-through takes about 105 ps pin to pin, so
+lane 3's west edge sees the beat at 850 ps, and its capture registers get
+the remaining 150 ps less the uncertainty. The link's control bits and the
+fill bus leave the top's registers and reach lane 3 by about 700 ps. The
+lane's constraints carry these figures, with a 10 ps output delay that
+holds each feed-through to 110 ps. The port budgets are those of the requirements: 500 ps on
 the fetch port against the fabric clock and 450 ps on the token ports
 against the core clock, both counted from the mean clock arrival at the
 port registers.
@@ -365,10 +367,15 @@ Clock tree and scan
 -------------------
 
 Each lane has its own tree from its ``core_clk`` pin, with skew within 80
-ps. The top's tree drives the four lane clock pins from a trunk in the north
-strip, with buffers in the strip, the channels and the top region, and is
-balanced to the lanes' insertion delay so that skew across the hierarchy
-stays within 100 ps. The SRAM clock pins hang on the register tree.
+ps. At the top the lanes' clock pins are taken off the tree builder's
+sinks, because it would otherwise put them on one macro tree with the
+top's 388 clock gates and balance every top register to the lanes'
+insertion delay, which gave 1,000 ps of latency. After the top region's
+tree is built, a trunk of its own drives the lanes: one buffer at the
+clock pin in the north strip and one above each lane's clock pin. Skew
+across the hierarchy is the difference between the top's register
+latency and the trunk plus the lane's own insertion delay, and is held
+to 100 ps. The SRAM clock pins hang on the register tree.
 
 Flip-flops are swapped to scan flops (SDFH) by a database script and
 stitched by location. Each lane has 4 chains, and the top has 3 in the core

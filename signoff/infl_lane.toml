@@ -60,7 +60,7 @@ load_ff = 3
 # Link data comes from an input buffer's output, the control bits from registers
 [[timing.port]]
 name = "link_in_data*"
-input_ns = [0.04, 0.86]
+input_ns = [0.04, 0.85]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
 
@@ -72,13 +72,13 @@ load_ff = 3
 
 [[timing.port]]
 name = "link_out_*"
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.01]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = "fill_out_*"
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.01]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
 

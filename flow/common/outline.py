@@ -48,8 +48,9 @@ def top(sizes):
     die_width = up(plan["aspect"] * die_height, grid["site_um"])
     core_right = round(die_width - margin, 4)
 
-    # Lanes from the east end, lane 3 last, on the M5 track grid
-    pitch = lane_width + plan["channel_um"]
+    # Lanes from the east end, lane 3 last, each on the M5 track grid, so the channel is rounded up
+    # to make the lane pitch a whole number of tracks
+    pitch = up(lane_width + plan["channel_um"], grid["m5_pitch_um"])
     east = down(core_right - lane_width, grid["m5_pitch_um"])
     lanes = [[round(east - (3 - index) * pitch, 4), lane_y] for index in range(4)]
     region_right = round(lanes[0][0] - plan["channel_um"], 4)

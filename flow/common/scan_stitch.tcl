@@ -68,7 +68,7 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set root [::scan_clock_root [$inst findITerm CLK]]
   set box [$inst getBBox]
-  dict lappend domains $root [list [$box xMin] [$box yMin] $inst]
+  dict lappend domains $root [list [$box xMin] [$box yMin] $inst [[[$inst findITerm CLK] getNet] getName]]
 }
 
 set plan {}
@@ -85,14 +85,34 @@ foreach root [dict keys $domains] {
   }
 }
 
-# Order of one chain: south along the west half of its stripe, then north along the east half,
-# so that it starts and ends near the scan pins on the north edge.
+# Order of one chain: the registers behind one clock gate stay together, so that the chain crosses
+# between gated branches of the tree, whose arrivals differ, as seldom as it can. The groups follow
+# each other from west to east, and each group runs south or north in turn.
 proc ::scan_order {flops} {
-  set flops [lsort -integer -index 0 $flops]
-  set half [expr {[llength $flops] / 2}]
-  set west [lsort -integer -decreasing -index 1 [lrange $flops 0 [expr {$half - 1}]]]
-  set east [lsort -integer -increasing -index 1 [lrange $flops $half end]]
-  return [concat $west $east]
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 0]
+    }
+    lappend centres [list [expr {$sum / [llength $members]}] $net]
+  }
+  set order {}
+  set north 0
+  foreach centre [lsort -integer -index 0 $centres] {
+    set members [dict get $groups [lindex $centre 1]]
+    if {$north} {
+      lappend order {*}[lsort -integer -increasing -index 1 $members]
+    } else {
+      lappend order {*}[lsort -integer -decreasing -index 1 $members]
+    }
+    set north [expr {!$north}]
+  }
+  return $order
 }
 
 dict for {clock chains} $plan {

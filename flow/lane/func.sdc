@@ -36,15 +36,15 @@ set core [at_mean_arrival core_clk]
 
 # Link and fill buses, west edge in and east edge out
 # Link data leaves an input buffer and reaches lane 0's west edge about 540 ps after the clock edge. Each
-# lane then takes up to 110 ps pin to pin, so lane 3 sees it at 860 ps, which leaves 110 ps to its capture
+# lane then takes about 105 ps pin to pin, so lane 3 sees it at 850 ps, which leaves 120 ps to its capture
 # registers. The link's control bits and the whole fill bus leave the top's registers instead and reach lane
-# 3 by about 700 ps. The same arrivals with no output delay hold the feed-through to 110 ps.
+# 3 by about 700 ps. The 850 ps arrival with a 10 ps output delay holds the feed-through to 110 ps.
 set link_inputs [get_ports {link_in_* fill_in_*}]
 set link_outputs [get_ports {link_out_* fill_out_*}]
 set_input_delay {*}$core -max 700 $link_inputs
-set_input_delay {*}$core -max 860 [get_ports link_in_data*]
+set_input_delay {*}$core -max 850 [get_ports link_in_data*]
 set_input_delay {*}$core -min 40 $link_inputs
-set_output_delay {*}$core -max 0 $link_outputs
+set_output_delay {*}$core -max 10 $link_outputs
 set_output_delay {*}$core -min 0 $link_outputs
 
 # Status to the top region

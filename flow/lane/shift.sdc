@@ -43,9 +43,9 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 set link_inputs [get_ports {link_in_* fill_in_*}]
 set link_outputs [get_ports {link_out_* fill_out_*}]
 set_input_delay {*}$core -max 700 $link_inputs
-set_input_delay {*}$core -max 860 [get_ports link_in_data*]
+set_input_delay {*}$core -max 850 [get_ports link_in_data*]
 set_input_delay {*}$core -min 40 $link_inputs
-set_output_delay {*}$core -max 0 $link_outputs
+set_output_delay {*}$core -max 10 $link_outputs
 set_output_delay {*}$core -min 0 $link_outputs
 set_output_delay {*}$core -max 450 [get_ports stat_*]
 set_output_delay {*}$core -min 0 [get_ports stat_*]

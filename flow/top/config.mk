@@ -39,6 +39,12 @@ export SCAN_EXCLUDE = *.stage1*
 # Placement
 export PLACE_DENSITY = 0.55
 
+# Clock tree
+# The top has 388 clock gates; the tree builder keeps their branches to the same number of levels as
+# the ungated registers.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list "BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L"
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
