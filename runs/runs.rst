@@ -154,6 +154,54 @@ the standard-cell area without taps and fill.
      - 30,306
      - 5,022
      - 78.8% with the lanes as macros
+   * - lane-route-03
+     - lane
+     - 9b3d767 RTL, link budgets of e8eacd9
+     - GDS and abstract, sign-off run
+     - -20.0 (sign-off, SS, ports); -51.1 (flow)
+     - -0.61 (sign-off)
+     - met (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 26,198
+     - 3,374
+     - 52.5%
+   * - top-place-03
+     - top
+     - 8a7d6bd, lane-route-03's views
+     - global placement
+     - -43.2
+     - -0.14
+     - 10.2
+     - not routed
+     - not routed
+     - 29,937
+     - 4,956
+     - 78.8% with the lanes as macros
+   * - top-cts-02
+     - top
+     - 8a7d6bd, lane trunk of e812dbf
+     - clock tree, stopped
+     - not recorded
+     - not recorded
+     - -89.9 (repair ran out of buffers)
+     - not routed
+     - not routed
+     - 29,937 and 7,731 hold buffers
+     - not recorded
+     - not recorded
+   * - top-cts-03
+     - top
+     - 8a7d6bd, grouped chains and balanced levels
+     - clock tree; global route stopped
+     - -72 (placement parasitics)
+     - not recorded
+     - 14.9
+     - stopped (pin access)
+     - not routed
+     - 29,937 and 3,682 hold buffers
+     - not recorded
+     - not recorded
 
 Records
 -------
@@ -331,6 +379,78 @@ reset synchronizer. A trial clock tree on this placement reached 3.7 ns of
 latency, because the placement-stage views carry an unbuilt lane clock
 net as the lane's insertion delay, so the top's tree waits for the routed
 lane's views.
+
+lane-route-03: the first routed lane at four candidates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane at 9b3d767 went through clock tree, routing (no overflow, 0 router
+markers, 68 minutes of detailed routing on 8 threads), GDS and its three
+timing views. The flow used the link budgets of e8eacd9 (860 ps on every
+link and fill input). After the tree the worst paths were the captures of
+``fill_valid`` and ``link_valid``, whose inputs come from the top's
+registers, so the link control bits and the fill bus got a budget of their
+own (700 ps) before the sign-off run.
+
+The sign-off run (``signoff run signoff/infl_lane.toml``, with the 700/860
+ps budgets) read::
+
+    OPEN  slack        34 of 36 items passed
+          fail setup/func/SS: -0.019951 ns, core_rst_n to u_long_table.u_gate.u_icg/ENA;
+               78 of 4888 endpoints miss, by 0.6062 ns in all
+          fail output_setup/func/SS: -0.01069 ns, link_in_data[56] to link_out_data[56];
+               7 of 309 endpoints miss
+    FAIL  electrical   10 of 13 items passed
+          fail slew/func/SS: 7 pins over; worst _36709_/A1 0.3291 ns (at most 0.32)
+          fail port_buffers: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+    FAIL  structure    6 of 7 items passed
+          fail unread_input: scan_mode
+    FAIL  sdc          18 of 20 items passed
+          fail output_delay/func: fill_out_addr[0] ... [0, 0] ns (max above 0)
+
+Equivalence, LVS, routing, grid, placement, parasitics, corners, crossings,
+clocks, exceptions, constrained and macros passed. Every setup miss is on
+an input port against the project's own lane budgets (the reset at 400 ps,
+link data at 860 ps) or on a feed-through. Hold met at FF. The fixes that
+followed are in the flow but not in this database: scan outputs that were
+tied low get a port buffer when stitched, repair keeps 10% under the slew
+limits, ``scan_mode`` is listed as an unread input with its reason, and the
+feed-through outputs carry a 10 ps output delay with link data at 850 ps.
+The database figures (placement parasitics): 26,198 cells, 3,374 um2 of
+standard cells, 52.5% of the core, SLVT 17.7%.
+
+top-place-03 and the top's clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With lane-route-03's views the top placed at -43.2 ps; the remaining misses
+were scan inputs reaching lane 3 in function mode and the crossing FIFO's
+read pointer. The stock clock tree then put the lanes' clock pins on one
+macro tree with the 388 clock gates and balanced the top's registers to the
+lanes' insertion delay::
+
+    1000.27 source latency g_stream[0].u_buffer.u_sram.u_ram/clk ^
+    -512.14 target latency u_lane2/core_clk ^
+     509.70 setup skew
+
+The lanes now get a trunk of their own in the north strip (e812dbf). In
+top-cts-02 the register tree came to about 470 ps and the lane pins to 100
+ps, but hold repair stopped with ``RSZ-0060 Max buffer count reached`` after
+7,731 buffers, stuck at -89.9 ps on scan inputs: chains stitched by
+location crossed between gated branches at every step. Chains now keep each
+clock gate's registers together and the tree builder balances levels across
+the gates (d51d235). In top-cts-03 hold repair then closed with 3,682
+buffers (+14.9 ps), and setup with placement parasitics stood at -72 ps,
+on link data into lane 3, scan inputs in function mode and the builder's
+reader behind an input buffer's late clock.
+
+Global routing of top-cts-03 stopped at pin access::
+
+    [ERROR DRT-0073] No access point for u_lane0/core_clk (infl_lane).
+    [ERROR DRT-0073] No access point for u_lane2/core_clk (infl_lane).
+
+At a lane pitch of 110.328 um every other lane sat half an M5 track off the
+grid, so its M5 pins missed the tracks. The outline now rounds the pitch up
+to whole M5 tracks (110.352 um, channels of 6.024 um), and the top was run
+again from its floorplan.
 
 Not run yet
 -----------

@@ -5,41 +5,49 @@ decompression accelerator, in ASAP7 at a 1.0 GHz core clock. It takes four
 compressed streams from the fetch unit on a 128-bit port (800 MHz fabric
 clock), keeps each in its own 256x128 input buffer, parses block headers in
 one shared table builder, and decodes each stream in one of four identical
-hardened lane partitions. A lane looks up six candidate bit positions at once
-in its own copies of the literal/length table and emits up to four literal or
-match tokens per beat on a credit-based port to its copy engine. The block
-holds 36 SRAM macros.
+hardened lane partitions. A lane looks up four candidate bit positions at
+once in its own copies of the literal/length table and emits up to three
+literal or match tokens per beat on a credit-based port to its copy engine.
+At this candidate count (4, chosen from the accepted 4 to 8 to come nearest
+the cell estimate) the block holds 28 SRAM macros.
 
 ![Top level after global placement: the top region with its four input buffers at the west end, then lanes 0 to 3](runs/pictures/top_place.png)
 
-**Status: not signed off.** Both levels are synthesized at full size and
-placed, and the lane has been routed to GDS on earlier RTL. The top's clock
-tree, routing, the full sign-off runs and the IR analysis are the next
-work, and the throughput goal is missed (below).
+**Status: not signed off.** Both levels are built at full size. The lane
+is routed to GDS with its abstract and has had a full sign-off run, whose
+remaining misses are input-port budgets by up to 20 ps and two electrical
+items that the flow now fixes. The top is placed and its clock tree built;
+its routing, GDS and sign-off are the next work. The throughput goal is
+missed (below). Open items stand in `signoff/pending`.
 
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (open) | bench `test=workload`, 4e765d5 |
-| first-token latency | at most 12 core cycles | 8 | bench `test=latency`, 4e765d5 |
-| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | lane -74.5 ps after placement (-136.3 ps routed on earlier RTL), top -196 ps after placement (open) | runs lane-place-03, lane-route-02, top-place-01 |
-| lane cells | about 22,000 (synthesis limit 66,000) | 33,338 placed | run lane-place-03 |
-| top cells, lanes apart | about 12,000 (synthesis limit 36,000) | 29,544 placed | run top-place-01 |
-| SLVT share | at most 32% of cells | lane 18.3% placed, 23.7% routed; top 9.4% | runs lane-place-03, lane-route-02, top-place-01 |
-| lane utilization, routed | 53% | 52.7% routed on earlier RTL, 50.8% placed now | runs lane-route-02, lane-place-03 |
-| bench mutants | 85% of 30 caught | 76.7% (23 of 30, open); control draw passed | `signoff --only mutants`, c5159d0 |
+| lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (open) | bench `test=workload`, 8a7d6bd |
+| first-token latency | at most 12 core cycles | 8 | bench `test=latency`, 8a7d6bd |
+| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | lane -20.0 ps in sign-off, all on input-port budgets (open); top -72 ps after its clock tree with placement parasitics, not routed (open) | runs lane-route-03 (9b3d767), top-cts-03 (8a7d6bd) |
+| hold at FF | no negative slack | lane met in sign-off; top +14.9 ps after its clock tree | runs lane-route-03, top-cts-03 |
+| lane cells | about 22,000 (synthesis limit 66,000) | 24,758 synthesized, 26,198 routed | run lane-route-03 |
+| top cells, lanes apart | about 12,000 (synthesis limit 36,000) | 29,937 placed | run top-place-03 |
+| SLVT share | at most 32% of cells | lane 17.7% routed, top 9.1% placed | runs lane-route-03, top-place-03 |
+| lane utilization, routed | 53% | 52.5% (104.328 x 130.41 um) | run lane-route-03 |
+| RTL coverage | 90% of lines and branches | 98.8% of lines, 96.7% of branches | `signoff --only coverage`, 2106547 |
+| bench mutants | 85% of 30 caught | 76.7% (23 of 30, open) | `signoff --only mutants`, 4e765d5 |
+| scan shift, every chain | each chain delivers its pattern | lane 4 of 4, top 20 of 20 (placed databases) | `scripts/scan_shift.py`, ad13def |
+| outputs known after reset (four-state) | no control output unknown | passed on the RTL and the top's netlist | `scripts/reset_sim.py`, 8a7d6bd |
 | static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | not run yet | |
-| clock skew | 80 ps in a lane, 100 ps across levels | 96 ps in the routed lane with its SRAM clock pins, 76 ps among its flip-flops (open); top not built | run lane-route-02 |
-| DRC, LVS, timing with extracted parasitics | clean | not run yet | |
+| clock skew | 80 ps in a lane, 100 ps across levels | lane passed sign-off's port-register skew check; the own skew scripts are not run yet | run lane-route-03 |
+| DRC, LVS | clean | lane LVS clean; lane DRC in the sign-off run | run lane-route-03 |
 
 The throughput goal is missed by the round timing itself, not by the
 candidate placement: the reference model's bound, with every candidate at
-a true token start, is 0.83 tokens per cycle on text-like data, because a
+a true token start, is 0.82 tokens per cycle on text-like data, because a
 match round waits a cycle for its distance read and two distance copies
-end most chains (see the model page). Open items and their figures are
-listed in `signoff/pending`. Every SRAM figure rests on typical-only
-views and is an estimate.
+end most chains (see the model page). The candidate count is 4 (specification,
+Candidate count): at 6 the lane placed at 33,338 cells, and the model puts
+the cost of 4 on the workload under 1%. Every SRAM figure rests on
+typical-only views and is an estimate.
 
 ## Layout of the repository
 
@@ -53,7 +61,7 @@ views and is an estimate.
 | `flow/` | OpenROAD-flow-scripts configuration, constraints by mode and the project's floorplan, power grid, scan, clock tree and report hooks |
 | `designs/` | design descriptions for sign-off, written by `designs/gen_designs.py` |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `scripts/` | the floorplan and scan check |
+| `scripts/` | the project's own checks: floorplan and scan targets, scan shift simulation, four-state reset simulation |
 | `runs/` | run table, run records and layout pictures |
 
 ## Building and checking
@@ -70,6 +78,8 @@ signoff run signoff/catalina_infl.toml --only lock,design,bench
 make lane-place                            # lane through global placement
 make top-place                             # top level through global placement
 .ci/run                                    # the landing checks
+make signoff                               # both levels to GDS, the sign-off command and the own checks
+make handoff                               # GDS, netlists, SPEF, lane LEF and Liberty, SDC in build/handoff
 ```
 
 Every flow stage keeps its database under `build/flow/LEVEL/` and reruns only
