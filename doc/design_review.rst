@@ -99,17 +99,19 @@ their records in ``runs/``.
      - medium
      - Total lengths stored in the entry, all-pairs end/start compare with
        pointer doubling, SLVT first in this cycle.
-     - placed timing at SS in ``runs/`` (lane-place-02: the table-read
-       cycle is still 123 ps over); SLVT share 11.2% from the flow's
-       figures
+     - placed and routed timing at SS in ``runs/``: the table-read cycle
+       was 38 ps over at placement at four candidates (lane-place-04) and
+       met in the sign-off of the routed lane (lane-route-03), whose
+       remaining misses are on input ports; SLVT 17.7% of the routed
+       lane's cells
    * - DR-12
      - A lane sized from synthesized area came to 54 to 55% before hold
        buffers.
      - medium
      - The lane is sized from routed content, and its outline is fixed at
        RTL freeze from measured growth.
-     - ``scripts/check_floorplan.py lane`` in CI; 52.7% at global route
-       in lane-place-02
+     - ``scripts/check_floorplan.py lane`` in CI; the outline derived
+       again at four candidates routed at 52.5% (lane-route-03)
    * - DR-13
      - 270 near-equally used symbols gave 28 codes of 9 bits, and each cost
        3 idle cycles, capping throughput at 1.87.
