@@ -378,6 +378,8 @@ latency and the trunk plus the lane's own insertion delay, and is held
 to 100 ps. The SRAM clock pins hang on the register tree.
 
 Flip-flops are swapped to scan flops (SDFH) by a database script and
-stitched by location. Each lane has 4 chains, and the top has 3 in the core
+stitched by location, with the registers behind each clock gate kept
+together, so that a chain crosses between gated branches of the tree, whose
+arrivals differ, as seldom as it can. Each lane has 4 chains, and the top has 3 in the core
 domain and 1 in the fabric domain, 20 in all, each chain in one domain.
 Synchronizer first stages and reset synchronizers stay off the chains.
