@@ -202,6 +202,18 @@ the standard-cell area without taps and fill.
      - 29,937 and 3,682 hold buffers
      - not recorded
      - not recorded
+   * - top-route-01
+     - top
+     - 8a7d6bd with d51d235's outline, chains and tree
+     - global route, not converged
+     - -55.4 (placement); -258.8 after the tree (flow's figure)
+     - not recorded
+     - 14.7
+     - 129 gcells after 25 extra iterations
+     - not routed
+     - 29,937 and about 3,700 hold buffers
+     - not recorded
+     - not recorded
 
 Records
 -------
@@ -407,8 +419,25 @@ ps budgets) read::
     FAIL  sdc          18 of 20 items passed
           fail output_delay/func: fill_out_addr[0] ... [0, 0] ns (max above 0)
 
-Equivalence, LVS, routing, grid, placement, parasitics, corners, crossings,
-clocks, exceptions, constrained and macros passed. Every setup miss is on
+The whole run took 2 hours 10 minutes on 4 threads beside other runs. It
+passed 22 checks, among them equivalence, the RTL against the final
+netlist, LVS, DRC (0 violations from 258 rules, on 36 of the die's 154
+windows), gate-level simulation from three random starts and all ones (24
+of 24), the bench (15 of 15), coverage, routing, grid, crossings, clocks
+(skew 26 ps, port-register skew 13.7 ps at FF, clock slew 50.5 ps), power
+and IR drop::
+
+    power total pass 31.82 mW on the run test=virus, mode func, corner TT
+          (27.36 mW of it in the SRAMs, from the specification's figures)
+    ir drop/VSS pass 0.365 % (at most 0.6), 2.56 mV at delaybuf_5_core_clk
+    ir drop/VDD pass 0.27714 % (at most 0.6), 1.94 mV at clkbuf_leaf_26_core_clk_regs
+
+The IR run feeds the lane at its M6 pins with ideal supplies, as the
+lane's share of the limit intends. Mutants failed at the lane's own draw,
+18 of 30 caught (60%, 8 more proved equivalent), with survivors in the
+chain builder's final-unit step and the predictor's far-link select. The
+record check failed because ``runs/signoff.csv`` has no row yet; it is
+written by a whole run with ``--record``, which this one was not. Every setup miss is on
 an input port against the project's own lane budgets (the reset at 400 ps,
 link data at 860 ps) or on a feed-through. Hold met at FF. The fixes that
 followed are in the flow but not in this database: scan outputs that were
@@ -452,8 +481,29 @@ grid, so its M5 pins missed the tracks. The outline now rounds the pitch up
 to whole M5 tracks (110.352 um, channels of 6.024 um), and the top was run
 again from its floorplan.
 
+top-route-01
+~~~~~~~~~~~~
+
+With the lane pitch on whole M5 tracks the top was placed again (-55.4 ps)
+and its tree built as in top-cts-03: hold repair closed at +14.7 ps with
+about 3,700 buffers, and the flow's setup figure after the tree read
+-258.8 ps. Global routing then ran its 30 extra iterations against
+overflow. After 5 iterations 969 gcells overflowed, nearly all horizontal,
+along the top region's east side (x 140 to 260 um, y about 100 um) and
+between the input buffers; after 25, 129 remained, all in the column of
+the second buffer pair (x 80 to 100 um) from the south strip to the north
+edge. Over an input buffer only M6 carries horizontal wires, and the two
+facing pairs leave the logic below and beside them one narrow column to
+cross, so the region's floorplan is the next fix: a wider top region or
+buffers turned so their pin sides face the logic. The run was still in
+global routing when the work landed, so the top has no routed database,
+GDS or sign-off run yet, and the setup figure after the tree is not
+broken down here.
+
 Not run yet
 -----------
 
-The top's routing and GDS, and the full sign-off at either level, and
-therefore sign-off DRC and LVS, IR drop, power and the clock skew figures.
+The top's routing, GDS and sign-off, and with them the top's DRC, LVS, IR
+drop and power, the flat timing across the hierarchy, the skew across
+levels and the virus-to-workload power ratio. The lane's sign-off was run
+once, on lane-route-03.

@@ -14,11 +14,13 @@ the cell estimate) the block holds 28 SRAM macros.
 ![Top level after global placement: the top region with its four input buffers at the west end, then lanes 0 to 3](runs/pictures/top_place.png)
 
 **Status: not signed off.** Both levels are built at full size. The lane
-is routed to GDS with its abstract and has had a full sign-off run, whose
-remaining misses are input-port budgets by up to 20 ps and two electrical
-items that the flow now fixes. The top is placed and its clock tree built;
-its routing, GDS and sign-off are the next work. The throughput goal is
-missed (below). Open items stand in `signoff/pending`.
+is routed to GDS with its abstract and has had one whole sign-off run (22
+checks passed, among them DRC, LVS, equivalence, gate-level simulation,
+power and IR drop); its misses are input-port budgets by up to 20 ps, two
+electrical items and the lane's mutant score. The top is placed and its
+clock tree built with hold met, but its global routing did not converge in
+the top region, so the top has no GDS or sign-off run yet. The throughput
+goal is missed (below). Open items stand in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -33,12 +35,13 @@ missed (below). Open items stand in `signoff/pending`.
 | SLVT share | at most 32% of cells | lane 17.7% routed, top 9.1% placed | runs lane-route-03, top-place-03 |
 | lane utilization, routed | 53% | 52.5% (104.328 x 130.41 um) | run lane-route-03 |
 | RTL coverage | 90% of lines and branches | 98.8% of lines, 96.7% of branches | `signoff --only coverage`, 2106547 |
-| bench mutants | 85% of 30 caught | 76.7% (23 of 30, open) | `signoff --only mutants`, 4e765d5 |
+| bench mutants | 85% of 30 caught | top draw 76.7% (23 of 30), lane draw 60% (18 of 30) (open) | `signoff --only mutants`, 4e765d5; run lane-route-03 |
 | scan shift, every chain | each chain delivers its pattern | lane 4 of 4, top 20 of 20 (placed databases) | `scripts/scan_shift.py`, ad13def |
 | outputs known after reset (four-state) | no control output unknown | passed on the RTL and the top's netlist | `scripts/reset_sim.py`, 8a7d6bd |
-| static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | not run yet | |
-| clock skew | 80 ps in a lane, 100 ps across levels | lane passed sign-off's port-register skew check; the own skew scripts are not run yet | run lane-route-03 |
-| DRC, LVS | clean | lane LVS clean; lane DRC in the sign-off run | run lane-route-03 |
+| static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | lane 0.365% VSS, 0.277% VDD at the virus power, fed at its M6 pins (passes its share); top not run | run lane-route-03 |
+| clock skew | 80 ps in a lane, 100 ps across levels | lane 26 ps in sign-off; across levels not measured (top not routed) | run lane-route-03 |
+| lane power, virus at TT | (activity for IR) | 31.8 mW, 27.4 mW of it in the SRAMs (estimate) | run lane-route-03 |
+| DRC, LVS | clean | lane: 0 DRC violations, LVS clean; top not routed | run lane-route-03 |
 
 The throughput goal is missed by the round timing itself, not by the
 candidate placement: the reference model's bound, with every candidate at
