@@ -209,7 +209,7 @@ the standard-cell area without taps and fill.
      - -55.4 (placement); -258.8 after the tree (flow's figure)
      - not recorded
      - 14.7
-     - 129 gcells after 25 extra iterations
+     - 129 gcells after 25 extra iterations, 103 after 10 more
      - not routed
      - 29,937 and about 3,700 hold buffers
      - not recorded
@@ -492,7 +492,9 @@ overflow. After 5 iterations 969 gcells overflowed, nearly all horizontal,
 along the top region's east side (x 140 to 260 um, y about 100 um) and
 between the input buffers; after 25, 129 remained, all in the column of
 the second buffer pair (x 80 to 100 um) from the south strip to the north
-edge. Over an input buffer only M6 carries horizontal wires, and the two
+edge. The router then took the double-spacing rule off a clock net and
+began a second round of 30, which still had 103 such gcells after its 10th
+iteration (``GRT-0273 Disabled NDR (to reduce congestion)``). Over an input buffer only M6 carries horizontal wires, and the two
 facing pairs leave the logic below and beside them one narrow column to
 cross, so the region's floorplan is the next fix: a wider top region or
 buffers turned so their pin sides face the logic. The run was still in
