@@ -6,7 +6,8 @@ against the catalina-infl interface specification. It drives the fetch port
 on ``fabric_clk``, models the four copy engines on ``core_clk``, and compares
 every token of every beat with the token file of its case in
 ``tests/cases``, which the reference model writes. The block stands once, as
-``dut``, with its default parameters, so a beat carries up to four tokens.
+``dut``, with its default parameters, so a beat carries up to three tokens
+at the design's four candidates.
 The bench looks at ports only, reads the case files with ``$readmemh`` and
 writes nothing.
 
@@ -59,8 +60,8 @@ Checks in every run
    * - Every token equals the next token of its stream's case, and every
        decoded stream ends with exactly one end token
      - Tokens, Stream decoding
-   * - A beat carries 1 to 4 tokens of one stream, and the end token travels
-       alone
+   * - A beat carries 1 to ``SLOTS`` tokens of one stream, and the end token
+       travels alone
      - Tokens
    * - In every cycle, with or without a beat, ``tokN_count`` is at most 4
        and the slots at and above it are zero (below)
@@ -326,6 +327,13 @@ check:
 * ``infl_side_read.sv``: the stream compare of the side read stuck at 1.
 * ``infl_lane_tables.sv``: the read enable of a table copy stuck at 1,
   which only costs power.
+
+The lane's own draw in the sign-off of the routed lane (runs
+lane-route-03) caught 18 of 30 (60%, 8 more proved equivalent). Its
+survivors include ``final_unit`` stuck at 1 in a step of the chain
+builder (``infl_lane_chain.sv``) and the far-link select of the predictor
+stuck at 0 (``infl_lane_predict.sv``), both of which change only how
+many tokens a round carries, so they too need a check on cycles.
 
 The three that change only cycle counts or power need a check on cycles:
 the bench could hold each lane's workload cycles to the model's count.
