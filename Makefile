@@ -12,6 +12,7 @@ TOP_STAGES = synth floorplan place cts route finish
 .PHONY: all lane top $(addprefix lane-,$(LANE_STAGES)) $(addprefix top-,$(TOP_STAGES))
 .PHONY: top-netlist lane-placed-odb top-synth-netlist check-lane-floorplan check-top-floorplan handoff signoff
 .PHONY: own-checks scan-shift-lane scan-shift-top reset-sim
+.PHONY: physical-checks vt-share lane-outline clock-skew flat-timing bench-activity power-ratio ir-maps
 
 all: top-finish
 
@@ -78,7 +79,7 @@ signoff: handoff
 	exit $$status
 
 # The project's own checks, for what the signoff command does not measure
-own-checks: scan-shift-lane scan-shift-top reset-sim
+own-checks: scan-shift-lane scan-shift-top reset-sim physical-checks
 
 # Scan shift through every chain, in a four-state gate-level simulation of the latest database
 scan-shift-lane: lane-place
@@ -91,3 +92,31 @@ scan-shift-top: top-place
 # Power-up reset of the RTL and of the top's synthesized netlist
 reset-sim: top-synth
 	python3 scripts/reset_sim.py
+
+# Physical targets that the signoff command does not measure
+physical-checks: vt-share lane-outline clock-skew flat-timing power-ratio ir-maps
+
+vt-share: top-finish
+	python3 scripts/vt_share.py lane
+	python3 scripts/vt_share.py top
+
+lane-outline: lane-finish
+	python3 scripts/lane_outline.py
+
+clock-skew: top-finish
+	python3 scripts/clock_skew.py lane
+	python3 scripts/clock_skew.py flat
+
+flat-timing: top-finish
+	python3 scripts/flat_timing.py
+
+# The virus and workload runs with a SAIF trace; the Verilator build takes about 13 minutes
+bench-activity:
+	python3 scripts/bench_activity.py
+
+power-ratio: top-finish bench-activity
+	python3 scripts/power_ratio.py
+
+# Drawn from the voltage files of the whole sign-off runs (make signoff)
+ir-maps:
+	python3 scripts/ir_maps.py lane=build/signoff/infl_lane top=build/signoff/catalina_infl
