@@ -42,6 +42,40 @@ what = "constant_output"
 names = ["tok*_data[25]", "tok*_data[26]", "tok*_data[27]", "tok*_data[28]", "tok*_data[29]", "tok*_data[57]", "tok*_data[58]", "tok*_data[59]", "tok*_data[60]", "tok*_data[61]", "tok*_data[63]", "tok*_data[89]", "tok*_data[90]", "tok*_data[91]", "tok*_data[92]", "tok*_data[93]", "tok*_data[95]", "tok*_data[96]", "tok*_data[97]", "tok*_data[98]", "tok*_data[99]", "tok*_data[100]", "tok*_data[101]", "tok*_data[102]", "tok*_data[103]", "tok*_data[104]", "tok*_data[105]", "tok*_data[106]", "tok*_data[107]", "tok*_data[108]", "tok*_data[109]", "tok*_data[110]", "tok*_data[111]", "tok*_data[112]", "tok*_data[113]", "tok*_data[114]", "tok*_data[115]", "tok*_data[116]", "tok*_data[117]", "tok*_data[118]", "tok*_data[119]", "tok*_data[120]", "tok*_data[121]", "tok*_data[122]", "tok*_data[123]", "tok*_data[124]", "tok*_data[125]", "tok*_data[126]", "tok*_data[127]"]
 reason = "the token format leaves these bits at zero (interface, Tokens), and the top ties them"
 
+# Clock-domain crossings (specification, Clocks and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_gray", "u_fifo.write_gray"]
+reason = "the crossing FIFO's pointers cross in Gray code into two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry[*].value"]
+reason = "FIFO words are read in the core domain only under the synchronized write pointer, two core cycles after they were written"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset.u_core_core.stage1", "u_reset.u_core_core.sync_rst_n", "u_reset.u_fabric_core.stage1", "u_reset.u_fabric_core.sync_rst_n"]
+reason = "the core reset is asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_reset.u_core_fabric.stage1", "u_reset.u_core_fabric.sync_rst_n", "u_reset.u_fabric_fabric.stage1", "u_reset.u_fabric_fabric.sync_rst_n"]
+reason = "the fabric reset is asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.acknowledge", "u_reset.u_core_core.sync_rst_n", "u_reset.u_core_fabric.sync_rst_n", "u_reset.u_fabric_core.sync_rst_n", "u_reset.u_fabric_fabric.sync_rst_n"]
+reason = "the release handshake: each domain's synchronized resets and the fabric side's acknowledge enter the other domain only through two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["fabric_rst_n"]
+to = ["u_fifo.fetch_held", "u_fifo.ready", "u_fifo.u_fetch_gate.u_icg.ENA"]
+reason = "the raw fabric reset drops fetch_ready as it is asserted (interface, Resets); a register that this disturbs is cleared by the synchronized reset two fabric cycles later, and at release ready is still held low by that reset, so no fetch is taken"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
