@@ -24,6 +24,9 @@ foreach index {0 1 2 3} {
 }
 
 # Input buffers in one row along the region's north edge, in two facing pairs
+# Each pair faces across a wide column of logic, so that its 530 pins escape into cells beside them
+# and not into a narrow gap. The pairs' inner buffers stand back to back, and a narrow column on the
+# east side leaves room for the link to lane 0.
 set buffers [instances_of fakeram_256x128]
 if {[llength $buffers] != 4} {
   error "expected 4 fakeram_256x128, found [llength $buffers]"
@@ -31,15 +34,15 @@ if {[llength $buffers] != 4} {
 set master [[ord::get_db] findMaster fakeram_256x128]
 set width [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
-set pair_gap [size top buffer_pair_gap_um]
-set pair_width [expr {2 * $width + $pair_gap}]
-set spacing [expr {($region_right - $region_left - 2 * $pair_width) / 3}]
+set site [size grid site_um]
+set back_gap [expr {2 * [size top halo_um]}]
+set east_column [size top region_east_column_um]
+set column [expr {floor(($region_right - $region_left - 4 * $width - $back_gap - $east_column) / 2 / $site) * $site}]
 set y [expr {$region_top - $height}]
-foreach pair {0 1} {
-  set left [expr {$region_left + $spacing + $pair * ($pair_width + $spacing)}]
-  place_macro -macro_name [lindex $buffers [expr {2 * $pair}]] -location [list $left $y] -orientation MY
-  place_macro -macro_name [lindex $buffers [expr {2 * $pair + 1}]] \
-    -location [list [expr {$left + $width + $pair_gap}] $y] -orientation R0
+set left $region_left
+foreach index {0 1 2 3} orient {MY R0 MY R0} {
+  place_macro -macro_name [lindex $buffers $index] -location [list $left $y] -orientation $orient
+  set left [expr {$left + $width + ($index % 2 == 0 ? $column : $back_gap)}]
 }
 
 # Keep-outs
@@ -56,3 +59,24 @@ foreach name $buffers {
     odb::dbBlockage_create $block [expr {[$box xMin] - $pin_side}] [$box yMin] [$box xMin] [$box yMax]
   }
 }
+
+# Status registers
+# They sample the lanes' status pins, which sit on the lanes' north edges, so the placer would spread
+# them along the north strip, far from the top's clock tree, where they got the clock 80 ps after the
+# rest of the top. A fence at the region's north-east corner keeps them on the region's tree.
+set fence_size [size top status_fence_um]
+set fence [odb::dbRegion_create $block status_registers]
+$fence setRegionType EXCLUSIVE
+odb::dbBox_create $fence [expr {round(($region_right - $fence_size) * $dbu)}] \
+  [expr {round(($region_top - $fence_size) * $dbu)}] [expr {round($region_right * $dbu)}] [expr {round($region_top * $dbu)}]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match {stat_*} [$inst getName]]} {
+    $fence addInst $inst
+    incr members
+  }
+}
+if {$members == 0} {
+  error "no status registers for the fence"
+}
+utl::info FLW 906 "Status registers: $members fenced at the region's north-east corner."
