@@ -30,6 +30,24 @@ source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+# Registers' insertion delay, which the top's clock trunk balances against its own registers
+set arrivals {}
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+if {[llength $arrivals] == 0} {
+  error "no core_clk registers in $design"
+}
+set arrivals [lsort -real $arrivals]
+set total 0.0
+foreach arrival $arrivals {
+  set total [expr {$total + $arrival}]
+}
+set channel [open $folder/${design}_$corner.latency w]
+puts $channel [format "%.1f %.1f %.1f" [lindex $arrivals 0] [expr {$total / [llength $arrivals]}] [lindex $arrivals end]]
+close $channel
+
 write_timing_model -library_name ${design}_$corner $folder/${design}_$corner.lib
 
 if {$corner eq "slow"} {

@@ -8,6 +8,7 @@ include flow/common/asap7.mk
 # The lane's views, written by its abstract stage. Synthesis needs none of them, because the lane stays a black
 # box there, so the top's netlist can be made before the lane is routed.
 LANE = build/flow/lane/results/asap7/infl_lane/base
+export LANE_FOLDER = $(LANE)
 
 # Design
 export VERILOG_FILES := $(shell python3 flow/common/sources.py top)
