@@ -65,11 +65,13 @@ set_output_delay {*}$fabric -max 2000 [get_ports {scan_out[19]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]
 
 # Asynchronous resets
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$fabric 0 [get_ports fabric_rst_n]
+# They count from the clock's source. The bound below drops the clock latency at the capture end only, so
+# an input delay taken from the mean arrival at the registers would cut the bound by that much.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
 # Both resets are asserted asynchronously and released through a synchronizer in each domain, so they
 # get a bound of one core period instead of a setup check, and no hold check. This also covers the
-# gate from fabric_rst_n to fetch_ready.
+# gate from fabric_rst_n to fetch_ready and the gates from core_rst_n to the token outputs.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
