@@ -646,25 +646,27 @@ module catalina_infl (
   assign scan_out[19:16] = 4'd0;
 
   // Token ports, held low from the start of a core reset
-  // The valid outputs are gated by the raw reset input itself. It asserts as asynchronously as a
+  // The outputs are gated by the raw reset input itself. It asserts as asynchronously as a
   // synchronizer would, and the lanes behind stay in reset for the release handshake after it ends,
-  // so nothing passes early. Bits that the token format keeps at zero are tied here rather than
-  // taken from the lane, whose timing views have no arc for a constant pin.
+  // so nothing passes early. Count and data are gated with valid, since they must be zero whenever
+  // valid is low, also in the cycles before the lanes' own reset acts. Bits that the token format
+  // keeps at zero are tied here rather than taken from the lane, whose timing views have no arc for
+  // a constant pin.
   assign tok0_valid = lane_tok_valid[0] & core_rst_n;
-  assign tok0_count = lane_tok_count[0];
-  assign tok0_data = lane_tok_data[0] & BEAT_FIELDS;
+  assign tok0_count = lane_tok_count[0] & {3{core_rst_n}};
+  assign tok0_data = lane_tok_data[0] & BEAT_FIELDS & {128{core_rst_n}};
   assign lane_tok_credit[0] = tok0_credit;
   assign tok1_valid = lane_tok_valid[1] & core_rst_n;
-  assign tok1_count = lane_tok_count[1];
-  assign tok1_data = lane_tok_data[1] & BEAT_FIELDS;
+  assign tok1_count = lane_tok_count[1] & {3{core_rst_n}};
+  assign tok1_data = lane_tok_data[1] & BEAT_FIELDS & {128{core_rst_n}};
   assign lane_tok_credit[1] = tok1_credit;
   assign tok2_valid = lane_tok_valid[2] & core_rst_n;
-  assign tok2_count = lane_tok_count[2];
-  assign tok2_data = lane_tok_data[2] & BEAT_FIELDS;
+  assign tok2_count = lane_tok_count[2] & {3{core_rst_n}};
+  assign tok2_data = lane_tok_data[2] & BEAT_FIELDS & {128{core_rst_n}};
   assign lane_tok_credit[2] = tok2_credit;
   assign tok3_valid = lane_tok_valid[3] & core_rst_n;
-  assign tok3_count = lane_tok_count[3];
-  assign tok3_data = lane_tok_data[3] & BEAT_FIELDS;
+  assign tok3_count = lane_tok_count[3] & {3{core_rst_n}};
+  assign tok3_data = lane_tok_data[3] & BEAT_FIELDS & {128{core_rst_n}};
   assign lane_tok_credit[3] = tok3_credit;
 
 endmodule
