@@ -69,12 +69,19 @@ handoff: top-finish
 	cp flow/lane/func.sdc flow/lane/shift.sdc $(HANDOFF)/infl_lane/
 	ls -l $(HANDOFF)/*
 
+# The top's supply feed points for sign-off's IR drop, one set under each bump (committed, generated)
+signoff/catalina_infl.bumps.toml: flow/top/bumps.py flow/sizes.json flow/common/outline.py
+	python3 flow/top/bumps.py --output $@
+
 # Whole sign-off: both levels to GDS, the command at each level, then the project's own checks.
 # Each step runs even when an earlier one failed, and the target fails if any did.
-signoff: handoff
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff: handoff signoff/catalina_infl.bumps.toml
 	status=0; \
-	signoff run signoff/infl_lane.toml -j $(NUM_CORES) --out build/signoff/infl_lane || status=1; \
-	signoff run signoff/catalina_infl.toml -j $(NUM_CORES) --out build/signoff/catalina_infl || status=1; \
+	signoff run signoff/infl_lane.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/infl_lane || status=1; \
+	signoff run signoff/catalina_infl.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/catalina_infl || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

@@ -1,5 +1,5 @@
 # Sign-off of the top level with its four hardened lanes
-include = "signoff/catalina_infl.limits.toml"
+include = ["signoff/catalina_infl.limits.toml", "signoff/catalina_infl.bumps.toml"]
 design = "designs/catalina_infl.json"
 patience = 4
 
