@@ -10,7 +10,7 @@ LANE_STAGES = synth floorplan place cts route finish abstract
 TOP_STAGES = synth floorplan place cts route finish
 
 .PHONY: all lane top $(addprefix lane-,$(LANE_STAGES)) $(addprefix top-,$(TOP_STAGES))
-.PHONY: top-netlist lane-placed-odb top-synth-netlist check-lane-floorplan check-top-floorplan handoff signoff
+.PHONY: top-netlist lane-placed-odb top-synth-netlist check-lane-floorplan check-top-floorplan handoff signoff signoff-lane signoff-top
 .PHONY: own-checks scan-shift-lane scan-shift-top reset-sim
 .PHONY: physical-checks vt-share lane-outline clock-skew flat-timing bench-activity power-ratio ir-maps
 
@@ -74,15 +74,27 @@ signoff/catalina_infl.bumps.toml: flow/top/bumps.py flow/sizes.json flow/common/
 	python3 flow/top/bumps.py --output $@
 
 # Whole sign-off: both levels to GDS, the command at each level, then the project's own checks.
-# Each step runs even when an earlier one failed, and the target fails if any did.
+# The lane's run starts once the lane is built, beside the top's flow (make -j2). Each step runs even
+# when an earlier one failed, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_RUN = signoff run -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
-signoff: handoff signoff/catalina_infl.bumps.toml
+signoff-lane: lane-abstract
+	mkdir -p build/signoff
+	rm -f build/signoff/infl_lane.failed
+	$(SIGNOFF_RUN) signoff/infl_lane.toml --out build/signoff/infl_lane || touch build/signoff/infl_lane.failed
+
+signoff-top: handoff signoff/catalina_infl.bumps.toml signoff-lane
+	rm -f build/signoff/catalina_infl.failed
+	$(SIGNOFF_RUN) signoff/catalina_infl.toml --out build/signoff/catalina_infl || touch build/signoff/catalina_infl.failed
+
+signoff: signoff-lane signoff-top
 	status=0; \
-	signoff run signoff/infl_lane.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/infl_lane || status=1; \
-	signoff run signoff/catalina_infl.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/catalina_infl || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	for level in infl_lane catalina_infl; do \
+	  if [ -e build/signoff/$$level.failed ]; then echo "sign-off of $$level failed"; status=1; fi; \
+	done; \
 	exit $$status
 
 # The project's own checks, for what the signoff command does not measure
