@@ -75,7 +75,9 @@ def make(level, targets, settings, threads):
     command = ["make", "-f", f"{FLOW_HOME}/Makefile", f"DESIGN_CONFIG=flow/{level}/config.mk",
                f"WORK_HOME={work(level)}", f"NUM_CORES={threads}", f"DONT_USE_CELLS={DONT_USE}", *settings, *targets]
     print("+", " ".join(command), flush=True)
-    subprocess.run(command, check=True)
+    # ORFS's targets given together must run in order, so a parallel make above us must not reach it.
+    environment = {name: value for name, value in os.environ.items() if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+    subprocess.run(command, check=True, env=environment)
 
 
 def run(level, goal, settings):
