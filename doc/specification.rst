@@ -310,8 +310,14 @@ resolver.
 
 In the top region the four input buffers stand in one row along the north
 edge in two facing pairs, with the FIFO above them and the table builder
-and stream control below. The link leaves the region's east side for lane
-0.
+and stream control below. Each pair faces across a column of logic about
+31 um wide, and the pairs' inner buffers stand back to back. Each buffer
+has 265 pins on its pin edge, and where a pair faced across a narrow gap
+instead, global routing could not escape them (129 gcells still overflowed
+after 25 extra iterations). A column about 11 um wide stays on the region's
+east side for the link to lane 0, and the status registers, which sample
+the lanes' status pins, are fenced into its north end, so that they sit on
+the top's clock tree and not out in the north strip.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -371,11 +377,16 @@ ps. At the top the lanes' clock pins are taken off the tree builder's
 sinks, because it would otherwise put them on one macro tree with the
 top's 388 clock gates and balance every top register to the lanes'
 insertion delay, which gave 1,000 ps of latency. After the top region's
-tree is built, a trunk of its own drives the lanes: one buffer at the
-clock pin in the north strip and one above each lane's clock pin. Skew
+tree is built, a trunk of its own drives the lanes. It is an H-tree in
+the north strip: a root buffer at the clock pin, a middle buffer between
+lanes 1 and 2, one buffer between each pair of lanes and one above each
+lane's clock pin, so that every lane sees the same wire and cells. Skew
 across the hierarchy is the difference between the top's register
 latency and the trunk plus the lane's own insertion delay, and is held
-to 100 ps. The SRAM clock pins hang on the register tree.
+to 100 ps. The lane's abstract stage writes its registers' mean insertion
+delay beside its views, and the trunk gets delay stages at its root until
+the lanes' mean register arrival reaches the median of the top's
+registers. The SRAM clock pins hang on the register tree.
 
 Flip-flops are swapped to scan flops (SDFH) by a database script and
 stitched by location, with the registers behind each clock gate kept

@@ -214,6 +214,30 @@ the standard-cell area without taps and fill.
      - 29,937 and about 3,700 hold buffers
      - not recorded
      - not recorded
+   * - top-route-02
+     - top
+     - 788809d with the token gating of 3ac6591, the floorplan of c33139f and the trunk of 8af912f; lane-route-03's views
+     - global route (repair stopped)
+     - -199.4 (placement); -431.9 after the tree (flow's figure, the reset-input artifact)
+     - not recorded
+     - 13.8
+     - 0 after 15 extra iterations
+     - not routed
+     - 30,306 and 4,162 hold buffers
+     - not recorded
+     - 78.8% with the lanes as macros
+   * - top-place-04
+     - top
+     - 788809d, floorplan of c33139f and trunk of 8af912f, no fence; lane-route-03's views
+     - global route (stopped)
+     - -77.4 (placement); -263.5 after the tree (flow's figure)
+     - -1.24 (placement)
+     - 10.5
+     - 2 gcells after 20 extra iterations
+     - not routed
+     - 29,821 and 4,188 hold buffers
+     - 4,940 (placement)
+     - 78.7% with the lanes as macros
 
 Records
 -------
@@ -501,6 +525,57 @@ buffers turned so their pin sides face the logic. The run was still in
 global routing when the work landed, so the top has no routed database,
 GDS or sign-off run yet, and the setup figure after the tree is not
 broken down here.
+
+top-place-04 and top-route-02: the region's floorplan, the trunk and the reset budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both runs used lane-route-03's views. The congestion report of top-route-01
+named where the overflow came from: 530 pins of each buffer pair escaped
+into an 8.6 um gap between the two buffers, and the logic they fed sat in
+one column below. Each pair now faces across a column of logic about 31 um
+wide, with the inner buffers back to back and a column of about 11 um on
+the region's east side (c33139f). In top-route-02 global routing then
+converged::
+
+    [INFO GRT-0102] Start extra iteration 15/30
+    Total          3931461        677346           17.23%             0 /  0 /  0
+    [INFO GRT-0303] Global routing runtime = 00:07:00
+
+After 5 iterations 1,934 gcells overflowed, most over lane 0 where the top
+has no horizontal layer, and after 10 iterations 14 were left, in the
+first column's north end. top-place-04, without the status fence, came to
+2 gcells after 20 iterations and was stopped.
+
+.. image:: pictures/top_route02_place.png
+   :width: 100%
+
+The placer left the first column almost empty and packed the logic into
+the second column and below the buffers.
+
+The lanes' trunk is now an H-tree balanced to the top's registers
+(8af912f). On the clock-tree database of top-route-02 with placement
+parasitics at SS::
+
+    Lane clock trunk: lane pins at 227.4 ps, target 212.7 ps (lane insertion 237.7 ps).
+    lane pins 227.0, 227.3, 227.6, 227.9 ps (were 115.4, 115.4, 181.3, 203.6)
+    top registers 377.5 to 501.0 ps, median 450.4 (were 399.6 to 537.8)
+
+No delay stage was needed: the tree alone brings the lanes' mean register
+arrival (465 ps) within 15 ps of the top's median. The status registers,
+fenced into the region's north-east corner, no longer arrive late; the top's
+own spread is now set by the request unit's result registers (about 377 ps)
+at the early end, so skew across the levels still reads about 124 ps here.
+
+The flow's setup figures after the tree (-263.5 and -431.9 ps) came from
+the constraints, not the layout. The raw resets' input delay was taken
+from the mean clock arrival (440 ps), and the one-period bound, which
+drops clock latency at the capture end only, lost that much. The token
+outputs gated by ``core_rst_n`` read -423 ps; with the input delay counted
+from the clock's source they read +17 ps on the same database (68c0ac1).
+The free scan controls fell under the crossing bound into the fabric
+domain (-360 ps), which sign-off never times; they are now out of setup
+repair in the flow. With the token count and data gated as well (3ac6591),
+``core_rst_n`` fans out to about 300 gates along the south edge.
 
 Not run yet
 -----------
