@@ -34,8 +34,8 @@ Running it
 
 .. code-block:: sh
 
-   python3 tests/cases/generate.py    # all cases, about 3 s
-   python3 model/selftest.py          # about 10 s
+   python3 tests/cases/generate.py    # all cases, about 15 s
+   python3 model/selftest.py          # about 30 s
    python3 model/lane_model.py        # the study below, about 21 s
    python3 model/lane_model.py --trace workload0 --policies c --rounds 40
 
@@ -92,18 +92,23 @@ throughput was measured.
        header field, zlib with CINFO 2, format value 3
    * - ``long_*``, ``dist_*``
      - 270 near-equal symbols, codes of 11 to 15 bits, 281 long codes,
-       distance codes up to 15 bits and distance 32768, a single 1-bit
-       distance code, an empty distance code
+       distance codes up to 15 bits and distance 32768, match pairs with
+       distance codes of 9 to 15 bits and split literal pairs, a single
+       1-bit distance code, an empty distance code
    * - ``err_*``
-     - one stream per error status and cause, and a 2,000-word stream with
-       symbol 286 in word 100
+     - one stream per error status and cause, an invalid fixed code between
+       literals, and a 2,000-word stream with symbol 286 in word 100
    * - ``small_*``
      - streams of one to twelve words
 
 Each case has three files, each opening with a comment line that names the
 generator. ``NAME.words.hex`` holds one 33-digit line per fetch word, bit 128
 being ``fetch_last``. ``NAME.tokens.hex`` holds the expected tokens,
-end token included, and ``NAME.info.hex`` holds 32 values.
+end token included, and ``NAME.info.hex`` holds 32 values. The workload, the
+virus and ``long_flat`` also get ``NAME.cycles.hex``, with the lane model's
+cycles under (d) for each measured block in the order of info lines 6 to 21,
+and zero for the rest of the eight. The testbench holds the lane to these
+counts.
 
 .. list-table:: Info lines
    :header-rows: 1
@@ -295,8 +300,15 @@ successor, and after the first match the chain takes at most one more
 link. A literal/length code of 11 bits or more takes 2 extra cycles
 instead of 3, and a distance code over 8 bits also takes 2 extra cycles,
 because the comparison beside the distance read did not fit the cycle. A
-stored block is sent at 4 bytes every 2 cycles. The model does not yet
-count these long-code and stored-block cycles of the lane.
+stored block is sent at 4 bytes every 2 cycles. When a pair would overfill
+the beat, the lane takes its first literal and starts the next round at the
+second, where the model ends the round before the pair. The model does not
+yet count these long-code, stored-block and split-pair cycles of the lane.
+The split pair matters at four candidates, where a beat has three slots. On
+the short-code virus the lane then needs 23,973 cycles for ``virus0``
+against the model's 31,917 (1.33 tokens per cycle rather than 1.00), and a
+copy of the model that splits the pair gives the lane's count exactly. At
+six candidates the difference is 0.2%.
 
 A round has an address cycle ``A`` and a resolve cycle ``R``, and ``R`` of
 one round is ``A`` of the next.

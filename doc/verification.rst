@@ -33,7 +33,8 @@ Testbench
        specification. A core reset returns it to the reset values.
    * - lane checker
      - One per lane. Holds the expected streams of the lane in order and
-       takes every token of every beat against them.
+       takes every token of every beat against them. It also notes the
+       cycles of the first and last token of each measured dynamic block.
    * - copy engine model
      - One per lane. Holds each beat for a fixed or random number of cycles,
        then returns its credit, one per cycle at most and oldest first. It
@@ -109,18 +110,21 @@ at least a tenth of a core period away from every core edge.
      - review
    * - ``workload``
      - The four workload streams, one per ID, at credit limit 15 with
-       credits returned in the next cycle. The port carries about 100 bits
-       per core cycle, enough for two lanes at full rate, so a stream starts
-       when the one before it is half done and the one before that has
-       finished. Prints tokens per cycle over each measured dynamic block,
-       from its first to its last token, for each lane, and
-       ``FIGURE tokens_per_cycle`` for the lowest lane.
-     - Stream decoding, Credits
+       credits returned in the next cycle. Each stream starts once the one
+       before it has sent 1,000 tokens. The four lanes then take about a
+       quarter of the 100 bits per core cycle that the port carries, and a
+       lane whose input falls below 32 words ahead (estimated from its
+       tokens) fails the run. Prints tokens per cycle over each measured
+       dynamic block, from its first to its last token, for each lane, and
+       ``FIGURE tokens_per_cycle`` for the lowest lane. Every measured block
+       is held to the lane model (below).
+     - Stream decoding, Credits, Lane
      - DR-01
    * - ``virus``
      - The four virus streams at once, words interleaved at full port rate,
        credits returned in the next cycle. Every lane decodes 32,000 short
-       codes at its full rate, which is the activity for IR sign-off.
+       codes at its full rate, which is the activity for IR sign-off, and
+       each lane's block is held to the lane model.
      - Tokens
      -
    * - ``latency``
@@ -132,7 +136,8 @@ at least a tenth of a core period away from every core edge.
    * - ``reset_core``, ``reset_fabric``
      - The reset alone in mid-traffic, twice: with 3 and with 8 entries
        queued in the crossing FIFO, held for the minimum length and for
-       40 core cycles (below).
+       40 core cycles (below). The first fabric reset also finds lane 3's
+       stream ended on an error while the top still discards its words.
      - Resets, Credits
      - DR-06, DR-09
    * - ``config_order``
@@ -149,14 +154,17 @@ at least a tenth of a core period away from every core edge.
        buffer with a six-block stream of 390 words and short streams run on
        ID 0. All but the two waiting streams must end before the rest of
        their words is sent, and the port must have stalled on the full
-       buffer.
-     - Stream decoding
+       buffer. Then buffer 1 holds four complete streams, the first stopped
+       at its credit limit, and the first word of a fifth must hold up a
+       stream on ID 2 behind it. Last, the end-pointer sweep on ID 3
+       (below).
+     - Stream decoding, Data flow
      - DR-07
    * - ``fill_overlap``
      - Lane 0 decodes the flat-code case with its input ahead while lanes 1
        to 3 run multi-block streams back to back. Prints lane 0's tokens per
        cycle and the blocks that ended on the other lanes meanwhile (at
-       least 10).
+       least 10), and holds lane 0's block to the lane model.
      - Lane partition ports
      - DR-03, DR-13
    * - ``credits``
@@ -169,15 +177,20 @@ at least a tenth of a core period away from every core edge.
    * - ``errors``
      - Every error case, each followed by a good stream on its ID, and the
        2,000-word stream with an invalid code in word 100, while the other
-       IDs run.
+       IDs run. Lane 1 also takes an invalid code at the first candidate of
+       a round with valid codes after it (``err_symbol_fixed_next``), and
+       the distance that reaches too far.
      - Stream decoding, Tokens
      -
    * - ``formats``
-     - Every format, long-code and short case, spread over the four lanes,
-       with raw streams configured as format 0 or 3. In a good zlib or gzip
-       stream the zero bytes at the end of the last word are padding or an
-       unchecked trailer, so the bench fills them with other values.
-     - Stream decoding
+     - ``dist_long`` on the four lanes at once, which must take the same
+       cycles on every lane (below). Then every format, long-code and short
+       case, one long-code case on each lane and the others spread over the
+       lanes, with raw streams configured as format 0 or 3 and each lane's
+       input kept ahead. In a good zlib or gzip stream the zero bytes at the
+       end of the last word are padding or an unchecked trailer, so the
+       bench fills them with other values.
+     - Stream decoding, Levels and names
      - DR-01, DR-05, DR-13
    * - ``random``
      - ``+seed=1``: random cases, IDs, configuration (some disabled, some
@@ -219,6 +232,96 @@ there to the edge at which the copy engine samples the token's beat. It must
 be at most 8 for a short first code, 11 for a long one, and 12 in any case.
 A core reset ends the stream after each measurement, which keeps the run
 short.
+
+Cycle checks
+~~~~~~~~~~~~
+
+Where a run measures a lane with its tables loaded, credits returned in the
+next cycle and its input ahead (``workload``, ``virus`` and lane 0 in
+``fill_overlap``), each measured dynamic block is held to the lane cycle
+model under policy (d). The count runs from the beat of the block's first
+token to the beat of its last, as in the model, and the generator writes the
+model's count for each block into ``NAME.cycles.hex`` beside the case.
+
+The model is not exact, because it leaves out what the lane does
+differently. The model page lists it: a chain takes one link at most after
+its first match, the first distance copy reads only at candidate 0 or its
+successor, a distance code of over 8 bits costs two cycles, and a pair that
+would overfill the beat is split. In a run of the bench at the working tree
+on 7619746, at four candidates, the lane took these cycles against the
+model:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - over the model, by block
+   * - ``workload0``, text-like
+     - 3.6%, 3.7%
+   * - ``workload2``, text-like
+     - 2.1%, 2.8%
+   * - ``workload1``, binary-like
+     - 0.1%, 0.2%, 0.7% under
+   * - ``workload3``, binary-like
+     - 0.0%, 0.2% under, 1.2% under
+   * - ``virus0`` to ``virus3``
+     - 24.9% to 25.0% under
+   * - ``long_flat``
+     - 3.0%
+
+A block may take at most 7% more cycles than the model gives. The margin
+was set when the largest excess was 6.1% (``long_flat`` at six candidates)
+and is kept at four.
+
+The virus blocks take a quarter fewer cycles than the model because of the
+split pair. Nearly every virus link is a pair, and with three slots a second
+pair does not fit the beat. The lane then takes the pair's first literal and
+starts the next round at the second, where the model ends the round before
+the pair. A copy of the model that splits the pair gives exactly the lane's
+count (23,973 cycles for ``virus0``). At six candidates the split costs the
+model only 0.2%. Until the model takes it too, the virus check catches only
+a lane that is more than 42% slower.
+
+The lanes are copies of one partition, so a block decoded under the same
+conditions takes the same number of cycles on every lane. ``formats`` runs
+``dist_long`` on the four lanes at once and requires the four counts to be
+equal. The case is made for the second distance copy at four candidates.
+Most of its literals have 6-bit codes, and the length symbols 277 to 284
+total 10 bits, or 23 with the likely total of 13, so the builder's offsets
+are 6, 12 and 23. Each group is a literal, a match whose distance code and
+extra bits total 13 bits, and a second match, which then starts at offset
+23 where the second copy looks for it. The candidate at offset 12 reads the
+leading ones of the first distance code as a length symbol, so a copy that
+misses the likely total reads there instead. The second match takes each
+long distance code in turn, so the second copy reads every position of the
+distance symbol list. Every fifth group is followed by a literal, a match
+whose distance ends at offset 12, and a pair of 4-bit literals there, which
+a beat of three slots must split. In a run of the bench at the working tree
+on 7619746 every lane took 2,996 cycles. A lane that kept a wrong likely
+total took 5,380, and one that lost a bit of the split pair's end position
+decoded the wrong tokens.
+
+Offsets that the builder gets wrong cost far more than the margin. With
+offsets taken before the last literal/length entries had been counted,
+``long_flat`` took 40,960 cycles against the model's 16,229.
+
+Streams on one ID
+~~~~~~~~~~~~~~~~~
+
+An input buffer keeps the end pointers of four complete streams.
+``admission`` stops ``dist_single`` on ID 1 at its credit limit with three
+short streams complete behind it, so the first word of a fifth stream must
+wait at the FIFO head. A stream sent on ID 2 after that word must return no
+token in the 400 cycles that follow, until lane 1 is released.
+
+An end pointer must also be kept when a stream's last word is written in
+the cycle in which the stream two ahead of it on its ID ends. The sweep at
+the end of ``admission`` sends three short stored streams on ID 3 and holds
+back the last word of the third. A first round measures when the first
+stream ends after the words are handed over. 24 more rounds then send the
+held word from 12 cycles before that point to 12 cycles after it, one core
+cycle later in each round.
 
 Resets
 ~~~~~~
@@ -267,6 +370,12 @@ that got two words ahead of the waiting configuration word must end with
 configuration (gzip, limit 5) and not the lost one at the FIFO head (which
 disables the stream).
 
+The first fabric reset also finds a stream that has already sent its end
+token. Lane 3 decodes ``err_late`` up to its invalid code, and the top then
+discards at least 40 more of its words. The reset comes while the rest of
+its words are still to arrive, so the stream must get no second end token,
+and the next stream on ID 3 must begin with its own first token.
+
 Bounds the specification leaves open
 ------------------------------------
 
@@ -309,33 +418,67 @@ run go on to its Nth error.
 Known misses
 ------------
 
-``signoff run signoff/catalina_infl.toml --only mutants`` caught 23 of the
-30 mutants drawn over all modules (76.7%, against 85%), and the draw of 20
-in control logic passed. These seven survived and each needs a sharper
-check:
+A run of the mutants at the working tree on 7619746, at four candidates
+(``signoff run signoff/catalina_infl.toml --only mutants``), caught 28 of
+the 30 mutants drawn over all modules (93.3%, against 85%, and 2 more proved
+equivalent) and 18 of the 20 drawn in control logic (90%). These survived:
 
-* ``infl_stream.sv``: a bit of ``queue_count`` stuck in the end-pointer
-  load of stream 3, which only a fourth queued stream on one ID reaches.
-* ``infl_lane_distance.sv``: bit 1 of the long distance index stuck at 0.
-* ``infl_lane_candidate.sv``: a constant bit of the overflow successor
-  mask inverted.
-* ``infl_lane.sv``: the distance-table compare of the likely distance total
-  inverted, which changes only the candidate placement, so only cycle
-  counts can show it.
-* ``infl_builder_offsets.sv``: ``entries_done`` stuck at 1, which also
-  changes only the candidate offsets.
-* ``infl_side_read.sv``: the stream compare of the side read stuck at 1.
-* ``infl_lane_tables.sv``: the read enable of a table copy stuck at 1,
-  which only costs power.
+* ``infl_lane_candidate.sv``: a constant bit of candidate 1's successor mask
+  in lane 1 inverted, which gives an entry of the invalid type a successor.
+  The chain stops with an error at such an entry before any successor of it
+  is used, so we know of no input that shows it. ``errors`` puts an invalid
+  code at candidate 1 of lane 1 with valid codes after it, and the lane
+  still ends the stream after the one literal before it.
+* ``infl_side_read.sv``: the stream compare of the side read stuck at 1, so
+  that a side read also takes the port of the other three buffers for a
+  cycle. The builder and the wrapper read seldom enough that the FIFO still
+  drains faster than the port fills it (in a trial where the wrapper read a
+  2,400-byte gzip name while 270 words went to the other buffers, the port
+  never stalled with or without the mutant), and only a word whose write
+  meets such a read reaches its lane a cycle late. The specification bounds
+  latency only with no other stream contending, so no port check sees it.
+* In control logic, a bit of the long-code list step in
+  ``infl_builder_litlen.sv`` stuck at 1, and the reset of the distance item
+  flag in ``infl_builder_distance.sv`` stuck inactive.
 
-The lane's own draw in the sign-off of the routed lane (runs
-lane-route-03) caught 18 of 30 (60%, 8 more proved equivalent). Its
-survivors include ``final_unit`` stuck at 1 in a step of the chain
-builder (``infl_lane_chain.sv``) and the far-link select of the predictor
-stuck at 0 (``infl_lane_predict.sv``), both of which change only how
-many tokens a round carries, so they too need a check on cycles.
+A first run of the same draw, with the ``dist_long`` made for six
+candidates, caught 25 of the 30 (83.3%). At four candidates that case no
+longer put the second match where only the likely total finds it, so the
+likely total's write enable in lane 3 and a bit of the likely total in lane
+2's offset differences survived, as did a bit of a split pair's end
+position in lane 1, which no case reached. The ``dist_long`` described under
+Cycle checks catches all three.
 
-The three that change only cycle counts or power need a check on cycles:
-the bench could hold each lane's workload cycles to the model's count.
-A fabric reset that hits a stream while it discards its words after an
-error is not tested.
+The lane's own draw (``signoff run signoff/infl_lane.toml --only
+mutants``) changes every copy of the lane alike, so the same-cycles rule
+cannot see its mutants, and one that only costs cycles must show against
+the model. In the sign-off of the routed lane (runs lane-route-03) it
+caught 18 of 30. A run at the working tree on 7619746 caught 22 of 30
+(73.3%, against 85%, with 8 more proved equivalent and 1 set aside) and 19
+of the 20 in control logic. The cycle checks and ``dist_long`` caught nine
+of its mutants, among them ``final_unit`` stuck at 1 in a step of the chain
+builder. These survived:
+
+* ``infl_lane_predict.sv``: the far-link select stuck at 0.
+* ``infl_lane_long_table.sv``: the write enable of the distance symbol list
+  inverted.
+* ``infl_lane_distance.sv``: a bit of copy 0's total stuck at 1 in its
+  truncation compare.
+* ``infl_lane_chain.sv``: a bit of the two-step successor map stuck at 0.
+* ``infl_lane_candidate.sv``: candidate 2's compare for an overflow entry
+  stuck, which gives the second copy a wrong match total after a 9- or
+  10-bit length code.
+* ``infl_lane_candidate.sv``: candidate 3's far flag for candidate 2 stuck
+  at 1.
+* ``infl_lane_decoder.sv``: a bit of the status of the link after a match
+  stuck at 1, which only an invalid code where a match's distance ends
+  reaches.
+* ``infl_lane_decoder.sv``: the compare that fits a whole pair after a match
+  stuck, so that such a pair is always split.
+* In control logic, the state compare of the word retire in
+  ``infl_lane_decoder.sv`` inverted.
+
+Most of these change only how many tokens a round carries. The virus check
+would be a sharper one if the model split pairs as the lane does, and a
+case like ``dist_long`` whose cycle count follows from the lane's round
+rules could hold the lane exactly.

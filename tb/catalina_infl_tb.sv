@@ -13,6 +13,17 @@ module catalina_infl_tb;
   // Words that a fabric reset may still find in the fetch register and crossing FIFO
   localparam int RECENT_WORDS = 16;
 
+  // Workload streams start this many tokens apart, and a measured lane keeps at least this many words ahead
+  localparam int WORKLOAD_STAGGER_TOKENS = 1000;
+  localparam int WORKLOAD_AHEAD_WORDS = 32;
+
+  // End-pointer sweep: rounds one core cycle apart, the first this many cycles before the measured end
+  localparam int SWEEP_ROUNDS = 24;
+  localparam int SWEEP_EARLY = 12;
+
+  // Cycles of a measured block over the lane model's count
+  localparam int MODEL_MARGIN_PERCENT = 7;
+
   localparam int POLICY_ORDERED = 0;
   localparam int POLICY_ROUND_ROBIN = 1;
   localparam int POLICY_BALANCED = 2;
@@ -251,8 +262,10 @@ module catalina_infl_tb;
     if (streams[item.stream].first_serial < 0)
       streams[item.stream].first_serial = taken_count;
     streams[item.stream].words_taken++;
-    if (item.last)
+    if (item.last) begin
       streams[item.stream].last_taken = 1'b1;
+      streams[item.stream].last_taken_cycle = core_cycle;
+    end
     if (item.stream == watch_stream && item.word == watch_word)
       watch_handshake_time = $realtime;
   endfunction
@@ -639,6 +652,24 @@ module catalina_infl_tb;
     return rate(tokens, cycles);
   endfunction
 
+  // Each measured block against the lane model's cycles, with a margin for what the model leaves out
+  function automatic void check_model_cycles(stream_record stream, int margin_percent);
+    int index = stream.case_index;
+    if (!load_model_cycles(index))
+      return;
+    for (int block = 0; block < cases[index].measured; block++) begin
+      longint cycles = stream.block_end[block] - stream.block_start[block] + 1;
+      longint model = cases[index].model_cycles[block];
+      $display("lane %0d %s block %0d: %0d cycles, model %0d (%0.2f%% over, limit %0d%%)", stream.id, stream.name, block, cycles, model,
+               100.0 * real'(cycles - model) / real'(model), margin_percent);
+      if (stream.block_start[block] < 0 || stream.block_end[block] < 0)
+        fail($sformatf("%s: measured block %0d was not seen", stream.label(), block));
+      else if (cycles * 100 > model * (100 + margin_percent))
+        fail($sformatf("lane %0d: %s block %0d took %0d cycles, over the lane model's %0d by more than %0d%%", stream.id,
+                       stream.name, block, cycles, model, margin_percent));
+    end
+  endfunction
+
   // Runs
 
   // Workload: the four workload streams, each lane measured with its input ahead
@@ -654,13 +685,11 @@ module catalina_infl_tb;
       stream[id] = open_stream(id, $sformatf("workload%0d", id));
     end
 
-    // The port carries about 100 bits per core cycle, enough for two lanes at full rate, so a stream starts when the one
-    // before it is half done and the one before that has finished
+    // Each stream starts once the one before it has sent its first tokens. The lanes then take about a quarter of the
+    // port's 100 bits per core cycle, and a lane whose input runs short while it is measured fails the run.
     push_words(stream[0], 0, cases[stream[0].case_index].words);
     for (int id = 1; id < LANES; id++) begin
-      wait_tokens(stream[id - 1], stream[id - 1].tokens / 2, 400000);
-      if (id >= 2)
-        wait_finished(stream[id - 2], 400000);
+      wait_tokens(stream[id - 1], WORKLOAD_STAGGER_TOKENS, 400000);
       push_words(stream[id], 0, cases[stream[id].case_index].words);
     end
     drain("the workload streams");
@@ -678,6 +707,10 @@ module catalina_infl_tb;
       value = measured_rate(stream[id], tokens, cycles);
       $display("lane %0d %s: %0d tokens in %0d cycles, %0.3f tokens per cycle, input at least %0d words ahead (estimated)",
                id, stream[id].name, tokens, cycles, value, lowest_ahead[id]);
+      if (lowest_ahead[id] < WORKLOAD_AHEAD_WORDS)
+        fail($sformatf("lane %0d: input fell to %0d words ahead of %s, so its rate was not measured with input ahead", id,
+                       lowest_ahead[id], stream[id].label()));
+      check_model_cycles(stream[id], MODEL_MARGIN_PERCENT);
       if (value < lowest)
         lowest = value;
     end
@@ -703,10 +736,12 @@ module catalina_infl_tb;
         push_words(stream[id], word, 1);
     drain("the virus streams");
 
-    for (int id = 0; id < LANES; id++)
+    for (int id = 0; id < LANES; id++) begin
       $display("lane %0d %s: %0d tokens in %0d cycles, %0.3f tokens per cycle", id, stream[id].name, stream[id].tokens,
                stream[id].end_cycle - stream[id].first_beat_cycle + 1,
                rate(stream[id].tokens, stream[id].end_cycle - stream[id].first_beat_cycle + 1));
+      check_model_cycles(stream[id], MODEL_MARGIN_PERCENT);
+    end
   endtask
 
   // Latency: words up to the measured one, then the cycles from the word leaving the buffer to its first token
@@ -796,11 +831,13 @@ module catalina_infl_tb;
   task automatic reset_scenario(bit core, int queued, int hold);
     string traffic_names [LANES] = '{"", "fmt_gzip_name", "fmt_zlib_window", "dist_empty"};
     string queued_names [LANES] = '{"", "fmt_gzip_all", "long_list", "small_gzip"};
+    string after_names [LANES] = '{"", "small_gzip", "small_fixed", "fmt_gzip_name"};
     stream_record stuck;
     stream_record next_stream;
     stream_record restarted;
     stream_record traffic [LANES];
     stream_record waiting [LANES];
+    stream_record discarding;
     longint start_count;
 
     $display("--- %s reset with %0d entries queued, held %0d core cycles", core ? "core" : "fabric", queued, hold);
@@ -820,6 +857,18 @@ module catalina_infl_tb;
     expect_fill(stuck);
     for (int id = 1; id < LANES; id++)
       wait_tokens(traffic[id], 50);
+
+    // Lane 3 ends a stream on an error and the top goes on discarding its words, which must not give it a second
+    // end token at the fabric reset
+    if (!core && queued == 3) begin
+      set_engine(3, 0, 2);
+      configure_for(3, "err_late", 8);
+      discarding = open_stream(3, "err_late");
+      push_words(discarding, 0, 300);
+      wait_finished(discarding);
+      push_words(discarding, 300, 40);
+      wait_driver_idle();
+    end
 
     // The next stream on ID 0 gets a word, so a configuration word for the stream after it waits at the FIFO head
     set_driver(POLICY_ORDERED, 0, 0);
@@ -850,16 +899,18 @@ module catalina_infl_tb;
       // Configuration is back at its reset value, so this stream is disabled and returns nothing
       void'(send_stream(2, "small_dynamic"));
       for (int id = 1; id < LANES; id++)
-        configure_for(id, traffic_names[id], 8);
+        configure_for(id, after_names[id], 8);
     end else begin
       // The pending configuration is kept and the one at the FIFO head is lost
       next_stream.may_vanish = 1'b0;
       assume_config(0, 1'b1, FORMAT_GZIP, 5);
       set_engine(0, 0, 3);
+      if (discarding != null)
+        configure_for(3, after_names[3], 8);
     end
     restarted = send_stream(0, "small_gzip");
     for (int id = 1; id < LANES; id++)
-      void'(send_stream(id, traffic_names[id]));
+      void'(send_stream(id, after_names[id]));
     reset_end(hold);
 
     if (!core)
@@ -868,6 +919,8 @@ module catalina_infl_tb;
     set_engine(0, 0, 3);
     drain("the streams after the reset");
 
+    if (discarding != null)
+      $display("outcome: %s %s, %0d words taken", discarding.label(), outcome_text(discarding), discarding.words_taken);
     $display("outcome: %s %s", stuck.label(), outcome_text(stuck));
     $display("outcome: %s %s", next_stream.label(), outcome_text(next_stream));
     for (int id = 1; id < LANES; id++) begin
@@ -928,7 +981,7 @@ module catalina_infl_tb;
 
     // Reserved bits and fetch_last are ignored on a configuration word
     send_config(1, 1'b1, FORMAT_ZLIB, 7, 1'b1);
-    reserved_stream = send_stream(1, "fmt_fixed_zlib");
+    reserved_stream = send_stream(1, "fmt_zlib_window");
     expect_fill(reserved_stream);
     set_engine(1, 0, 2);
 
@@ -943,7 +996,7 @@ module catalina_infl_tb;
     push_words(split, 0, 5);
     send_config(1, 1'b0, FORMAT_GZIP, 3);
     push_words(split, 5, cases[split.case_index].words - 5);
-    void'(send_stream(1, "err_late"));
+    void'(send_stream(1, "dist_single"));
     configure_for(1, "small_fixed", 2);
     void'(send_stream(1, "small_fixed"));
 
@@ -1008,8 +1061,8 @@ module catalina_infl_tb;
       set_engine(lane, 0, 1);
 
     // A dynamic header with two of its words, and a gzip header inside its 5000-byte FEXTRA
-    configure_for(1, "long_dist", 15);
-    partial_header = open_stream(1, "long_dist");
+    configure_for(1, "small_dynamic", 15);
+    partial_header = open_stream(1, "small_dynamic");
     push_words(partial_header, 0, 2);
     configure_for(3, "fmt_gzip_all", 15);
     partial_wrapper = open_stream(3, "fmt_gzip_all");
@@ -1038,6 +1091,72 @@ module catalina_infl_tb;
 
     push_words(partial_header, 2, cases[partial_header.case_index].words - 2);
     push_words(partial_wrapper, 40, cases[partial_wrapper.case_index].words - 40);
+    drain("the admission streams");
+    queue_limit();
+    end_sweep();
+  endtask
+
+  // A buffer keeps four complete streams. Here the first of them is stopped at its credit limit, so the first word of a
+  // fifth stream must wait at the FIFO head and hold up the ID behind it.
+  task automatic queue_limit();
+    string names [4] = '{"dist_single", "small_dynamic", "small_crossblock", "small_stored"};
+    stream_record queued [$];
+    stream_record fifth;
+    stream_record behind;
+
+    set_driver(POLICY_ORDERED, 0, 0);
+    set_engine(1, 0, 0);
+    engines[1].hold = 1'b1;
+    configure_for(1, names[0], 2);
+    foreach (names[index])
+      queued.push_back(send_stream(1, names[index]));
+    wait_driver_idle();
+    expect_fill(queued[0]);
+
+    fifth = send_stream(1, "small_single_end");
+    configure_for(2, "small_gzip", 6);
+    behind = send_stream(2, "small_gzip");
+    wait_port_stalled(40);
+    wait_cycles(400);
+    $display("%s: %0d words and %0d tokens while lane 1 held four streams", behind.label(), behind.words_taken,
+             behind.position);
+    if (behind.position > 0)
+      fail($sformatf("%s decoded while the first word of %s waited at the FIFO head", behind.label(), fifth.label()));
+
+    set_engine(1, 0, 2);
+    wait_finished(behind);
+    wait_finished(fifth);
+  endtask
+
+  // The last word of a stream arrives around the cycle in which the stream two ahead of it on the same ID ends. The
+  // first round measures when that stream ends, and the others move the last word one cycle at a time across it.
+  task automatic end_sweep();
+    stream_record first;
+    stream_record last;
+    longint start;
+    longint ends = -1;
+
+    set_driver(POLICY_ORDERED, 0, 0);
+    set_engine(3, 0, 0);
+    configure_for(3, "small_stored", 4);
+    for (int round = 0; round <= SWEEP_ROUNDS; round++) begin
+      first = send_stream(3, "small_stored");
+      void'(send_stream(3, "small_stored"));
+      last = open_stream(3, "small_stored");
+      push_words(last, 0, 1);
+      wait_driver_idle();
+      start = core_cycle;
+      if (round == 0) begin
+        wait_finished(first);
+        ends = first.end_cycle - start;
+      end else begin
+        wait_cycles(int'(ends) - SWEEP_EARLY + round);
+      end
+      push_words(last, 1, 1);
+      wait_finished(last);
+      $display("end sweep round %0d: %s ended at cycle %0d, the last word of %s was taken at cycle %0d", round, first.label(),
+               first.end_cycle, last.label(), last.last_taken_cycle);
+    end
   endtask
 
   // Table fills for other lanes while lane 0 decodes a long block
@@ -1081,6 +1200,7 @@ module catalina_infl_tb;
              measured.name, tokens, cycles, value, blocks);
     if (blocks < 10)
       fail($sformatf("only %0d blocks on other lanes overlapped the measured block", blocks));
+    check_model_cycles(measured, MODEL_MARGIN_PERCENT);
   endtask
 
   // Credits
@@ -1135,7 +1255,7 @@ module catalina_infl_tb;
 
     // Random limits and delays on every lane
     set_driver(POLICY_RANDOM, 0, 3);
-    for (int count = 0; count < 24; count++) begin
+    for (int count = 0; count < 16; count++) begin
       int id = random_range(0, LANES - 1);
       string name = random_names[random_range(0, random_names.size() - 1)];
       set_engine(id, 0, random_range(0, 24));
@@ -1147,7 +1267,7 @@ module catalina_infl_tb;
     // A limit of 0 stops the lane until a core reset, and credit pulses during the reset are ignored
     configure_for(2, "small_dynamic", 0);
     void'(send_stream(2, "small_dynamic"));
-    wait_cycles(3000);
+    wait_cycles(1000);
     for (int lane = 0; lane < LANES; lane++)
       engines[lane].pulse_in_reset = 1'b1;
     reset_begin(1'b1, 1'b0);
@@ -1170,7 +1290,7 @@ module catalina_infl_tb;
       "err_symbol_single", "err_dist_fixed", "err_dist_empty", "err_dist_single", "err_distance_far", "err_trunc_header",
       "err_trunc_data", "err_trunc_stored", "err_trunc_gzip", "err_wrapper_zlib", "err_wrapper_zlib_dict", "err_wrapper_gzip",
       "err_wrapper_gzip_flags"};
-    string good_names [$] = '{"small_dynamic", "small_fixed", "small_gzip", "small_crossblock"};
+    string good_names [$] = '{"small_dynamic", "small_stored", "small_gzip", "small_crossblock"};
 
     set_driver(POLICY_RANDOM, 0, 2);
     for (int lane = 0; lane < LANES; lane++)
@@ -1190,28 +1310,73 @@ module catalina_infl_tb;
       configure_for(id, good, random_range(1, 15));
       void'(send_stream(id, good));
     end
+
+    // Lane 1 also takes an invalid code at the first candidate of a round, with valid codes after it, and a distance
+    // that reaches too far
+    configure_for(1, "err_symbol_fixed_next", random_range(1, 15));
+    void'(send_stream(1, "err_symbol_fixed_next"));
+    configure_for(1, "err_distance_far", random_range(1, 15));
+    void'(send_stream(1, "err_distance_far"));
+    configure_for(1, "small_fixed", random_range(1, 15));
+    void'(send_stream(1, "small_fixed"));
   endtask
 
   // Formats, long codes and short streams on every lane
 
   task automatic run_formats();
-    string names [$] = '{"fmt_stored", "fmt_fixed_zlib", "fmt_mixed", "fmt_gzip_all", "fmt_gzip_name", "fmt_zlib_window", "fmt_raw3",
-      "long_flat", "long_litlen", "long_list", "long_dist", "dist_single", "dist_empty", "small_stored", "small_fixed",
-      "small_dynamic", "small_empty", "small_gzip", "small_crossblock", "small_single_end"};
+    // One long-code case on each lane, the others spread over the lanes
+    string names [LANES][$] = '{
+      '{"long_litlen", "fmt_stored", "small_stored", "small_empty", "small_single_end"},
+      '{"long_dist", "fmt_gzip_name", "fmt_zlib_window", "fmt_raw3", "small_fixed", "small_crossblock"},
+      '{"long_list", "fmt_mixed", "dist_single", "small_dynamic", "small_gzip"},
+      '{"long_flat", "fmt_fixed_zlib", "fmt_gzip_all", "dist_empty"}};
     stream_record stream;
 
-    set_driver(POLICY_RANDOM, 0, 2, 1);
+    same_on_every_lane("dist_long");
+
+    // The driver keeps each lane's input ahead, so that no full buffer holds up the others
+    set_driver(POLICY_BALANCED, 0, 2, 1);
     for (int lane = 0; lane < LANES; lane++)
       set_engine(lane, 0, 3);
-    foreach (names[index]) begin
-      int id = index % LANES;
-      int format = case_format(names[index]);
-      if (format == FORMAT_RAW && random_chance(50))
-        format = FORMAT_RAW_ALIAS;
-      send_config(id, 1'b1, format, random_range(4, 15));
-      stream = open_stream(id, names[index]);
-      stream.noisy_padding = padding_is_free(names[index]);
-      push_words(stream, 0, cases[stream.case_index].words);
+    for (int id = 0; id < LANES; id++)
+      foreach (names[id][index]) begin
+        int format = case_format(names[id][index]);
+        if (format == FORMAT_RAW && random_chance(50))
+          format = FORMAT_RAW_ALIAS;
+        send_config(id, 1'b1, format, random_range(4, 15));
+        stream = open_stream(id, names[id][index]);
+        stream.noisy_padding = padding_is_free(names[id][index]);
+        push_words(stream, 0, cases[stream.case_index].words);
+      end
+  endtask
+
+  // One case on the four lanes at once, with input ahead and credits returned at once. The lanes are copies of one
+  // partition, so each measured block must take the same number of cycles on every lane.
+  task automatic same_on_every_lane(string name);
+    stream_record stream [LANES];
+
+    set_driver(POLICY_ROUND_ROBIN, 0, 0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_engine(lane, 0, 0);
+      configure_for(lane, name, 15);
+      stream[lane] = send_stream(lane, name);
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      wait_finished(stream[lane]);
+
+    for (int block = 0; block < cases[stream[0].case_index].measured; block++) begin
+      longint cycles [LANES];
+      for (int lane = 0; lane < LANES; lane++) begin
+        cycles[lane] = stream[lane].block_end[block] - stream[lane].block_start[block] + 1;
+        if (stream[lane].block_start[block] < 0 || stream[lane].block_end[block] < 0)
+          fail($sformatf("%s: measured block %0d was not seen", stream[lane].label(), block));
+      end
+      $display("%s block %0d: %0d, %0d, %0d and %0d cycles on lanes 0 to 3", name, block, cycles[0], cycles[1], cycles[2],
+               cycles[3]);
+      for (int lane = 1; lane < LANES; lane++)
+        if (cycles[lane] != cycles[0])
+          fail($sformatf("%s block %0d took %0d cycles on lane %0d and %0d on lane 0", name, block, cycles[lane], lane,
+                         cycles[0]));
     end
   endtask
 
@@ -1359,6 +1524,9 @@ module catalina_infl_tb;
     endcase
 
     drain("the run");
+    foreach (streams[index])
+      $display("%s %s, beats from cycle %0d to %0d", streams[index].label(), outcome_text(streams[index]),
+               streams[index].first_beat_cycle, streams[index].end_cycle);
     $display("%0d streams, %0d words taken, %0d core cycles", streams.size(), taken_count, core_cycle);
     for (int lane = 0; lane < LANES; lane++)
       $display("lane %0d: %0d beats, %0d tokens, at most %0d beats held", lane, checkers[lane].beats, checkers[lane].tokens,

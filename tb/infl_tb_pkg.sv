@@ -104,6 +104,7 @@ package infl_tb_pkg;
     int short_token;
     int long_word;
     int long_token;
+    int model_cycles [MEASURED_MAX];
   } case_t;
 
   string case_folder = "tests/cases";
@@ -186,6 +187,23 @@ package infl_tb_pkg;
     return cases.size() - 1;
   endfunction
 
+  // Cycles of each measured block in the lane model, from NAME.cycles.hex
+  function automatic bit load_model_cycles(int case_index);
+    logic [31:0] values [MEASURED_MAX];
+    string name = cases[case_index].name;
+    foreach (values[block])
+      values[block] = '1;
+    $readmemh({case_folder, "/", name, ".cycles.hex"}, values);
+    for (int block = 0; block < MEASURED_MAX; block++) begin
+      if ($isunknown(values[block]) || values[block] == '1 || (block < cases[case_index].measured) != (values[block] != 0)) begin
+        fail($sformatf("case %s: the cycles file does not give one model count per measured block", name));
+        return 1'b0;
+      end
+      cases[case_index].model_cycles[block] = int'(values[block]);
+    end
+    return 1'b1;
+  endfunction
+
   function automatic logic [31:0] case_token(int case_index, int index);
     return token_pool[cases[case_index].token_base + index];
   endfunction
@@ -218,6 +236,7 @@ package infl_tb_pkg;
     int words_queued;
     int words_taken;
     bit last_taken;
+    longint last_taken_cycle;
     longint first_serial;
 
     longint block_start [MEASURED_MAX];
@@ -238,6 +257,7 @@ package infl_tb_pkg;
       may_vanish = !enabled;
       end_status = -1;
       first_beat_cycle = -1;
+      end_cycle = -1;
       first_serial = -1;
       watch_token = -1;
       watch_cycle = -1;

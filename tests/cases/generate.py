@@ -24,7 +24,8 @@ from encoder import (  # noqa: E402
     write_stored_block, write_tokens, zlib_wrap, gzip_wrap,
 )
 from inflate import decode_stream  # noqa: E402
-from casefile import HEADER, write_case, zlib_inflate  # noqa: E402
+from casefile import HEADER, MEASURED_MAX, values_text, write_case, zlib_inflate  # noqa: E402
+import lane_model  # noqa: E402
 
 # Data sources
 WORDS = """
@@ -290,6 +291,9 @@ def format_cases():
 
 
 # Long and unusual codes
+DIST_LONG_PAIRS = 480
+
+
 def long_code_cases():
     cases = []
 
@@ -345,6 +349,58 @@ def long_code_cases():
     data = tokens_to_bytes(tokens)
     cases.append(Case("long_dist", RAW, writer.bytes(), data, OK,
                       "distance codes of 1 to 15 bits, distances up to 32768"))
+
+    # Literal and match pairs with distance codes of 9 to 15 bits. Most literals have 6-bit
+    # codes and the length symbols 281 to 284 and 277 to 280 total 10 bits, so register 16 holds
+    # offsets 6, 12, 23, 18 and 29. The first match (symbol 257, 4 bits) follows a literal, and
+    # its distance code and extra bits total 13, the likely total (symbol 26 has the 1-bit code
+    # and 12 extra bits). The second match then starts at offset 23, where the second distance
+    # copy looks for it. The candidate at offset 12 reads the leading ones of the first distance
+    # code as a length symbol, so a copy that misses the likely total reads there instead. The
+    # second match takes each long distance code in turn.
+    rng = random.Random(35)
+    dist_groups = [([26], 1), ([1], 2), ([29], 3), ([27], 4), ([25], 5), ([28], 6),
+                   ([10, 11, 12, 13], 9), ([8, 9, 14, 15], 10), ([6, 7, 24], 11),
+                   ([4, 5, 16, 17, 18, 19, 20, 21, 22], 12), ([0], 13), ([2], 14), ([3, 23], 15)]
+    dist = with_lengths(dist_groups, 30)
+    assert kraft_left(dist) == 0
+    first_symbols = [symbol for symbol in range(30) if dist[symbol] >= 9
+                     and dist[symbol] + DIST_EXTRA[symbol] == 13]
+    long_symbols = sorted((symbol for symbol in range(30) if dist[symbol] >= 9),
+                          key=lambda symbol: (dist[symbol], symbol))
+    literals = rng.sample(range(256), 40)
+    short_literals = literals[38:]
+    litlen = with_lengths([(short_literals + [257], 4), (range(281, 285), 5),
+                           (literals[:38] + [256, 277, 278, 279, 280, 285], 6)], 286)
+    assert kraft_left(litlen) == 0
+    tokens = [literal_token(literals[0])] + [match_token(258, 1)] * 24
+    produced = 1 + 24 * 258
+
+    def literal():
+        return literal_token(rng.choice(literals[:38]))
+
+    def short_match(symbol):
+        top = min(produced, DIST_BASE[symbol] + (1 << DIST_EXTRA[symbol]) - 1)
+        return match_token(3, rng.randint(DIST_BASE[symbol], top))
+
+    for index in range(DIST_LONG_PAIRS):
+        first = short_match(rng.choice(first_symbols))
+        second = short_match(long_symbols[index % len(long_symbols)])
+        tokens += [literal(), first, second]
+        produced += 7
+
+        # A literal, a match whose distance (symbol 1, 2 bits) ends at offset 12, and a pair of
+        # 4-bit literals there: three slots hold only the pair's first literal, so it is split
+        if index % 5 == 2:
+            tokens += [literal(), short_match(1), literal_token(rng.choice(short_literals)),
+                       literal_token(rng.choice(short_literals))]
+            produced += 6
+    writer = BitWriter()
+    write_dynamic_block(writer, tokens, litlen, dist, final=True)
+    data = tokens_to_bytes(tokens)
+    cases.append(Case("dist_long", RAW, writer.bytes(), data, OK,
+                      "match pairs with distance codes of 9 to 15 bits, each one second in turn, "
+                      "and split literal pairs"))
 
     rng = random.Random(36)
     text = text_like(3000, 37)
@@ -521,6 +577,14 @@ def error_cases():
     add("err_symbol_fixed_end", RAW, writer.bytes(), BAD_SYMBOL,
         "symbol 286 whose last code bit lies past the end of the stream")
 
+    # The invalid code ends the first link, where the first candidate of the round lies
+    writer = fixed_prefix(b"a")
+    put_fixed(writer, 287)
+    for byte in b"bcdefgh":
+        put_fixed(writer, byte)
+    add("err_symbol_fixed_next", RAW, writer.bytes(), BAD_SYMBOL,
+        "fixed block literal/length symbol 287 after one literal, literals after it")
+
     litlen = with_lengths([([256], 1)], 286)
     writer = BitWriter()
     writer.bits(1, 1)
@@ -664,6 +728,22 @@ def check_case(case):
     return tokens, status, blocks
 
 
+# Lane cycles of the measured blocks under policy d, which the bench holds the lanes to
+BUDGET_CASES = ["workload0", "workload1", "workload2", "workload3", "virus0", "virus1", "virus2",
+                "virus3", "long_flat"]
+
+
+def write_cycles(directory, name):
+    cycles = []
+    for block, reader, expected in lane_model.measured_blocks(directory, name):
+        result, _ = lane_model.simulate_block(block, reader, expected, "d")
+        cycles.append(result.cycles())
+    assert 0 < len(cycles) <= MEASURED_MAX, "%s: no measured block for the lane model" % name
+    cycles += [0] * (MEASURED_MAX - len(cycles))
+    with open(os.path.join(directory, name + ".cycles.hex"), "w") as handle:
+        handle.write(values_text(cycles))
+
+
 def all_cases():
     return (workload_cases() + virus_cases() + format_cases() + long_code_cases()
             + error_cases() + small_cases())
@@ -691,6 +771,10 @@ def write_all(directory):
             case.description))
     with open(os.path.join(directory, "manifest.txt"), "w") as handle:
         handle.write("".join(lines))
+
+    for name in BUDGET_CASES:
+        write_cycles(directory, name)
+        written.add(name + ".cycles.hex")
 
     for name in os.listdir(directory):
         if name.endswith(".hex") and name not in written:

@@ -35,7 +35,7 @@ goal is missed (below). Open items stand in `signoff/pending`.
 | SLVT share | at most 32% of cells | lane 17.7% routed, top 9.1% placed | runs lane-route-03, top-place-03 |
 | lane utilization, routed | 53% | 52.5% (104.328 x 130.41 um) | run lane-route-03 |
 | RTL coverage | 90% of lines and branches | 98.8% of lines, 96.7% of branches | `signoff --only coverage`, 2106547 |
-| bench mutants | 85% of 30 caught | top draw 76.7% (23 of 30), lane draw 60% (18 of 30) (open) | `signoff --only mutants`, 4e765d5; run lane-route-03 |
+| bench mutants | 85% of 30 caught | top draw 93.3% (28 of 30), lane draw 73.3% (22 of 30) (open) | `signoff --only mutants`, working tree on 7619746 |
 | scan shift, every chain | each chain delivers its pattern | lane 4 of 4, top 20 of 20 (placed databases) | `scripts/scan_shift.py`, ad13def |
 | outputs known after reset (four-state) | no control output unknown | passed on the RTL and the top's netlist | `scripts/reset_sim.py`, 8a7d6bd |
 | static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | lane 0.365% VSS, 0.277% VDD at the virus power, fed at its M6 pins (passes its share); top not run | run lane-route-03 |
@@ -60,7 +60,7 @@ typical-only views and is an estimate.
 | `rtl/` | SystemVerilog: `common/` wrappers, `lane/` the lane partition, `top/` the top level; `models/` the project's SRAM simulation models |
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model: bit-exact decoder, table images, Deflate encoder, lane cycle model |
-| `tests/cases/` | test streams and expected tokens, written by `tests/cases/generate.py` |
+| `tests/cases/` | test streams, expected tokens and the lane model's cycle counts, written by `tests/cases/generate.py` |
 | `flow/` | OpenROAD-flow-scripts configuration, constraints by mode and the project's floorplan, power grid, scan, clock tree and report hooks |
 | `designs/` | design descriptions for sign-off, written by `designs/gen_designs.py` |
 | `signoff/` | sign-off configurations, locked limits and open items |
