@@ -238,6 +238,30 @@ the standard-cell area without taps and fill.
      - 29,821 and 4,188 hold buffers
      - 4,940 (placement)
      - 78.7% with the lanes as macros
+   * - lane-route-04
+     - lane
+     - 9b3d767 (lane RTL unchanged since); flow of 7aa7182
+     - GDS, abstract, whole sign-off
+     - -12.4 (sign-off), -15.3 (flow)
+     - -0.11 (sign-off)
+     - -6.4 at SS on input ports (sign-off)
+     - 0
+     - 0
+     - 25,505 (taps, fill apart)
+     - 3,320
+     - 52.1%
+   * - top-route-03
+     - top
+     - 3ac6591; flow of 7aa7182 with lane-route-04's views
+     - detailed route, stopped at the landing
+     - -209.7 (global route, flow's figure)
+     - not recorded
+     - 5.6 (global route)
+     - 0 after 14 extra iterations
+     - not routed
+     - 45,182 with taps and about 5,200 hold buffers
+     - not recorded
+     - not recorded
 
 Records
 -------
@@ -577,10 +601,78 @@ domain (-360 ps), which sign-off never times; they are now out of setup
 repair in the flow. With the token count and data gated as well (3ac6591),
 ``core_rst_n`` fans out to about 300 gates along the south edge.
 
+lane-route-04: the lane rebuilt with the current flow, and its sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane was built again from synthesis with the flow of 7aa7182 (link
+budgets of 700 and 850 ps with a 10 ps output delay, a 10% slew margin,
+buffered scan outputs) and signed off with ``signoff run
+signoff/infl_lane.toml`` (whole run, without ``--record``). Detailed
+routing took 77 minutes on 8 threads on a loaded machine and ended with
+no violations after 5 iterations (9,481 markers after the first).
+
+.. image:: pictures/lane_route04_final.png
+   :width: 60%
+
+Against lane-route-03 the input-port setup miss shrank from -20.0 to -12.4
+ps and from 78 to 24 endpoints, all of them ``link_in_data`` into its
+capture registers; the reset and the feed-throughs now pass. Two misses
+are new. Hold at SS misses by 6.4 ps on 8 ``link_in_data`` ports against
+their 40 ps minimum input delay, and 17 pins at FF exceed the 0.32 ns slew
+limit by up to 4% (0.334 ns), so the slew margin, which repair applies at
+the corner it repairs, did not reach the fast corner. The drop on VDD
+rose from 0.277% to 0.713% against the lane's 0.6% share, at a leaf clock
+buffer beside the distance copies::
+
+    fail drop/VDD: 0.71343 % (at most 0.6), 4.99 mV at clkbuf_leaf_19_core_clk_regs (65.448, 48.87)
+
+The lane's power under the virus is the same as before (31.9 mW), so the
+drop comes from where this build put its clock buffers against the M6
+grid, not from more current; that is not yet analysed. The own checks on
+this database: SLVT 19.6% of 25,505 cells, utilization 52.1% at a width
+ratio of 0.800, skew 41.0 ps at SS and 37.4 ps at FF (register and SRAM
+clock pins), all passing.
+
+top-route-03: the top with the new floorplan, trunk and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was built from synthesis at 3ac6591 with lane-route-04's views.
+The trunk again needed no delay stage (lane pins at 227.9 ps against a
+target of 198.8 ps with the lane's 244.0 ps insertion). After the tree
+hold repair closed at +14.3 ps with 4,474 buffers and setup stood at
+-93.8 ps. Global routing converged after 14 extra iterations with no
+overflow, and its repair added 706 hold buffers and left setup at -209.7
+ps on 962 endpoints. The worst paths at the tree, with placement
+parasitics::
+
+    scan_out[12] (output)                 984.32 1093.60 -109.28 (VIOLATED)
+    g_stream[0].u_stream.end_queue[1][6]$_DFFE_PP_/D   1350.40 1439.50  -89.10 (VIOLATED)
+    u_builder.u_litlen.capture_symbol[8]$_DFF_P_/D     1312.36 1384.25  -71.89 (VIOLATED)
+
+The scan outputs of lanes 2 and 3 cross the die to the west edge with a
+400 ps function-mode budget, which the chains never use in that mode; the
+stream's end queue and the builder's capture registers are function paths
+that need work. Detailed routing started at 20:55 and had reached 40% of
+its first iteration after 36 minutes when the work had to land, so the
+top has no routed database, GDS or sign-off run from this session.
+
+make signoff from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -j2 signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` was started on a
+clean clone at 7aa7182 (an attempt at 01d336a failed at once, because the
+parallel make's flags reached ORFS and ran its synthesis steps together;
+fixed in 7aa7182). It built the lane to its abstract (detailed routing
+5,197 s) and placed the top, and was then stopped to give the main
+build's top routing the cores. It reached no verdict.
+
 Not run yet
 -----------
 
-The top's routing, GDS and sign-off, and with them the top's DRC, LVS, IR
-drop and power, the flat timing across the hierarchy, the skew across
-levels and the virus-to-workload power ratio. The lane's sign-off was run
-once, on lane-route-03.
+The top's detailed routing, GDS and sign-off, and with them the top's DRC,
+LVS, IR drop and power, the flat timing across the hierarchy on routed
+parasitics, the skew across levels on the routed top and the
+virus-to-workload power ratio on the final netlists. The lane's sign-off
+was run twice, on lane-route-03 and lane-route-04, neither with
+``--record``. A ``make signoff`` from a clean checkout has not reached a
+verdict.

@@ -11,37 +11,42 @@ literal or match tokens per beat on a credit-based port to its copy engine.
 At this candidate count (4, chosen from the accepted 4 to 8 to come nearest
 the cell estimate) the block holds 28 SRAM macros.
 
-![Top level after global placement: the top region with its four input buffers at the west end, then lanes 0 to 3](runs/pictures/top_place.png)
+![Top level after global placement (run top-route-02): the top region with its four input buffers at the west end, each pair facing across a column of logic, then lanes 0 to 3](runs/pictures/top_route02_place.png)
 
 **Status: not signed off.** Both levels are built at full size. The lane
-is routed to GDS with its abstract and has had one whole sign-off run (22
-checks passed, among them DRC, LVS, equivalence, gate-level simulation,
-power and IR drop); its misses are input-port budgets by up to 20 ps, two
-electrical items and the lane's mutant score. The top is placed and its
-clock tree built with hold met, but its global routing did not converge in
-the top region, so the top has no GDS or sign-off run yet. The throughput
-goal is missed (below). Open items stand in `signoff/pending`.
+is routed to GDS with its abstract and has had a second whole sign-off run
+(lane-route-04): DRC, LVS, equivalence, RTL comparison, gate-level
+simulation, the bench, coverage, crossings, clocks, power and routing
+pass, and its misses are input-port setup and hold by up to 12.4 ps, 17
+pins 4% over the slew limit at FF, VDD drop at 0.713% against its 0.6%
+share, and the lane's mutant draw. The top now routes globally without
+overflow (a new region floorplan) and its lanes get a balanced clock
+trunk, but its detailed routing did not finish before this landing, so
+the top has no GDS or sign-off run yet. The throughput goal is missed
+(below). A `make signoff` from a clean checkout has not yet reached a
+verdict. Open items stand in `signoff/pending`.
 
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (open) | bench `test=workload`, 8a7d6bd |
-| first-token latency | at most 12 core cycles | 8 | bench `test=latency`, 8a7d6bd |
-| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | lane -20.0 ps in sign-off, all on input-port budgets (open); top -72 ps after its clock tree with placement parasitics, not routed (open) | runs lane-route-03 (9b3d767), top-cts-03 (8a7d6bd) |
-| hold at FF | no negative slack | lane met in sign-off; top +14.9 ps after its clock tree | runs lane-route-03, top-cts-03 |
-| lane cells | about 22,000 (synthesis limit 66,000) | 24,758 synthesized, 26,198 routed | run lane-route-03 |
-| top cells, lanes apart | about 12,000 (synthesis limit 36,000) | 29,937 placed | run top-place-03 |
-| SLVT share | at most 32% of cells | lane 17.7% routed, top 9.1% placed | runs lane-route-03, top-place-03 |
-| lane utilization, routed | 53% | 52.5% (104.328 x 130.41 um) | run lane-route-03 |
-| RTL coverage | 90% of lines and branches | 98.8% of lines, 96.7% of branches | `signoff --only coverage`, 2106547 |
-| bench mutants | 85% of 30 caught | top draw 93.3% (28 of 30), lane draw 73.3% (22 of 30) (open) | `signoff --only mutants`, working tree on 7619746 |
+| lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (open) | bench `test=workload`, 6ba306c |
+| first-token latency | at most 12 core cycles | 8 | bench `test=latency`, 6ba306c |
+| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | lane -12.4 ps in sign-off, all on `link_in_data` ports (open); top -209.7 ps at global route, flow's figure, not routed (open) | runs lane-route-04 (flow 7aa7182), top-route-03 (3ac6591) |
+| hold at FF (sign-off checks SS too) | no negative slack | lane met at FF, -6.4 ps at SS on 8 input ports (open); top +5.6 ps at global route | runs lane-route-04, top-route-03 |
+| lane cells | about 22,000 (synthesis limit 66,000) | 25,505 routed (taps and fill apart) | run lane-route-04 |
+| top cells, lanes apart | about 12,000 (synthesis limit 36,000) | 30,253 placed; about 5,200 hold buffers after global route | run top-route-03 |
+| SLVT share | at most 32% of cells | lane 19.6% routed, top 7.4% placed | `scripts/vt_share.py` on lane-route-04; top-route-03 placement |
+| lane utilization, routed | 53% (2 points either way), width 0.8 of height | 52.1%, 104.328 x 130.41 um, 0.800 | `scripts/lane_outline.py` on lane-route-04 |
+| die | 4:1 strip | 585.36 x 146.34 um (85,662 um2) from the lane outline, 6.024 um channels and the strips | `flow/common/outline.py` |
+| RTL coverage | 90% of lines and branches | passed (at least 90%) in the lane's sign-off | run lane-route-04 |
+| bench mutants | 85% of 30 caught | top draw 93.3% (28 of 30); lane draw 73.3% (22 of 30) (open) | `signoff --only mutants` on the RTL of 7619746 with the bench of 6ba306c |
 | scan shift, every chain | each chain delivers its pattern | lane 4 of 4, top 20 of 20 (placed databases) | `scripts/scan_shift.py`, ad13def |
 | outputs known after reset (four-state) | no control output unknown | passed on the RTL and the top's netlist | `scripts/reset_sim.py`, 8a7d6bd |
-| static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | lane 0.365% VSS, 0.277% VDD at the virus power, fed at its M6 pins (passes its share); top not run | run lane-route-03 |
-| clock skew | 80 ps in a lane, 100 ps across levels | lane 26 ps in sign-off; across levels not measured (top not routed) | run lane-route-03 |
-| lane power, virus at TT | (activity for IR) | 31.8 mW, 27.4 mW of it in the SRAMs (estimate) | run lane-route-03 |
-| DRC, LVS | clean | lane: 0 DRC violations, LVS clean; top not routed | run lane-route-03 |
+| static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | lane VDD 0.713% (open), VSS passed, fed at its M6 pins; top not run | run lane-route-04 |
+| clock skew | 80 ps in a lane, 100 ps across levels | lane 41.0 ps at SS, 37.4 ps at FF; across levels about 124 ps at the top's clock tree, placement parasitics (open) | `scripts/clock_skew.py lane` on lane-route-04; run top-route-02 |
+| lane power, virus at TT | (activity for IR) | 31.9 mW, most of it the SRAMs' estimate | run lane-route-04 |
+| DRC, LVS | clean | lane: DRC and LVS pass; top not routed | run lane-route-04 |
 
 The throughput goal is missed by the round timing itself, not by the
 candidate placement: the reference model's bound, with every candidate at
