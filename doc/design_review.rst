@@ -101,9 +101,9 @@ their records in ``runs/``.
        pointer doubling, SLVT first in this cycle.
      - placed and routed timing at SS in ``runs/``: the table-read cycle
        was 38 ps over at placement at four candidates (lane-place-04) and
-       met in the sign-off of the routed lane (lane-route-03), whose
-       remaining misses are on input ports; SLVT 17.7% of the routed
-       lane's cells
+       met in the sign-offs of the routed lane (lane-route-03 and
+       lane-route-04), whose remaining setup misses are on input ports;
+       SLVT 19.6% of the routed lane's cells (lane-route-04)
    * - DR-12
      - A lane sized from synthesized area came to 54 to 55% before hold
        buffers.
@@ -111,7 +111,8 @@ their records in ``runs/``.
      - The lane is sized from routed content, and its outline is fixed at
        RTL freeze from measured growth.
      - ``scripts/check_floorplan.py lane`` in CI; the outline derived
-       again at four candidates routed at 52.5% (lane-route-03)
+       again at four candidates routed at 52.5% (lane-route-03) and 52.1%
+       (lane-route-04, ``scripts/lane_outline.py``)
    * - DR-13
      - 270 near-equally used symbols gave 28 codes of 9 bits, and each cost
        3 idle cycles, capping throughput at 1.87.
@@ -132,8 +133,9 @@ their records in ``runs/``.
      - high
      - One 50 um grid with VDD and VSS alternating; the bump map script
        writes it from the outline.
-     - ``flow/top/bumps.py`` writes the map; the top's IR run is not run
-       yet
+     - ``flow/top/bumps.py`` writes the map into
+       ``signoff/catalina_infl.bumps.toml``, the top's sign-off feed points,
+       and CI checks the file against it; the top's IR run is not run yet
    * - R2-3
      - A stream with an invalid code in word 100 of 10,000 stopped
        retirement, filled its buffer and blocked the fetch port for every
