@@ -253,7 +253,7 @@ the standard-cell area without taps and fill.
    * - top-route-03
      - top
      - 3ac6591; flow of 7aa7182 with lane-route-04's views
-     - detailed route, stopped at the landing
+     - detailed route, stopped (60% of the first iteration after 73 minutes)
      - -209.7 (global route, flow's figure)
      - not recorded
      - 5.6 (global route)
@@ -652,9 +652,21 @@ parasitics::
 The scan outputs of lanes 2 and 3 cross the die to the west edge with a
 400 ps function-mode budget, which the chains never use in that mode; the
 stream's end queue and the builder's capture registers are function paths
-that need work. Detailed routing started at 20:55 and had reached 40% of
-its first iteration after 36 minutes when the work had to land, so the
-top has no routed database, GDS or sign-off run from this session.
+that need work.
+
+.. image:: pictures/top_route03_grt.png
+   :width: 100%
+
+Detailed routing started at 20:55 and was slow: after 73 minutes its
+first iteration was 60% done with 12,653 violations, so it was stopped to
+leave the cores to the lane's record run, and the top has no routed
+database, GDS or sign-off run from this session. The picture shows why it
+struggles. The logic sits in one dense cluster below the buffers and in
+the second column, while the first column and the region's south-west
+corner stay almost empty, and the about 5,200 hold buffers of the tree and
+global route went into that cluster. Fewer hold buffers (most sit behind
+the rank table's 286 entry clock gates) and a lower placement density at
+the top are the next things to try.
 
 make signoff from a clean checkout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -21,8 +21,8 @@ pass, and its misses are input-port setup and hold by up to 12.4 ps, 17
 pins 4% over the slew limit at FF, VDD drop at 0.713% against its 0.6%
 share, and the lane's mutant draw. The top now routes globally without
 overflow (a new region floorplan) and its lanes get a balanced clock
-trunk, but its detailed routing did not finish before this landing, so
-the top has no GDS or sign-off run yet. The throughput goal is missed
+trunk, but its detailed routing was stopped after 73 minutes at 60% of
+its first iteration, so the top has no GDS or sign-off run yet. The throughput goal is missed
 (below). A `make signoff` from a clean checkout has not yet reached a
 verdict. Open items stand in `signoff/pending`.
 
@@ -39,7 +39,7 @@ verdict. Open items stand in `signoff/pending`.
 | SLVT share | at most 32% of cells | lane 19.6% routed, top 7.4% placed | `scripts/vt_share.py` on lane-route-04; top-route-03 placement |
 | lane utilization, routed | 53% (2 points either way), width 0.8 of height | 52.1%, 104.328 x 130.41 um, 0.800 | `scripts/lane_outline.py` on lane-route-04 |
 | die | 4:1 strip | 585.36 x 146.34 um (85,662 um2) from the lane outline, 6.024 um channels and the strips | `flow/common/outline.py` |
-| RTL coverage | 90% of lines and branches | passed (at least 90%) in the lane's sign-off | run lane-route-04 |
+| RTL coverage | 90% of lines and branches | lane RTL 99.8% of lines, 97.5% of branches; whole design 98.8% and 96.7% | run lane-route-04; `signoff --only coverage`, 2106547 |
 | bench mutants | 85% of 30 caught | top draw 93.3% (28 of 30); lane draw 73.3% (22 of 30) (open) | `signoff --only mutants` on the RTL of 7619746 with the bench of 6ba306c |
 | scan shift, every chain | each chain delivers its pattern | lane 4 of 4, top 20 of 20 (placed databases) | `scripts/scan_shift.py`, ad13def |
 | outputs known after reset (four-state) | no control output unknown | passed on the RTL and the top's netlist | `scripts/reset_sim.py`, 8a7d6bd |
@@ -86,9 +86,21 @@ signoff run signoff/catalina_infl.toml --only lock,design,bench
 make lane-place                            # lane through global placement
 make top-place                             # top level through global placement
 .ci/run                                    # the landing checks
-make signoff                               # both levels to GDS, the sign-off command and the own checks
+make -j2 signoff SIGNOFF_FLAGS=--record    # both levels to GDS, the sign-off command and the own checks
 make handoff                               # GDS, netlists, SPEF, lane LEF and Liberty, SDC in build/handoff
 ```
 
 Every flow stage keeps its database under `build/flow/LEVEL/` and reruns only
-when the content of its inputs changes.
+when the content of its inputs changes. With `-j2` the lane's sign-off runs
+beside the top's flow. On the project machine, loaded, the lane took about
+2.5 hours to its abstract, most of it in detailed routing, and the top's
+detailed routing was 60% through its first iteration after 73 minutes.
+
+## RTL freeze
+
+The RTL is not frozen yet. Its last change (3ac6591) gates the token
+count and data with valid, as the interface asks, and the top's first
+routed timing, which may call for RTL changes in the streams' end queues
+and the builder's capture path, is not in. Coverage runs in CI already:
+99.8% of the lane's lines and 97.5% of its branches in the sign-off of
+lane-route-04.
