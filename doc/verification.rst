@@ -64,9 +64,13 @@ Checks in every run
    * - A beat carries 1 to ``SLOTS`` tokens of one stream, and the end token
        travels alone
      - Tokens
-   * - In every cycle, with or without a beat, ``tokN_count`` is at most 4
-       and the slots at and above it are zero (below)
+   * - ``tokN_count`` is at most 4, and the slots at and above it are zero
      - Tokens
+   * - While ``tokN_valid`` is low, ``tokN_count`` and ``tokN_data`` are
+       zero and known. This is checked at every judged core edge, in the
+       resets too, and so also in the edges after ``core_rst_n`` falls in
+       which a beat may still leave.
+     - Tokens, Resets
    * - A beat arrives only while the copy engine holds fewer beats than the
        stream's credit limit
      - Credits
@@ -247,9 +251,9 @@ The model is not exact, because it leaves out what the lane does
 differently. The model page lists it: a chain takes one link at most after
 its first match, the first distance copy reads only at candidate 0 or its
 successor, a distance code of over 8 bits costs two cycles, and a pair that
-would overfill the beat is split. In a run of the bench at the working tree
-on 7619746, at four candidates, the lane took these cycles against the
-model:
+would overfill the beat is split. In a run of the bench at 6ba306c with the
+working tree's bench, at four candidates, the lane took these cycles
+against the model:
 
 .. list-table::
    :header-rows: 1
@@ -297,10 +301,10 @@ misses the likely total reads there instead. The second match takes each
 long distance code in turn, so the second copy reads every position of the
 distance symbol list. Every fifth group is followed by a literal, a match
 whose distance ends at offset 12, and a pair of 4-bit literals there, which
-a beat of three slots must split. In a run of the bench at the working tree
-on 7619746 every lane took 2,996 cycles. A lane that kept a wrong likely
-total took 5,380, and one that lost a bit of the split pair's end position
-decoded the wrong tokens.
+a beat of three slots must split. In a run of the bench at 6ba306c with
+the working tree's bench every lane took 2,996 cycles. A lane that kept a
+wrong likely total took 5,380, and one that lost a bit of the split pair's
+end position decoded the wrong tokens.
 
 Offsets that the builder gets wrong cost far more than the margin. With
 offsets taken before the last literal/length entries had been counted,
@@ -379,12 +383,7 @@ and the next stream on ID 3 must begin with its own first token.
 Bounds the specification leaves open
 ------------------------------------
 
-The specification says that the unused slots of a beat are zero. The bench
-holds the slots above ``tokN_count`` at zero in cycles without a beat too,
-so that a fault in the output register shows even while the lane waits for
-credit.
-
-The bench also needs four numbers that the specification does not give:
+The bench needs four numbers that the specification does not give:
 
 * ``fetch_ready`` may still take a word at the first three ``fabric_clk``
   edges after ``core_rst_n`` falls (two synchronizer stages and the
@@ -418,10 +417,11 @@ run go on to its Nth error.
 Known misses
 ------------
 
-A run of the mutants at the working tree on 7619746, at four candidates
-(``signoff run signoff/catalina_infl.toml --only mutants``), caught 28 of
-the 30 mutants drawn over all modules (93.3%, against 85%, and 2 more proved
-equivalent) and 18 of the 20 drawn in control logic (90%). These survived:
+A run of the mutants at 6ba306c with the working tree's bench, at four
+candidates (``signoff run signoff/catalina_infl.toml --only mutants``),
+caught 28 of the 30 mutants drawn over all modules (93.3%, against 85%,
+and 2 more proved equivalent) and 18 of the 20 drawn in control logic
+(90%). These survived:
 
 * ``infl_lane_candidate.sv``: a constant bit of candidate 1's successor mask
   in lane 1 inverted, which gives an entry of the invalid type a successor.

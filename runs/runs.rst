@@ -1,7 +1,9 @@
 Runs
 ====
 
-One row per run of the flow that decided something. Timing is setup at SS
+``runs/signoff.csv`` is written by ``signoff run --record`` and holds the
+main figures that the sign-off's record check compares against. Below is
+one row per run of the flow that decided something. Timing is setup at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, from the flow's own
 reports, and hold at FF. SRAM timing comes from typical-only views with a
 10% derate, so every figure here is an estimate until sign-off. Area is

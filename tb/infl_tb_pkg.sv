@@ -521,6 +521,8 @@ package infl_tb_pkg;
       // Every cycle, with or without a beat
       if ($isunknown(valid) || $isunknown(count) || $isunknown(data))
         fail($sformatf("lane %0d: token outputs unknown at cycle %0d (valid %b, count %b)", lane, cycle, valid, count));
+      if (valid === 1'b0 && (count !== 3'd0 || data !== '0))
+        fail($sformatf("lane %0d: tok_valid low with tok_count %b and tok_data %032h at cycle %0d", lane, count, data, cycle));
       if (count > SLOTS)
         fail($sformatf("lane %0d: tok_count %0d at cycle %0d", lane, count, cycle));
       for (int slot = 0; slot < SLOTS; slot++)
