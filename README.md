@@ -30,8 +30,8 @@ verdict. Open items stand in `signoff/pending`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (open) | bench `test=workload`, 6ba306c |
-| first-token latency | at most 12 core cycles | 8 | bench `test=latency`, 6ba306c |
+| lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (open) | bench `test=workload`, 7a76fe1 |
+| first-token latency | at most 12 core cycles | 8 | bench `test=latency`, 7a76fe1 |
 | core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | lane -12.4 ps in sign-off, all on `link_in_data` ports (open); top -209.7 ps at global route, flow's figure, not routed (open) | runs lane-route-04 (flow 7aa7182), top-route-03 (3ac6591) |
 | hold at FF (sign-off checks SS too) | no negative slack | lane met at FF, -6.4 ps at SS on 8 input ports (open); top +5.6 ps at global route | runs lane-route-04, top-route-03 |
 | lane cells | about 22,000 (synthesis limit 66,000) | 25,505 routed (taps and fill apart) | run lane-route-04 |
@@ -40,7 +40,7 @@ verdict. Open items stand in `signoff/pending`.
 | lane utilization, routed | 53% (2 points either way), width 0.8 of height | 52.1%, 104.328 x 130.41 um, 0.800 | `scripts/lane_outline.py` on lane-route-04 |
 | die | 4:1 strip | 585.36 x 146.34 um (85,662 um2) from the lane outline, 6.024 um channels and the strips | `flow/common/outline.py` |
 | RTL coverage | 90% of lines and branches | lane RTL 99.8% of lines, 97.5% of branches; whole design 98.8% and 96.7% | run lane-route-04; `signoff --only coverage`, 2106547 |
-| bench mutants | 85% of 30 caught | top draw 93.3% (28 of 30); lane draw 73.3% (22 of 30) (open) | `signoff --only mutants` on the RTL of 7619746 with the bench of 6ba306c |
+| bench mutants | 85% of 30 caught | top draw 93.3% (28 of 30); lane draw 73.3% (22 of 30) (open) | `signoff --only mutants`: top at the RTL of 3ac6591 with the bench of 7a76fe1, lane at the lane RTL of 9b3d767 with the bench of 6ba306c |
 | scan shift, every chain | each chain delivers its pattern | lane 4 of 4, top 20 of 20 (placed databases) | `scripts/scan_shift.py`, ad13def |
 | outputs known after reset (four-state) | no control output unknown | passed on the RTL and the top's netlist | `scripts/reset_sim.py`, 8a7d6bd |
 | static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | lane VDD 0.713% (open), VSS passed, fed at its M6 pins; top not run | run lane-route-04 |
