@@ -609,7 +609,11 @@ lane-route-04: the lane rebuilt with the current flow, and its sign-off
 The lane was built again from synthesis with the flow of 7aa7182 (link
 budgets of 700 and 850 ps with a 10 ps output delay, a 10% slew margin,
 buffered scan outputs) and signed off with ``signoff run
-signoff/infl_lane.toml`` (whole run, without ``--record``). Detailed
+signoff/infl_lane.toml`` (whole run, without ``--record``; the figures
+in ``runs/signoff.csv`` were then written from the same database by two
+runs with ``--record`` and ``--only``, one of size, placement and routing,
+one of bench, power and slack, which gave the same slack to the
+femtosecond). Detailed
 routing took 77 minutes on 8 threads on a loaded machine and ended with
 no violations after 5 iterations (9,481 markers after the first).
 
@@ -687,6 +691,6 @@ The top's detailed routing, GDS and sign-off, and with them the top's DRC,
 LVS, IR drop and power, the flat timing across the hierarchy on routed
 parasitics, the skew across levels on the routed top and the
 virus-to-workload power ratio on the final netlists. The lane's sign-off
-was run twice, on lane-route-03 and lane-route-04, neither with
-``--record``. A ``make signoff`` from a clean checkout has not reached a
+was run twice, on lane-route-03 and lane-route-04, and the record of
+lane-route-04 was written by partial runs with ``--record``. A ``make signoff`` from a clean checkout has not reached a
 verdict.
