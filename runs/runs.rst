@@ -612,8 +612,8 @@ buffered scan outputs) and signed off with ``signoff run
 signoff/infl_lane.toml`` (whole run, without ``--record``; the figures
 in ``runs/signoff.csv`` were then written from the same database by two
 runs with ``--record`` and ``--only``, one of size, placement and routing,
-one of bench, power and slack, which gave the same slack to the
-femtosecond). Detailed
+one of bench, power and slack, which gave the same slack as the whole
+run). Detailed
 routing took 77 minutes on 8 threads on a loaded machine and ended with
 no violations after 5 iterations (9,481 markers after the first).
 
