@@ -682,7 +682,10 @@ clean clone at 7aa7182 (an attempt at 01d336a failed at once, because the
 parallel make's flags reached ORFS and ran its synthesis steps together;
 fixed in 7aa7182). It built the lane to its abstract (detailed routing
 5,197 s) and placed the top, and was then stopped to give the main
-build's top routing the cores. It reached no verdict.
+build's top routing the cores. It reached no verdict. Its lane is the
+same, bit for bit, as lane-route-04 (the placed database, the final
+netlist and the slow timing view have equal checksums), so the sign-off of
+lane-route-04 stands for the clean checkout's lane.
 
 Not run yet
 -----------
