@@ -23,8 +23,9 @@ share, and the lane's mutant draw. The top now routes globally without
 overflow (a new region floorplan) and its lanes get a balanced clock
 trunk, but its detailed routing was stopped after 73 minutes at 60% of
 its first iteration, so the top has no GDS or sign-off run yet. The throughput goal is missed
-(below). A `make signoff` from a clean checkout has not yet reached a
-verdict. Open items stand in `signoff/pending`.
+(below). A `make signoff` from a clean checkout built a lane identical to
+lane-route-04 but was stopped before the top's routing, so it has not
+reached a verdict. Open items stand in `signoff/pending`.
 
 ## Targets and measured results
 
