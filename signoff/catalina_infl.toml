@@ -103,8 +103,8 @@ load_ff = 10
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

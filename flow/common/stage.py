@@ -33,8 +33,9 @@ STAGES = [
       "flow/common/scan_swap.tcl", "flow/common/tapcell.tcl", "flow/common/pins.tcl", "flow/LEVEL/pins.tcl", "flow/LEVEL/macros.tcl", "flow/LEVEL/pdn.tcl"]),
     ("place", ["do-place"], "3_place.odb", ["flow/common/scan_stitch.tcl", "flow/common/figures.tcl"]),
     ("cts", ["do-cts"], "4_cts.odb", ["flow/common/pre_cts.tcl", "flow/common/post_cts.tcl",
-                                        "flow/LEVEL/clock_trunk.tcl"]),
-    ("route", ["do-route"], "5_route.odb", []),
+                                        "flow/common/repair.tcl", "flow/LEVEL/clock_trunk.tcl"]),
+    ("grt", ["do-5_1_grt"], "5_1_grt.odb", ["flow/common/repair.tcl"]),
+    ("route", ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"], "5_route.odb", []),
     ("finish", ["do-finish", "do-gds"], "6_final.gds", []),
     ("abstract", [], "infl_lane.lef", ["flow/common/write_views.tcl"]),
 ]

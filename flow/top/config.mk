@@ -38,7 +38,10 @@ export SCAN_CHAINS = core_clk 16 17 18 fabric_clk 19
 export SCAN_EXCLUDE = *.stage1*
 
 # Placement
-export PLACE_DENSITY = 0.55
+# The top region's cells fill 33% of its free rows after placement. At a target density of 0.55 they
+# packed into one cluster under the buffers, which the hold buffers then crowded, and detailed routing
+# stalled there (top-route-03). A target nearer the real fill spreads them over the whole region.
+export PLACE_DENSITY = 0.45
 
 # Clock tree
 # The top has 388 clock gates; the tree builder keeps their branches to the same number of levels as

@@ -61,13 +61,16 @@ for {set chain 0} {$chain < 19} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max 400 $core_scan_in
+# In this mode scan_in is ignored and scan_out only follows the last flop of its chain, so nothing outside
+# uses either. They keep a small budget, because the chains of lanes 2 and 3 cross the die to the west
+# edge; shift mode times them against its own budget.
+set_input_delay {*}$core -max 100 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 400 $core_scan_out
+set_output_delay {*}$core -max 100 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$fabric -max 400 [get_ports {scan_in[19]}]
+set_input_delay {*}$fabric -max 100 [get_ports {scan_in[19]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$fabric -max 400 [get_ports {scan_out[19]}]
+set_output_delay {*}$fabric -max 100 [get_ports {scan_out[19]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]
 
 # Asynchronous resets

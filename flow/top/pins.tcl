@@ -18,16 +18,19 @@ proc place_edge_pin {name layer x y} {
 }
 
 # Fetch interface, clocks and resets on the north edge over the top region
-# The core clock enters in the middle of the die, where its trunk in the north strip starts.
+# The core clock enters in the middle of the die, where its trunk in the north strip starts. The core
+# reset enters beside it, because it gates the token outputs under every lane as well as the region's
+# reset synchronizers.
 set north [list {*}[bus_bits fetch_valid] {*}[bus_bits fetch_ready] {*}[bus_bits fetch_stream*] \
   {*}[bus_bits fetch_config] {*}[bus_bits fetch_last] {*}[bus_bits fetch_data*] \
-  fabric_clk fabric_rst_n core_rst_n]
+  fabric_clk fabric_rst_n]
 set north_tracks [free_tracks top M5 [expr {$region_left + 4}] [expr {$region_right - 4}] $core_left]
 foreach {name x} [spread $north $north_tracks] {
   place_edge_pin $name M5 $x $die_top
 }
-set middle [lindex [free_tracks top M5 [expr {($die_left + $die_right) / 2}] [expr {($die_left + $die_right) / 2 + 3}] $core_left] 0]
-place_edge_pin core_clk M5 $middle $die_top
+set middle_tracks [free_tracks top M5 [expr {($die_left + $die_right) / 2}] [expr {($die_left + $die_right) / 2 + 3}] $core_left]
+place_edge_pin core_clk M5 [lindex $middle_tracks 0] $die_top
+place_edge_pin core_rst_n M5 [lindex $middle_tracks 8] $die_top
 
 # Token ports on the south edge, each straight under its lane's pin
 set lane_master [[ord::get_db] findMaster infl_lane]
