@@ -36,13 +36,9 @@ export PRE_CTS_TCL = $(FLOW_COMMON)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 15
-export SCAN_HOLD_SLACK_MARGIN = 5
 # Repair aims 10% under Liberty's slew limits, which the routed lane missed by 3% on 7 pins
 export SLEW_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
-
-# Global route
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/repair.tcl
 
 # While the RTL misses the period, setup repair works on the worst tenth of the failing
 # endpoints only. Over all of them, it gained under 30 ps in its first 1,300 moves.

@@ -43,7 +43,9 @@ estimate_parasitics -placement
 report_clock_skew
 
 # Timing repair, which the tree step skipped
-source flow/common/repair.tcl
+if {[info exists ::env(SCAN_HOLD_SLACK_MARGIN)]} {
+  source flow/common/repair.tcl
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

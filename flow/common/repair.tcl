@@ -3,7 +3,8 @@
 # flops mostly share a leaf buffer, and the hop's own slack at FF (clock-to-QN less hold time and
 # uncertainty) is about 14 ps, so the full margin put a buffer on most hops: 3,300 of the top's 4,500
 # hold buffers sat in front of SI pins. Scan inputs get SCAN_HOLD_SLACK_MARGIN in a second pass.
-# ORFS calls repair_timing_helper after the tree and after global routing, so both steps use this.
+# ORFS calls repair_timing_helper after the tree and after global routing, so both steps use this
+# where a level sets SCAN_HOLD_SLACK_MARGIN.
 
 if {[llength [info procs ::orfs_repair_timing_helper]] == 0} {
   rename ::repair_timing_helper ::orfs_repair_timing_helper

@@ -48,6 +48,10 @@ export PLACE_DENSITY = 0.45
 # the ungated registers.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -buf_list "BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L"
+# Hold repair after the tree and after global route gives scan hops a margin of their own
+# (flow/common/repair.tcl): in top-route-03, 3,300 of the 4,569 hold buffers after the tree sat on them.
+export SCAN_HOLD_SLACK_MARGIN = 5
+export PRE_GLOBAL_ROUTE_TCL = flow/common/repair.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = M2
