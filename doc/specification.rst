@@ -317,7 +317,10 @@ instead, global routing could not escape them (129 gcells still overflowed
 after 25 extra iterations). A column about 11 um wide stays on the region's
 east side for the link to lane 0, and the status registers, which sample
 the lanes' status pins, are fenced into its north end, so that they sit on
-the top's clock tree and not out in the north strip.
+the top's clock tree and not out in the north strip. The buffers stand
+upside down, because the kit's macro has its clock, address and enable
+pins at its top end. Flipped, those pins face the stream control to the
+south, and the read data leaves from the north end towards the link.
 
 .. list-table:: Pins
    :header-rows: 1

@@ -26,7 +26,10 @@ foreach index {0 1 2 3} {
 # Input buffers in one row along the region's north edge, in two facing pairs
 # Each pair faces across a wide column of logic, so that its 530 pins escape into cells beside them
 # and not into a narrow gap. The pairs' inner buffers stand back to back, and a narrow column on the
-# east side leaves room for the link to lane 0.
+# east side leaves room for the link to lane 0. Every buffer is also flipped upside down, because the
+# kit puts clock, address and enables at the macro's top end: flipped, they sit at its south end beside
+# the stream control, and the clock pin gets a short leaf wire (upright, the buffers were clocked up
+# to 140 ps after the median register, top-route-03).
 set buffers [instances_of fakeram_256x128]
 if {[llength $buffers] != 4} {
   error "expected 4 fakeram_256x128, found [llength $buffers]"
@@ -40,7 +43,7 @@ set east_column [size top region_east_column_um]
 set column [expr {floor(($region_right - $region_left - 4 * $width - $back_gap - $east_column) / 2 / $site) * $site}]
 set y [expr {$region_top - $height}]
 set left $region_left
-foreach index {0 1 2 3} orient {MY R0 MY R0} {
+foreach index {0 1 2 3} orient {R180 MX R180 MX} {
   place_macro -macro_name [lindex $buffers $index] -location [list $left $y] -orientation $orient
   set left [expr {$left + $width + ($index % 2 == 0 ? $column : $back_gap)}]
 }
@@ -53,7 +56,7 @@ foreach name $buffers {
   set inst [$block findInst $name]
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
-  if {[$inst getOrient] eq "MY"} {
+  if {[$inst getOrient] in {MY R180}} {
     odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $pin_side}] [$box yMax]
   } else {
     odb::dbBlockage_create $block [expr {[$box xMin] - $pin_side}] [$box yMin] [$box xMin] [$box yMax]
