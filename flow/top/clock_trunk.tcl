@@ -54,7 +54,8 @@ if {![file exists $latency_file]} {
   error "lane clock trunk: no lane insertion delay in $latency_file"
 }
 set channel [open $latency_file]
-set lane_insertion [lindex [string trim [read $channel]] 1]
+set lane_latency [string trim [read $channel]]
+set lane_insertion [lindex $lane_latency 1]
 close $channel
 
 set ::clock_tree_built 1
@@ -106,3 +107,5 @@ while {$target - $arrival > $step / 2} {
 }
 utl::info FLW 904 [format "Lane clock trunk: H-tree with %d delay stages, lane pins at %.1f ps against %.1f ps." \
   $stages $arrival $target]
+
+source flow/top/clock_balance.tcl
