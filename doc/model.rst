@@ -86,7 +86,12 @@ throughput was measured.
      - zlib level 6. Text-like for 0 and 2 (raw), binary-like for 1 (zlib) and
        3 (gzip), 3,077 to 3,833 words and 27,500 to 38,300 tokens each
    * - ``virus0`` to ``3``
-     - one dynamic block of 32,000 literals with 2- to 5-bit codes
+     - one dynamic block of 32,000 literals with 2- to 5-bit codes, for the
+       placement study
+   * - ``power0`` to ``3``
+     - the power virus: one dynamic block each of 36,288 down to 32,004
+       literals with 8-bit codes, the bytes of each beat the complements of
+       those before
    * - ``fmt_*``
      - stored (LEN 0, a block from mid-word), fixed, mixed, gzip with every
        header field, zlib with CINFO 2, format value 3
@@ -104,11 +109,12 @@ throughput was measured.
 Each case has three files, each opening with a comment line that names the
 generator. ``NAME.words.hex`` holds one 33-digit line per fetch word, bit 128
 being ``fetch_last``. ``NAME.tokens.hex`` holds the expected tokens,
-end token included, and ``NAME.info.hex`` holds 32 values. The workload, the
-virus and ``long_flat`` also get ``NAME.cycles.hex``, with the lane model's
-cycles under (d) for each measured block in the order of info lines 6 to 21,
-and zero for the rest of the eight. The testbench holds the lane to these
-counts.
+end token included, and ``NAME.info.hex`` holds 32 values. The workload,
+the two virus sets and ``long_flat`` also get ``NAME.cycles.hex``, with the
+lane model's cycles under (d) for each measured block in the order of info
+lines 6 to 21, and zero for the rest of the eight. The testbench holds the
+lane to these counts in every case that it runs, which leaves out
+``virus0`` to ``3``.
 
 .. list-table:: Info lines
    :header-rows: 1

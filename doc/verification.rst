@@ -125,10 +125,12 @@ at least a tenth of a core period away from every core edge.
      - Stream decoding, Credits, Lane
      - DR-01
    * - ``virus``
-     - The four virus streams at once, words interleaved at full port rate,
-       credits returned in the next cycle. Every lane decodes 32,000 short
-       codes at its full rate, which is the activity for IR sign-off, and
-       each lane's block is held to the lane model.
+     - The four power cases at once, credits returned in the next cycle.
+       Words are offered in turn at full port rate, and a lane takes at most
+       200 before its first beat. Every lane decodes 8-bit literal codes at
+       three tokens every two cycles, its full rate, which is the activity
+       for IR sign-off (below), and each lane's block is held to the lane
+       model.
      - Tokens
      -
    * - ``latency``
@@ -269,23 +271,26 @@ against the model:
      - 0.1%, 0.2%, 0.7% under
    * - ``workload3``, binary-like
      - 0.0%, 0.2% under, 1.2% under
-   * - ``virus0`` to ``virus3``
-     - 24.9% to 25.0% under
    * - ``long_flat``
      - 3.0%
+
+The power cases took exactly the model's count on lanes 0 to 2 and 6 cycles
+more (0.03%) on lane 3 (at 1722d2d with the working tree's bench).
 
 A block may take at most 7% more cycles than the model gives. The margin
 was set when the largest excess was 6.1% (``long_flat`` at six candidates)
 and is kept at four.
 
-The virus blocks take a quarter fewer cycles than the model because of the
-split pair. Nearly every virus link is a pair, and with three slots a second
-pair does not fit the beat. The lane then takes the pair's first literal and
-starts the next round at the second, where the model ends the round before
-the pair. A copy of the model that splits the pair gives exactly the lane's
-count (23,973 cycles for ``virus0``). At six candidates the split costs the
-model only 0.2%. Until the model takes it too, the virus check catches only
-a lane that is more than 42% slower.
+The short-code cases ``virus0`` to ``virus3`` of the placement study are not
+run by the bench, and the lane takes a quarter fewer cycles on them
+than the model because of the split pair. Nearly every link there is a
+pair, and with three slots a second pair does not fit the beat. The lane
+then takes the pair's first literal and starts the next round at the
+second, where the model ends the round before the pair. A copy of the model
+that splits the pair gives exactly the lane's count (23,973 cycles for
+``virus0``). At six candidates the split costs the model only 0.2%. The
+power cases have no pairs, because no code is shorter than 8 bits, so the
+model counts their rounds exactly.
 
 The lanes are copies of one partition, so a block decoded under the same
 conditions takes the same number of cycles on every lane. ``formats`` runs
@@ -309,6 +314,69 @@ end position decoded the wrong tokens.
 Offsets that the builder gets wrong cost far more than the margin. With
 offsets taken before the last literal/length entries had been counted,
 ``long_flat`` took 40,960 cycles against the model's 16,229.
+
+Power virus
+~~~~~~~~~~~
+
+The requirements ask the power virus to draw at least 25% more
+standard-cell power than the workload. On this lane that power follows the
+bits a lane takes and the register banks whose clock gates open, and hardly
+the token count. A lane draws about 1.4 mW with every clock gate closed and
+no data moving, which is the clock tree and the 383 ungated registers, and
+5.8 mW with every gate open and still no data moving. Short codes of 2 to
+5 bits move the word FIFO and the window by only 3.5 bits a cycle, and with
+them the virus drew 6.1 mW a lane, against 6.2 mW for lane 0 of the
+workload.
+
+The power cases therefore use the longest short code. Bytes 0 to 253 have
+8-bit codes, and bytes 254 and 255, the end code and symbol 257 have 9
+bits, so a canonical 8-bit code equals its byte and the builder places the
+candidates 8, 16 and 24 bits past the position. Every round takes three
+literals in 24 bits and sends a full beat every other cycle. That is 1.5
+tokens a cycle, the lane's highest token rate, and 12 bits a cycle. The
+bytes of each beat are the complements of those of the beat before, so
+every round inverts the token slots, the window views and the table
+entries read. A new random triple every 64 pairs of beats keeps the table
+addresses moving, and gave 2% more than one fixed triple. The builder
+serves the four headers in lane order about 950 cycles apart, so
+``power0`` has 36,288 literals and each later lane 1,428 fewer, and the
+four lanes end within 7 cycles of each other.
+
+A word for a full input buffer waits at the head of the crossing FIFO and
+holds up the other streams, so the run gives a lane that has not yet
+started only 200 words. Without that limit the buffers of the lanes still
+waiting for their headers filled, and lane 0 lost 141 cycles for want of
+input.
+
+Matches draw less, because a round with a match takes three cycles and so
+clocks the round, record and output registers less often. In trial runs,
+rounds of two matches with 13 distance extra bits (15 bits a cycle) and
+mixes of literal rounds with rounds of a literal and two matches drew 9% to
+13% less than literal rounds alone.
+
+The lanes together take 48 bits a cycle, under half of the 102 bits that
+the fetch port carries, so the port runs at its full rate only until the
+input buffers are full. No stream can keep it there. A round without a
+match takes two cycles and at most three codes of 10 bits, and a round with
+a match ends within 64 bits of its position and takes three cycles, so a
+lane takes at most 21 bits a cycle and four lanes 85.
+
+.. list-table:: Standard-cell power of the four lanes (``scripts/power_ratio.py --lane-alone``, routed lane of lane-route-04, typical corner, at 1722d2d with the working tree's bench and cases)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - run
+     - power (mW)
+     - against the workload
+   * - ``workload``
+     - 23.24
+     -
+   * - ``virus`` on ``virus0`` to ``virus3``
+     - 24.41
+     - 1.05
+   * - ``virus`` on ``power0`` to ``power3``
+     - 33.23
+     - 1.43
 
 Streams on one ID
 ~~~~~~~~~~~~~~~~~
@@ -478,7 +546,8 @@ builder. These survived:
 * In control logic, the state compare of the word retire in
   ``infl_lane_decoder.sv`` inverted.
 
-Most of these change only how many tokens a round carries. The virus check
-would be a sharper one if the model split pairs as the lane does, and a
-case like ``dist_long`` whose cycle count follows from the lane's round
-rules could hold the lane exactly.
+Most of these change only how many tokens a round carries. These draws
+were run before the ``virus`` run took the power cases, which the model
+counts exactly but which the 7% margin still lets lose one round in
+fourteen. A case like ``dist_long`` whose cycle count follows from the
+lane's round rules could hold the lane exactly.

@@ -24,6 +24,9 @@ module catalina_infl_tb;
   // Cycles of a measured block over the lane model's count
   localparam int MODEL_MARGIN_PERCENT = 7;
 
+  // Virus words that a lane takes before its first beat, below its 256-word input buffer
+  localparam int VIRUS_EARLY_WORDS = 200;
+
   localparam int POLICY_ORDERED = 0;
   localparam int POLICY_ROUND_ROBIN = 1;
   localparam int POLICY_BALANCED = 2;
@@ -717,23 +720,42 @@ module catalina_infl_tb;
     $display("FIGURE tokens_per_cycle %0.3f", lowest);
   endtask
 
-  // Power virus: every lane at full token rate, the port at full rate
+  // Power virus: every lane at its full token rate, words offered at full port rate
 
   task automatic run_virus();
     stream_record stream [LANES];
-    int most_words = 0;
+    int words_left = 0;
+    int turn = 0;
 
     set_driver(POLICY_ORDERED, 0, 0);
     for (int id = 0; id < LANES; id++) begin
       set_engine(id, 0, 0);
-      configure_for(id, $sformatf("virus%0d", id), 15);
-      stream[id] = open_stream(id, $sformatf("virus%0d", id));
-      if (cases[stream[id].case_index].words > most_words)
-        most_words = cases[stream[id].case_index].words;
+      configure_for(id, $sformatf("power%0d", id), 15);
+      stream[id] = open_stream(id, $sformatf("power%0d", id));
+      words_left += cases[stream[id].case_index].words;
     end
-    for (int word = 0; word < most_words; word++)
+
+    // Words go out in turn, two queued at most. The builder starts the lanes in order about 950 cycles apart, and a
+    // word for the full buffer of a lane that has not started would hold up the others at the FIFO head, so such a
+    // lane takes only its early words.
+    while (words_left > 0) begin
+      int queued = 0;
+      bit pushed = 1'b0;
       for (int id = 0; id < LANES; id++)
-        push_words(stream[id], word, 1);
+        queued += id_queue[id].size();
+      for (int step = 0; step < LANES && queued < 2 && !pushed; step++) begin
+        int id = (turn + step) % LANES;
+        if (stream[id].words_queued < cases[stream[id].case_index].words
+            && (stream[id].first_beat_cycle >= 0 || stream[id].words_queued < VIRUS_EARLY_WORDS)) begin
+          push_words(stream[id], stream[id].words_queued, 1);
+          words_left--;
+          turn = (id + 1) % LANES;
+          pushed = 1'b1;
+        end
+      end
+      if (!pushed)
+        @(negedge core_clk);
+    end
     drain("the virus streams");
 
     for (int id = 0; id < LANES; id++) begin

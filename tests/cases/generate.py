@@ -205,7 +205,7 @@ def workload_cases():
     return cases
 
 
-# Power virus
+# Short-code virus of the placement study
 VIRUS_LENGTHS = [2, 2, 3, 3, 3, 4, 5]
 VIRUS_BYTES = [0x00, 0xFF, 0x55, 0xAA, 0x0F, 0xF0, 0x33, 0xCC]
 VIRUS_TOKENS = 32000
@@ -229,6 +229,41 @@ def virus_cases():
         cases.append(Case("virus%d" % lane, formats[lane],
                           wrap(formats[lane], writer.bytes(), data), data, OK,
                           "short-code literals (2 to 5 bits), one dynamic block"))
+    return cases
+
+
+# Power virus for IR sign-off. Bytes 0 to 253 have 8-bit codes, each equal to its byte, so a round
+# takes three literals in 24 bits and a beat leaves every other cycle. Each beat carries the
+# complements of the bytes before it, which inverts the token slots, the window views and the table
+# entries read from one round to the next. A new triple every 64 pairs keeps the addresses moving.
+POWER_TOKENS = 32000
+POWER_HOLD_PAIRS = 64
+
+# The builder serves the headers in lane order about 950 core cycles apart, so the lanes that start
+# earlier get more literals and all four end together
+POWER_STAGGER_TOKENS = 1428
+
+
+def power_cases():
+    litlen = [8] * 254 + [9] * 4
+    assert kraft_left(litlen) == 0
+    cases = []
+    formats = [RAW, ZLIB, GZIP, RAW]
+    for lane in range(4):
+        rng = random.Random(500 + lane)
+        count = POWER_TOKENS + (3 - lane) * POWER_STAGGER_TOKENS
+        tokens = []
+        while len(tokens) < count:
+            if len(tokens) % (6 * POWER_HOLD_PAIRS) == 0:
+                beat = [rng.randint(2, 253) for _ in range(3)]
+            tokens += [literal_token(value) for value in beat]
+            tokens += [literal_token(255 - value) for value in beat]
+        writer = BitWriter()
+        write_dynamic_block(writer, tokens, litlen, [1, 1], final=True)
+        data = tokens_to_bytes(tokens)
+        cases.append(Case("power%d" % lane, formats[lane],
+                          wrap(formats[lane], writer.bytes(), data), data, OK,
+                          "8-bit literal codes, each beat the complement of the one before"))
     return cases
 
 
@@ -730,7 +765,7 @@ def check_case(case):
 
 # Lane cycles of the measured blocks under policy d, which the bench holds the lanes to
 BUDGET_CASES = ["workload0", "workload1", "workload2", "workload3", "virus0", "virus1", "virus2",
-                "virus3", "long_flat"]
+                "virus3", "power0", "power1", "power2", "power3", "long_flat"]
 
 
 def write_cycles(directory, name):
@@ -745,7 +780,7 @@ def write_cycles(directory, name):
 
 
 def all_cases():
-    return (workload_cases() + virus_cases() + format_cases() + long_code_cases()
+    return (workload_cases() + virus_cases() + power_cases() + format_cases() + long_code_cases()
             + error_cases() + small_cases())
 
 
