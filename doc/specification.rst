@@ -389,7 +389,10 @@ latency and the trunk plus the lane's own insertion delay, and is held
 to 100 ps. The lane's abstract stage writes its registers' mean insertion
 delay beside its views, and the trunk gets delay stages at its root until
 the lanes' mean register arrival reaches the median of the top's
-registers. The SRAM clock pins hang on the register tree.
+registers. The tree builder brings the top's gated branches in early,
+so after the trunk every top leaf net whose registers arrive more than 85
+ps before the latest register of either level gets a delay buffer in
+front of its sinks. The SRAM clock pins hang on the register tree.
 
 Flip-flops are swapped to scan flops (SDFH) by a database script and
 stitched by location, with the registers behind each clock gate kept
@@ -397,3 +400,7 @@ together, so that a chain crosses between gated branches of the tree, whose
 arrivals differ, as seldom as it can. Each lane has 4 chains, and the top has 3 in the core
 domain and 1 in the fabric domain, 20 in all, each chain in one domain.
 Synchronizer first stages and reset synchronizers stay off the chains.
+At the top, hold repair gives a scan hop a margin of 5 ps instead of the
+15 ps that function paths get. A hop between two flops on one leaf buffer
+has about 14 ps of its own at FF, so the full margin put a buffer on
+nearly every hop.

@@ -275,7 +275,7 @@ against the model:
      - 3.0%
 
 The power cases took exactly the model's count on lanes 0 to 2 and 6 cycles
-more (0.03%) on lane 3 (at 1722d2d with the working tree's bench).
+more (0.03%) on lane 3 (bench of 308b381).
 
 A block may take at most 7% more cycles than the model gives. The margin
 was set when the largest excess was 6.1% (``long_flat`` at six candidates)
@@ -361,7 +361,7 @@ match takes two cycles and at most three codes of 10 bits, and a round with
 a match ends within 64 bits of its position and takes three cycles, so a
 lane takes at most 21 bits a cycle and four lanes 85.
 
-.. list-table:: Standard-cell power of the four lanes (``scripts/power_ratio.py --lane-alone``, routed lane of lane-route-04, typical corner, at 1722d2d with the working tree's bench and cases)
+.. list-table:: Standard-cell power of the four lanes (``scripts/power_ratio.py --lane-alone``, routed lane of lane-route-04, typical corner, the power cases with the bench of 308b381 and the rest with the bench before it)
    :header-rows: 1
    :widths: 50 25 25
 
