@@ -6,8 +6,8 @@ NUM_CORES ?= 8
 export FLOW_HOME NUM_CORES
 
 STAGE = python3 flow/common/stage.py
-LANE_STAGES = synth floorplan place cts grt route finish abstract
-TOP_STAGES = synth floorplan place cts grt route finish
+LANE_STAGES = synth floorplan place cts grt route eco finish abstract
+TOP_STAGES = synth floorplan place cts grt route eco finish
 
 .PHONY: all lane top $(addprefix lane-,$(LANE_STAGES)) $(addprefix top-,$(TOP_STAGES))
 .PHONY: top-netlist lane-placed-odb top-synth-netlist check-lane-floorplan check-top-floorplan handoff signoff signoff-lane signoff-top

@@ -37,6 +37,9 @@ STAGES = [
                                         "flow/LEVEL/clock_balance.tcl"]),
     ("grt", ["do-5_1_grt"], "5_1_grt.odb", ["flow/common/repair.tcl"]),
     ("route", ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"], "5_route.odb", []),
+    # ORFS's generic run target gives the ECO script the flow's whole environment.
+    ("eco", ["RUN_SCRIPT=flow/common/eco.tcl", "RUN_LOG_NAME_STEM=5_4_eco", "run"], "5_4_eco.odb",
+     ["flow/common/eco.tcl", "flow/common/eco_extract.tcl"]),
     ("finish", ["do-finish", "do-gds"], "6_final.gds", []),
     ("abstract", [], "infl_lane.lef", ["flow/common/write_views.tcl"]),
 ]
@@ -90,7 +93,10 @@ def run(level, goal, settings):
     stamps = work(level) / "stamps"
     stamps.mkdir(parents=True, exist_ok=True)
 
+    # A stage that runs makes every later one run too, even with its key unchanged: the ECO overwrites
+    # the route stage's 5_route.odb, which a rerun of route restores.
     previous = ""
+    ran = False
     for name, targets, result, patterns in STAGES[:names.index(goal) + 1]:
         own = inputs(level, patterns)
         if name == "synth":
@@ -102,12 +108,13 @@ def run(level, goal, settings):
         stage_key = key(level, name, own, settings, previous)
         stamp = stamps / f"{name}.json"
         done = results(level) / result
-        if stamp.exists() and json.loads(stamp.read_text())["key"] == stage_key and done.exists():
+        if not ran and stamp.exists() and json.loads(stamp.read_text())["key"] == stage_key and done.exists():
             print(f"{level} {name}: up to date", flush=True)
             previous = stage_key
             continue
 
         stamp.unlink(missing_ok=True)
+        ran = True
         start = time.monotonic()
         if name == "abstract":
             views(level, threads)
