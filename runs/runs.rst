@@ -264,6 +264,30 @@ the standard-cell area without taps and fill.
      - 45,182 with taps and about 5,200 hold buffers
      - not recorded
      - not recorded
+   * - lane-eco-01
+     - lane
+     - 9b3d767; lane-route-04 with the ECO stage of 1c333df
+     - ECO, GDS, abstract; sign-off of timing, layout, decks and equivalence
+     - -10.2 (sign-off)
+     - -0.038 (sign-off)
+     - -5.2 at SS on one input port (sign-off)
+     - 0
+     - 0
+     - 25,549 (taps, fill apart)
+     - 3,281
+     - 52.2%
+   * - top-route-04
+     - top
+     - 3ac6591; flow of 1722d2d with lane-route-04's views
+     - detailed route, stopped in its second iteration (24,789 violations after the first, 101 minutes)
+     - -156.7 (global route, flow's figure)
+     - -34.3 (global route)
+     - -55.0 at FF (global route)
+     - 0 after 21 extra iterations
+     - not routed
+     - 44,684 with taps, 2,211 hold buffers
+     - 6,021 with taps
+     - not recorded
 
 Records
 -------
@@ -674,6 +698,199 @@ global route went into that cluster. Fewer hold buffers (most sit behind
 the rank table's 286 entry clock gates) and a lower placement density at
 the top are the next things to try.
 
+lane-eco-01: the ECO stage on lane-route-04
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's last misses after lane-route-04 were small and local, so they
+went to a scripted stage on the routed database (``flow/common/eco.tcl``)
+instead of a new build. The stage extracts the routed database in a child
+session, reads the SDC after the parasitics, repairs, reroutes only the
+changed nets and extracts again for its report::
+
+    corner check    WNS before   TNS before    WNS after    TNS after
+    slow   setup        -11.98      -104.53       -10.25       -38.17
+    slow   hold          -6.22       -28.37        -4.99        -4.99
+    fast   setup         39.90         0.00        38.27         0.00
+    fast   hold           7.81         0.00         5.36         0.00
+    slew/cap/fan            17                         0
+
+The drop on VDD came from the rail ends east of the distance copies. Those
+rows start at the copies' 4.32 um pin-side blockage, and the first via
+from the rails to an M5 strap is 3.9 um further east, because the strap
+before it lies over the blockage with no rows under it. A leaf clock
+buffer and a dummy load shared each of the two worst rails' unfed ends.
+The stage finds clock cells more than 1 um beyond the last feed of their
+rail and moves them onto it (37 cells here), so no change to the grid was
+needed. The link inputs are harder. Each input buffer at the west edge
+drives a feed-through wire of up to 100 um, and the capture register taps
+it 35 to 77 um away with a 90 ps slew at D, which leaves a window of about
+30 ps between the setup and hold budgets at SS. Hold repair would not
+delay a net that the feed-through shares, so the stage puts a buffer in
+front of a missing register's clock pin (setup) or D pin (hold) where its
+other checks allow it (25 registers). Some of these buffers overshot,
+because their new wires had no parasitics when the buffer was chosen.
+
+.. list-table:: lane-route-04 against lane-eco-01 (sign-off)
+   :header-rows: 1
+
+   * - check
+     - lane-route-04
+     - lane-eco-01
+   * - setup at SS
+     - -12.4 ps, 24 endpoints
+     - -10.2 ps, 9 endpoints
+   * - hold at SS
+     - -6.4 ps, 8 endpoints
+     - -5.2 ps, 1 endpoint
+   * - slew at FF
+     - 17 pins over, 0.334 ns
+     - none over, 0.281 ns worst
+   * - VDD, VSS drop (share 0.6%)
+     - 0.713%, 0.519%
+     - 0.289%, 0.262%
+   * - power under the virus, TT
+     - 31.85 mW (virus before 308b381)
+     - 33.72 mW (virus of 308b381)
+   * - DRC, LVS, equivalence, routing
+     - pass
+     - pass
+
+The stage took 1,888 s on 6 threads, finish 313 s and the abstract 182 s.
+Two earlier attempts failed and taught the stage its traps: detailed
+routing stopped with DRT-1231 (a pin without an access point) on a net
+that the ECO had not touched, so the wires of every cell next to a changed
+one are removed too and the router is retried on that error, and 131
+spacing markers beside the double-spaced trunk nets outlasted all 64
+router passes, so the tree's non-default rules come off before routing
+(sign-off holds every net to the plain rules). The sign-off run covered
+timing, layout, the decks and equivalence. The gate-level simulation, the
+RTL comparison, structure, crossings and size were run separately on the
+ECO's netlist (below), and the bench, coverage and mutants do not depend
+on the layout. The stage's nothing-to-fix path and a second run of the
+routed result were not exercised. Its layout and IR maps:
+
+.. image:: pictures/lane_eco01_final.png
+   :width: 60%
+
+.. image:: pictures/ir_lane_eco01_vdd.png
+   :width: 45%
+
+top-route-04: scan hold margin, a spread region, flipped buffers and early leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+top-route-03 put 4,474 hold buffers in after the tree. Counted by the pin
+that each one leads to, 3,299 stood in front of SI pins, and 1,104 of those
+on hops between two flops of one leaf buffer. Such a hop has about 14 ps
+of its own at FF (clock-to-QN less hold time and uncertainty), so the 15
+ps margin padded nearly every hop. Hold repair at the top now runs in two
+passes (flow/common/repair.tcl): function paths with 15 ps, then scan
+inputs with 5 ps. Three other changes went into the same run. The region
+was 33% full after placement, and at a target density of 0.55 its cells
+had packed into one cluster under the buffers, so the target is now 0.45.
+The kit's buffer macro has its clock, address and enable pins at its top
+end, which faced the north strip, so the four buffers now stand upside
+down (R180 and MX). After the lane trunk, every leaf net more than 85 ps
+ahead of the latest register gets a delay buffer (53 in this run). The
+core reset pin moved beside the clock pin, and the scan ports got a 100
+ps function-mode budget.
+
+.. list-table:: top-route-03 against top-route-04 (flow's figures, SS setup, FF hold)
+   :header-rows: 1
+
+   * - step
+     - top-route-03
+     - top-route-04
+   * - placed cells, SLVT
+     - 30,253, 7.4%
+     - 30,628, 7.3%
+   * - hold buffers after the tree
+     - 4,474
+     - 852 (function paths) and 599 (scan hops)
+   * - setup after the tree
+     - -93.8 ps
+     - -23.1 ps
+   * - top registers at SS after the tree
+     - 381 to 501 ps
+     - 412 to 500 ps
+   * - global route
+     - 0 overflow after 14 extra iterations
+     - 0 overflow after 21 extra iterations
+   * - hold buffers at global route
+     - 706
+     - 327 (function) and 433 (scan)
+   * - setup at global route
+     - -209.7 ps, 962 endpoints
+     - -156.7 ps, TNS -34.3 ns
+   * - hold at global route
+     - +5.6 ps
+     - -55.0 ps at FF
+   * - cells at global route (with taps)
+     - 45,182
+     - 44,684, 6,021 um2
+
+Setup is still far off, and the worst paths now show where the top's
+floorplan and clocking hurt most. Input buffer 0 hangs its clock pin at
+the end of a 58 um leaf wire, its pin loads 25 fF, and at global route it
+was clocked 710 ps after the clock's source, against about 450 ps for the
+median register::
+
+    Startpoint: g_stream[0].u_buffer.u_sram.u_ram
+               710.3  710.3   clock network delay (propagated)
+     2   37.6  239.8  950.1 ^ g_stream[0].u_buffer.u_sram.u_ram/rd_out[121] (fakeram_256x128)
+     ...
+                0.3 1462.0 ^ u_lane3/link_in_data[121] (infl_lane)
+
+That makes the data link to lane 3 miss by 130.5 ps, and it needs 260 ps
+of hold delay on that buffer's inputs, which repair put on logic shared
+with the other buffers' write data (the FIFO's read pointer to wd_in,
+-156.7 ps, with nine hold buffers in its path). The hold miss of -55.0 ps
+at FF is that buffer's ce_in, and the other, -55.7 ps, is scan_in[19]
+into the fabric FIFO's entry 7, whose gated clock comes 180 ps after the
+fabric domain's mean. The streams' end queues (-129.7 ps) are the third
+group. A clock buffer at each input buffer's clock pin, driven from the
+leaf buffer's input, brought buffer 0 from 565 to 510 ps on this run's
+tree with placement parasitics (a trial outside the flow), and is the
+next change.
+
+.. image:: pictures/top_route04_grt.png
+   :width: 100%
+
+The region is fuller than at top-route-03, but the builder's rank tables
+still form one dense disc in its south-west corner, and some rows between
+it and the first buffer stay empty. Detailed routing started at 03:52 on 8
+threads. Its first iteration took 101 minutes and left 24,789 violations,
+most of them end-of-line keep-out, spacing and shorts on M2 and M3::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    Metal Spacing       57    665      0   2608      0   1072      0    365
+    Short                0   1951    116    899     24    758     39    263
+    eolKeepOut           0   5223      0   1378      0   1405      0    295
+
+Progress was slowest in the columns that hold lanes 0 and 1's token
+pins, where 134 nets a lane run from the lane's south edge through a
+strip eight rows high to the port buffers and the pins below, and around
+the core clock and reset pins in the middle of the north edge (the span
+from 50% to 60% of the die took 32 minutes, against 36 in top-route-03).
+The run was stopped 20 minutes into its second iteration, so that its
+cores could take the next clock change to global route (top-route-05),
+and the top has no GDS, DRC, LVS, IR, power, flat-timing or routed skew
+figure yet.
+
+Power ratio of the virus
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements ask the virus to draw at least 25% more standard-cell
+power than the workload. With the short-code virus the four routed lanes
+drew 24.41 mW against 23.24 mW, 1.05 times, because a lane's power follows
+the bits it takes and the gated banks that open, and those codes moved the
+window by only 3.5 bits a cycle (the verification plan, Power virus). The
+power cases of 308b381 take 12 bits a cycle at 1.5 tokens a cycle. With
+them ``scripts/power_ratio.py`` gives 33.23 mW, 1.43 times, for the lanes
+alone on lane-route-04, and for the whole block 43.69 mW against 32.42
+mW, 1.35 times, with the top's global-route netlist of top-route-04 and
+parasitics estimated from its global routes. That whole-block figure is
+an estimate until the top is routed.
+
 make signoff from a clean checkout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -690,10 +907,12 @@ lane-route-04 stands for the clean checkout's lane.
 Not run yet
 -----------
 
-The top's detailed routing, GDS and sign-off, and with them the top's DRC,
-LVS, IR drop and power, the flat timing across the hierarchy on routed
-parasitics, the skew across levels on the routed top and the
-virus-to-workload power ratio on the final netlists. The lane's sign-off
-was run twice, on lane-route-03 and lane-route-04, and the record of
-lane-route-04 was written by partial runs with ``--record``. A ``make signoff`` from a clean checkout has not reached a
-verdict.
+The top's detailed routing to the end, its GDS and sign-off, and with
+them the top's DRC, LVS, IR drop and power, the flat timing across the
+hierarchy on routed parasitics, the skew across levels on the routed top
+and the virus-to-workload power ratio on the final netlists. The lane's
+last whole sign-off was of lane-route-04. On lane-eco-01 the sign-off ran
+its timing, layout and deck checks, equivalence, the gate-level
+simulation, the RTL comparison, structure, crossings, size and the goals,
+and its record in ``runs/signoff.csv`` is still that of lane-route-04. A
+``make signoff`` from a clean checkout has not reached a verdict.
