@@ -914,5 +914,6 @@ and the virus-to-workload power ratio on the final netlists. The lane's
 last whole sign-off was of lane-route-04. On lane-eco-01 the sign-off ran
 its timing, layout and deck checks, equivalence, the gate-level
 simulation, the RTL comparison, structure, crossings, size and the goals,
-and its record in ``runs/signoff.csv`` is still that of lane-route-04. A
+and a run of its timing and layout checks with ``--record`` renewed its
+row in ``runs/signoff.csv``. A
 ``make signoff`` from a clean checkout has not reached a verdict.
