@@ -11,21 +11,20 @@ literal or match tokens per beat on a credit-based port to its copy engine.
 At this candidate count (4, chosen from the accepted 4 to 8 to come nearest
 the cell estimate) the block holds 28 SRAM macros.
 
-![Top level after global placement (run top-route-02): the top region with its four input buffers at the west end, each pair facing across a column of logic, then lanes 0 to 3](runs/pictures/top_route02_place.png)
+![Top level after global routing (run top-route-04): the top region with its four input buffers at the west end, each pair facing across a column of logic, then lanes 0 to 3](runs/pictures/top_route04_grt.png)
 
 **Status: not signed off.** Both levels are built at full size. The lane
-is routed to GDS with its abstract and has had a second whole sign-off run
-(lane-route-04): DRC, LVS, equivalence, RTL comparison, gate-level
-simulation, the bench, coverage, crossings, clocks, power and routing
-pass, and its misses are input-port setup and hold by up to 12.4 ps, 17
-pins 4% over the slew limit at FF, VDD drop at 0.713% against its 0.6%
-share, and the lane's mutant draw. The top now routes globally without
-overflow (a new region floorplan) and its lanes get a balanced clock
-trunk, but its detailed routing was stopped after 73 minutes at 60% of
-its first iteration, so the top has no GDS or sign-off run yet. The throughput goal is missed
-(below). A `make signoff` from a clean checkout built a lane identical to
-lane-route-04 but was stopped before the top's routing, so it has not
-reached a verdict. Open items stand in `signoff/pending`.
+is routed to GDS with its abstract, and an ECO stage on its routed
+database (lane-eco-01) closed its slew and IR misses: DRC, LVS,
+equivalence, the RTL comparison, gate-level simulation, crossings, clocks,
+power, IR drop and routing pass, and what is left are 9 input ports that
+miss setup by up to 10.2 ps and one that misses hold by 5.2 ps, and the
+lane's mutant draw. The top places, builds its tree and routes globally
+without overflow (top-route-04), but its setup misses by up to 157 ps at
+global route, and its detailed routing was stopped in its second
+iteration, so the top has no GDS or sign-off run yet.
+The throughput goal is missed (below). No `make signoff` from a clean
+checkout has reached a verdict. Open items stand in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -33,21 +32,22 @@ reached a verdict. Open items stand in `signoff/pending`.
 |---|---|---|---|
 | lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (open) | bench `test=workload`, 7a76fe1 |
 | first-token latency | at most 12 core cycles | 8 | bench `test=latency`, 7a76fe1 |
-| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | lane -12.4 ps in sign-off, all on `link_in_data` ports (open); top -209.7 ps at global route, flow's figure, not routed (open) | runs lane-route-04 (flow 7aa7182), top-route-03 (3ac6591) |
-| hold at FF (sign-off checks SS too) | no negative slack | lane met at FF, -6.4 ps at SS on 8 input ports (open); top +5.6 ps at global route | runs lane-route-04, top-route-03 |
-| lane cells | about 22,000 (synthesis limit 66,000) | 25,505 routed (taps and fill apart) | run lane-route-04 |
-| top cells, lanes apart | about 12,000 (synthesis limit 36,000) | 30,253 placed; about 5,200 hold buffers after global route | run top-route-03 |
-| SLVT share | at most 32% of cells | lane 19.6% routed, top 7.4% placed | `scripts/vt_share.py` on lane-route-04; top-route-03 placement |
-| lane utilization, routed | 53% (2 points either way), width 0.8 of height | 52.1%, 104.328 x 130.41 um, 0.800 | `scripts/lane_outline.py` on lane-route-04 |
+| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | lane -10.2 ps in sign-off on 9 `link_in_data` ports (open); top -156.7 ps at global route, flow's figure, not routed (open) | runs lane-eco-01 (ECO stage of 1c333df), top-route-04 (flow of 1722d2d) |
+| hold at FF (sign-off checks SS too) | no negative slack | lane met at FF, -5.2 ps at SS on one input port (open); top -55.0 ps at FF at global route (open) | runs lane-eco-01, top-route-04 |
+| lane cells | about 22,000 (synthesis limit 66,000) | 25,549 routed (taps and fill apart) | run lane-eco-01 |
+| top cells, lanes apart | about 12,000 (synthesis limit 36,000) | 30,628 placed; 2,211 hold buffers by global route | run top-route-04 |
+| SLVT share | at most 32% of cells | lane 19.6% routed, top 7.3% placed | `scripts/vt_share.py` on lane-eco-01; top-route-04 placement |
+| lane utilization, routed | 53% (2 points either way), width 0.8 of height | 52.2%, 104.328 x 130.41 um, 0.800 | `scripts/lane_outline.py` on lane-eco-01 |
 | die | 4:1 strip | 585.36 x 146.34 um (85,662 um2) from the lane outline, 6.024 um channels and the strips | `flow/common/outline.py` |
 | RTL coverage | 90% of lines and branches | lane RTL 99.8% of lines, 97.5% of branches; whole design 98.8% and 96.7% | run lane-route-04; `signoff --only coverage`, 2106547 |
 | bench mutants | 85% of 30 caught | top draw 93.3% (28 of 30); lane draw 73.3% (22 of 30) (open) | `signoff --only mutants`: top at the RTL of 3ac6591 with the bench of 7a76fe1, lane at the lane RTL of 9b3d767 with the bench of 6ba306c |
 | scan shift, every chain | each chain delivers its pattern | lane 4 of 4, top 20 of 20 (placed databases) | `scripts/scan_shift.py`, ad13def |
 | outputs known after reset (four-state) | no control output unknown | passed on the RTL and the top's netlist | `scripts/reset_sim.py`, 8a7d6bd |
-| static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | lane VDD 0.713% (open), VSS passed, fed at its M6 pins; top not run | run lane-route-04 |
-| clock skew | 80 ps in a lane, 100 ps across levels | lane 41.0 ps at SS, 37.4 ps at FF; across levels about 124 ps at the top's clock tree, placement parasitics (open) | `scripts/clock_skew.py lane` on lane-route-04; run top-route-02 |
-| lane power, virus at TT | (activity for IR) | 31.9 mW, most of it the SRAMs' estimate | run lane-route-04 |
-| DRC, LVS | clean | lane: DRC and LVS pass; top not routed | run lane-route-04 |
+| static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | lane VDD 0.289%, VSS 0.262%, fed at its M6 pins; top not run | run lane-eco-01 |
+| clock skew | 80 ps in a lane, 100 ps across levels | lane 39.7 ps at SS, 37.3 ps at FF; across levels about 88 ps on the top's clock tree with placement parasitics, not measured routed (open) | `scripts/clock_skew.py lane` on lane-eco-01; run top-route-04 |
+| virus against workload, standard-cell power | at least 1.25 | 1.35 (estimate: the top's global-route netlist with estimated parasitics), lanes alone 1.43 (open until the top is routed) | `scripts/power_ratio.py`, bench of 308b381, runs top-route-04 and lane-eco-01 |
+| lane power, virus at TT | (activity for IR) | 33.7 mW, most of it the SRAMs' estimate | run lane-eco-01 |
+| DRC, LVS | clean | lane: DRC and LVS pass; top not routed | run lane-eco-01 |
 
 The throughput goal is missed by the round timing itself, not by the
 candidate placement: the reference model's bound, with every candidate at
@@ -94,14 +94,16 @@ make handoff                               # GDS, netlists, SPEF, lane LEF and L
 Every flow stage keeps its database under `build/flow/LEVEL/` and reruns only
 when the content of its inputs changes. With `-j2` the lane's sign-off runs
 beside the top's flow. On the project machine, loaded, the lane took about
-2.5 hours to its abstract, most of it in detailed routing, and the top's
-detailed routing was 60% through its first iteration after 73 minutes.
+2.5 hours to its abstract, most of it in detailed routing, the lane's ECO
+stage about 30 minutes on 6 threads, and the top's detailed routing took
+101 minutes for its first iteration on 8 threads (top-route-04).
 
 ## RTL freeze
 
 The RTL is not frozen yet. Its last change (3ac6591) gates the token
-count and data with valid, as the interface asks, and the top's first
-routed timing, which may call for RTL changes in the streams' end queues
-and the builder's capture path, is not in. Coverage runs in CI already:
-99.8% of the lane's lines and 97.5% of its branches in the sign-off of
-lane-route-04.
+count and data with valid, as the interface asks. At the top's global
+route (top-route-04) the streams' end queues still miss by 130 ps, and
+other top paths miss by as much because input buffer 0 is clocked 260 ps
+late, so the top's next run may still call for RTL changes there.
+Coverage runs in CI already: 99.8% of the lane's lines and 97.5% of its
+branches in the sign-off of lane-route-04.
