@@ -392,7 +392,10 @@ the lanes' mean register arrival reaches the median of the top's
 registers. The tree builder brings the top's gated branches in early,
 so after the trunk every top leaf net whose registers arrive more than 85
 ps before the latest register of either level gets a delay buffer in
-front of its sinks. The SRAM clock pins hang on the register tree.
+front of its sinks. The SRAM clock pins hang on the register tree. At the
+top each input buffer's clock pin gets a clock buffer of its own beside
+it, driven from the input of its leaf's buffer, because the nearest
+ungated leaf can be 58 um away and the pin loads 25 fF.
 
 Flip-flops are swapped to scan flops (SDFH) by a database script and
 stitched by location, with the registers behind each clock gate kept

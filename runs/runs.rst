@@ -398,6 +398,18 @@ cells and 2,831 um2 of standard cells. The outline was derived again for
 .. list-table::
    :header-rows: 1
 
+   * - top-route-05
+     - top
+     - 3ac6591; flow of this record's commit, from top-route-04's placement with lane-route-04's views
+     - global route, stopped in its hold repair
+     - -2.5 after the tree (flow's figure)
+     - not recorded
+     - 4.8 after the tree
+     - not recorded
+     - not routed
+     - 569 hold buffers after the tree
+     - not recorded
+     - not recorded
    * - figure
      - lane-place-03 (6 candidates)
      - lane-place-04 (4 candidates)
@@ -875,6 +887,43 @@ The run was stopped 20 minutes into its second iteration, so that its
 cores could take the next clock change to global route (top-route-05),
 and the top has no GDS, DRC, LVS, IR, power, flat-timing or routed skew
 figure yet.
+
+top-route-05: a clock buffer at each input buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each input buffer's 25 fF clock pin hung at the end of a leaf wire of up
+to 58 um, and the leaves near buffers 0 and 1 are all gated, so no nearer
+ungated leaf existed. ``flow/top/clock_balance.tcl`` now puts a BUFx12f
+at each buffer's clock pin, driven from the input net of that leaf's own
+buffer, so the long wire carries only a buffer input. The run started
+from top-route-04's placement in a build of its own, with the same lane
+views as top-route-04 (lane-route-04's), so that only the tree differs.
+
+.. list-table:: top-route-04 against top-route-05 after the tree (flow's figures, placement parasitics)
+   :header-rows: 1
+
+   * - figure
+     - top-route-04
+     - top-route-05
+   * - input buffers' clock at SS
+     - 464 to 565 ps
+     - 459 to 510 ps
+   * - early-leaf delay buffers
+     - 53
+     - 18
+   * - hold buffers, function paths and scan hops
+     - 852 and 599
+     - 12 and 557
+   * - setup, hold
+     - -23.1 ps, +4.9 ps
+     - -2.5 ps, +4.8 ps
+
+Nearly all of the function-path hold buffers had been on the input
+buffers' inputs. At global route the hold repair still met the fabric
+FIFO's entries 185 ps short (``u_fifo.g_entry[3].value[83]``), whose
+gated clocks come late in the fabric domain, which the early-leaf step
+does not look at. That repair was still running when the work was
+landed.
 
 Power ratio of the virus
 ~~~~~~~~~~~~~~~~~~~~~~~~

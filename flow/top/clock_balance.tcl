@@ -45,6 +45,38 @@ proc delay_leaf {net_name name master} {
   [$buffer findITerm Y] connect $delayed
 }
 
+# Input buffer clocks
+# Each buffer's 25 fF clock pin hung at the end of a leaf wire up to 58 um long, and at global route
+# buffer 0 was clocked 260 ps after the median register. A clock buffer now sits at each pin, driven
+# from the input net of the leaf's own buffer, so the long wire carries only a buffer input.
+set sram_clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set index 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set pin [$inst findITerm clk]
+  set leaf_driver ""
+  foreach term [[$pin getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      set leaf_driver [$term getInst]
+    }
+  }
+  if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    error "input buffer clocks: [$inst getName] is not on a buffered leaf"
+  }
+  set box [$pin getBBox]
+  set buffer [odb::dbInst_create [ord::get_db_block] $sram_clock_master "input_buffer_clock_$index"]
+  set offset [expr {[$inst getOrient] in {MY R180} ? 500 : -1500}]
+  $buffer setLocation [expr {[$box xMin] + $offset}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create [ord::get_db_block] "input_buffer_clock_$index"]
+  $net setSigType CLOCK
+  $pin disconnect
+  $pin connect $net
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  incr index
+}
+
 set latest_lane [expr {[lane_pin_arrival $lanes] + [lindex $lane_latency 2]}]
 set inserted 0
 for {set round 0} {$round < 4} {incr round} {
