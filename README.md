@@ -103,7 +103,8 @@ stage about 30 minutes on 6 threads, and the top's detailed routing took
 The RTL is not frozen yet. Its last change (3ac6591) gates the token
 count and data with valid, as the interface asks. At the top's global
 route (top-route-04) the streams' end queues still miss by 130 ps, and
-other top paths miss by as much because input buffer 0 is clocked 260 ps
-late, so the top's next run may still call for RTL changes there.
+other top paths missed by as much because input buffer 0 was clocked 260
+ps late, which the flow now fixes (top-route-05), so the top's next run
+may still call for RTL changes in the end queues.
 Coverage runs in CI already: 99.8% of the lane's lines and 97.5% of its
 branches in the sign-off of lane-route-04.
