@@ -40,7 +40,7 @@ checkout has reached a verdict. Open items stand in `signoff/pending`.
 | lane utilization, routed | 53% (2 points either way), width 0.8 of height | 52.2%, 104.328 x 130.41 um, 0.800 | `scripts/lane_outline.py` on lane-eco-01 |
 | die | 4:1 strip | 585.36 x 146.34 um (85,662 um2) from the lane outline, 6.024 um channels and the strips | `flow/common/outline.py` |
 | RTL coverage | 90% of lines and branches | lane RTL 99.8% of lines, 97.5% of branches; whole design 98.8% and 96.7% | run lane-route-04; `signoff --only coverage`, 2106547 |
-| bench mutants | 85% of 30 caught | top draw 93.3% (28 of 30); lane draw 73.3% (22 of 30) (open) | `signoff --only mutants`: top at the RTL of 3ac6591 with the bench of 7a76fe1, lane at the lane RTL of 9b3d767 with the bench of 6ba306c |
+| bench mutants | 85% of 30 caught | top draw 93.3% (28 of 30, and 18 of 20 in control); lane draw 73.3% (22 of 30) (open) | `signoff --only mutants`: top at the RTL of 3ac6591 with the bench of 308b381, lane at the lane RTL of 9b3d767 with the bench of 6ba306c |
 | scan shift, every chain | each chain delivers its pattern | lane 4 of 4, top 20 of 20 (placed databases) | `scripts/scan_shift.py`, ad13def |
 | outputs known after reset (four-state) | no control output unknown | passed on the RTL and the top's netlist | `scripts/reset_sim.py`, 8a7d6bd |
 | static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | lane VDD 0.289%, VSS 0.262%, fed at its M6 pins; top not run | run lane-eco-01 |
