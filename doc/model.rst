@@ -100,9 +100,14 @@ throughput was measured.
        distance codes up to 15 bits and distance 32768, match pairs with
        distance codes of 9 to 15 bits and split literal pairs, a single
        1-bit distance code, an empty distance code
+   * - ``round_*``
+     - one dynamic block of 300 repeated link groups whose cycles the lane
+       model counts exactly (verification, Cycle checks), then a stored
+       block
    * - ``err_*``
      - one stream per error status and cause, an invalid fixed code between
-       literals, and a 2,000-word stream with symbol 286 in word 100
+       literals and one where a match ends, and a 2,000-word stream with
+       symbol 286 in word 100
    * - ``small_*``
      - streams of one to twelve words
 
@@ -110,11 +115,12 @@ Each case has three files, each opening with a comment line that names the
 generator. ``NAME.words.hex`` holds one 33-digit line per fetch word, bit 128
 being ``fetch_last``. ``NAME.tokens.hex`` holds the expected tokens,
 end token included, and ``NAME.info.hex`` holds 32 values. The workload,
-the two virus sets and ``long_flat`` also get ``NAME.cycles.hex``, with the
-lane model's cycles under (d) for each measured block in the order of info
-lines 6 to 21, and zero for the rest of the eight. The testbench holds the
-lane to these counts in every case that it runs, which leaves out
-``virus0`` to ``3``.
+the two virus sets, ``long_flat`` and the ``round_*`` cases also get
+``NAME.cycles.hex``, with the lane model's cycles under (d) for each
+measured block in the order of info lines 6 to 21, and zero for the rest of
+the eight. The testbench holds the lane to these counts in every case that
+it runs, which leaves out ``virus0`` to ``3``, and to the exact count in the
+``round_*`` cases.
 
 .. list-table:: Info lines
    :header-rows: 1

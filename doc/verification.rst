@@ -190,7 +190,8 @@ at least a tenth of a core period away from every core edge.
      -
    * - ``formats``
      - ``dist_long`` on the four lanes at once, which must take the same
-       cycles on every lane (below). Then every format, long-code and short
+       cycles on every lane, and then the ``round_*`` cases, which must also
+       take the model's count (below). Then every format, long-code and short
        case, one long-code case on each lane and the others spread over the
        lanes, with raw streams configured as format 0 or 3 and each lane's
        input kept ahead. In a good zlib or gzip stream the zero bytes at the
@@ -210,6 +211,14 @@ at least a tenth of a core period away from every core edge.
 Two decoding cases that the review asked for run in ``formats``: a block
 whose distance code is a single 1-bit symbol (``dist_single``) and one whose
 distance code is empty (``dist_empty``).
+
+Two short streams reach corners of the lane that the longer cases miss.
+``small_end_match`` (in ``formats``) ends with a match at the start of a
+round whose end code ends on the stream's last bit, so the room after the
+match's distance code is exactly that code's 5 bits and the end code's 7.
+``err_symbol_after_match`` (in ``errors``) has an invalid code where a
+match at the start of a round ends, which must end the stream with
+``BAD_SYMBOL``.
 
 Credit limit checks
 ~~~~~~~~~~~~~~~~~~~
@@ -310,6 +319,56 @@ a beat of three slots must split. In a run of the bench at 6ba306c with
 the working tree's bench every lane took 2,996 cycles. A lane that kept a
 wrong likely total took 5,380, and one that lost a bit of the split pair's
 end position decoded the wrong tokens.
+
+A mutant of the lane's own draw changes every lane alike, so the
+same-cycles rule cannot see it, and the margin lets a block lose one round
+in fourteen. For these ``formats`` also runs four ``round_*`` cases on the
+four lanes at once, and every lane must take exactly the model's count. A
+measured block there uses only what the model and the lane count alike:
+codes of 10 bits or less, distance codes of 8 bits or less, a first match at
+candidate 0 or its successor with at most one link after it, and no pair to
+split. A stored block follows, so that the last round finds the words of
+every candidate. Each block repeats one group of links 300 times, and the
+builder's offsets follow from the code lengths, which the generator checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 12 56 15
+
+   * - case
+     - offsets
+     - group
+     - model cycles
+   * - ``round_far``
+     - 16, 32, 5
+     - a match link of 32 bits at candidate 0 whose second match, at
+       candidate 2, the second copy finds only through the far-link flag
+       (32 bits or more between the candidates)
+     - 949
+   * - ``round_pair``
+     - 6, 12, 23
+     - a match at candidate 0, and a pair of 4-bit literals where it ends,
+       which fits the beat whole
+     - 901
+   * - ``round_chain``
+     - 8, 16, 13
+     - three literals, from candidate 0 through candidate 1 to candidate 3
+     - 599
+   * - ``round_second``
+     - 5, 10, 21
+     - a 10-bit literal, a match with a 9-bit length code at candidate 2,
+       and a second match at candidate 3, which the second copy finds from
+       the first match's total in the entry's overflow slot
+     - 898
+
+In a run of the bench at d162430 with the working tree's bench every lane
+took exactly these counts. In the lane's own mutant draw (Known misses) a
+lane that split every pair after a match took 1,501 cycles on
+``round_pair``, one that lost the third link when it lay at candidate 3
+took 1,199 on ``round_chain``, and one that read the 9-bit code's total
+from the wrong field took 1,798 on ``round_second``.
+The four cases add 21,000 core cycles to ``formats`` (86,000 in all), most
+of them spent while the builder serves the sixteen headers one at a time.
 
 Offsets that the builder gets wrong cost far more than the margin. With
 offsets taken before the last literal/length entries had been counted,
@@ -489,7 +548,8 @@ A run of the mutants at 6ba306c with the working tree's bench, at four
 candidates (``signoff run signoff/catalina_infl.toml --only mutants``),
 caught 28 of the 30 mutants drawn over all modules (93.3%, against 85%,
 and 2 more proved equivalent) and 18 of the 20 drawn in control logic
-(90%). These survived:
+(90%). A run at d162430 with the working tree's bench, which has the
+``round_*`` cases, caught the same counts with the same survivors:
 
 * ``infl_lane_candidate.sv``: a constant bit of candidate 1's successor mask
   in lane 1 inverted, which gives an entry of the invalid type a successor.
@@ -521,33 +581,60 @@ The lane's own draw (``signoff run signoff/infl_lane.toml --only
 mutants``) changes every copy of the lane alike, so the same-cycles rule
 cannot see its mutants, and one that only costs cycles must show against
 the model. In the sign-off of the routed lane (runs lane-route-03) it
-caught 18 of 30. A run at the working tree on 7619746 caught 22 of 30
-(73.3%, against 85%, with 8 more proved equivalent and 1 set aside) and 19
-of the 20 in control logic. The cycle checks and ``dist_long`` caught nine
-of its mutants, among them ``final_unit`` stuck at 1 in a step of the chain
-builder. These survived:
+caught 18 of 30. A run at d162430 with the bench of that commit caught 22
+of 30 (73.3%, against 85%, with 8 more proved equivalent and 1 set aside)
+and 19 of the 20 in control logic. The ``round_*`` cases,
+``small_end_match`` and ``err_symbol_after_match`` were made for its
+survivors, and a run at d162430 with the working tree's bench caught 27 of
+30 (90%) and 19 of 20 (95%) in control logic:
 
-* ``infl_lane_predict.sv``: the far-link select stuck at 0.
-* ``infl_lane_long_table.sv``: the write enable of the distance symbol list
-  inverted.
-* ``infl_lane_distance.sv``: a bit of copy 0's total stuck at 1 in its
-  truncation compare.
-* ``infl_lane_chain.sv``: a bit of the two-step successor map stuck at 0.
-* ``infl_lane_candidate.sv``: candidate 2's compare for an overflow entry
-  stuck, which gives the second copy a wrong match total after a 9- or
-  10-bit length code.
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - mutant
+     - caught by
+   * - ``infl_lane_distance.sv``: bit 3 of copy 0's total stuck at 1 in its
+       truncation compare
+     - ``small_end_match`` (``formats``), which ends ``TRUNCATED``
+   * - ``infl_lane_chain.sv``: bit 3 of the two-step successor map stuck at
+       0 where candidate 0 has no link to candidate 2
+     - ``round_chain``, 1,199 cycles
+   * - ``infl_lane_candidate.sv``: candidate 2's compare for an overflow
+       entry stuck, which gives the second copy a wrong match total after a
+       9- or 10-bit length code
+     - ``round_second``, 1,798 cycles
+   * - ``infl_lane_decoder.sv``: bit 1 of the status of the link after a
+       match at candidate 3 stuck at 1
+     - ``err_symbol_after_match`` (``errors``), which ends ``TRUNCATED``
+   * - ``infl_lane_decoder.sv``: the compare that fits a whole pair after a
+       match stuck, so that such a pair is always split
+     - ``round_pair``, 1,501 cycles
+
+These survive, and we know of no input that shows any of them:
+
+* ``infl_lane_predict.sv``: the far-link flag from candidate 1 to candidate
+  3 stuck at 0. The flag is set only where candidate 3 lies 32 bits or more
+  past candidate 1. No total that the builder's rule counts exceeds 30, so
+  its offsets give that distance only when every counted entry has the one
+  total 16, 17 or 18, and the offsets are that total and its double and
+  triple. Every literal then has a code of 9 bits or more, so no link at
+  candidate 0 ends at candidate 1, and no first match lies there.
+  ``round_far`` holds the far-link flag from candidate 0 to candidate 2.
+* ``infl_lane_long_table.sv``: the write enable of position 28 of the
+  distance symbol list inverted. The list holds the distance codes of 9
+  bits or more, and a complete distance code has at most 25 of them,
+  because four shorter codes cover at most 15/16 of the code space and 26
+  codes of 9 bits fill less than the rest. A block with an incomplete
+  distance code never reaches the lane.
 * ``infl_lane_candidate.sv``: candidate 3's far flag for candidate 2 stuck
-  at 1.
-* ``infl_lane_decoder.sv``: a bit of the status of the link after a match
-  stuck at 1, which only an invalid code where a match's distance ends
-  reaches.
-* ``infl_lane_decoder.sv``: the compare that fits a whole pair after a match
-  stuck, so that such a pair is always split.
+  at 1, which lets the second copy read candidate 2 after a first match at
+  candidate 3. The chain can go on at candidate 2 only where it lies past
+  that match's distance code, and there the flag's other term holds as
+  well, so the read is either the right one or unused.
 * In control logic, the state compare of the word retire in
-  ``infl_lane_decoder.sv`` inverted.
-
-Most of these change only how many tokens a round carries. These draws
-were run before the ``virus`` run took the power cases, which the model
-counts exactly but which the 7% margin still lets lose one round in
-fourteen. A case like ``dist_long`` whose cycle count follows from the
-lane's round rules could hold the lane exactly.
+  ``infl_lane_decoder.sv`` inverted. A word then retires in the cycle after
+  ``GENERATE``, or after the lane has waited there for credit, instead of
+  in it. A lane that waits for input holds at most two words, so the top
+  can still send the next one, and a lane that waits for credit still has
+  three words when it goes on, so no port sees the delay.

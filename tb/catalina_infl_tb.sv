@@ -673,6 +673,21 @@ module catalina_infl_tb;
     end
   endfunction
 
+  // A block whose cycles the round rules fix must take exactly the model's count
+  function automatic void check_exact_cycles(stream_record stream);
+    int index = stream.case_index;
+    if (!load_model_cycles(index))
+      return;
+    for (int block = 0; block < cases[index].measured; block++) begin
+      longint cycles = stream.block_end[block] - stream.block_start[block] + 1;
+      if (stream.block_start[block] < 0 || stream.block_end[block] < 0)
+        fail($sformatf("%s: measured block %0d was not seen", stream.label(), block));
+      else if (cycles != cases[index].model_cycles[block])
+        fail($sformatf("lane %0d: %s block %0d took %0d cycles, where the lane model gives exactly %0d", stream.id, stream.name,
+                       block, cycles, cases[index].model_cycles[block]));
+    end
+  endfunction
+
   // Runs
 
   // Workload: the four workload streams, each lane measured with its input ahead
@@ -1311,7 +1326,7 @@ module catalina_infl_tb;
       "err_litlen_incomplete", "err_dist_oversubscribed", "err_dist_incomplete", "err_symbol_fixed", "err_symbol_fixed_end",
       "err_symbol_single", "err_dist_fixed", "err_dist_empty", "err_dist_single", "err_distance_far", "err_trunc_header",
       "err_trunc_data", "err_trunc_stored", "err_trunc_gzip", "err_wrapper_zlib", "err_wrapper_zlib_dict", "err_wrapper_gzip",
-      "err_wrapper_gzip_flags"};
+      "err_wrapper_gzip_flags", "err_symbol_after_match"};
     string good_names [$] = '{"small_dynamic", "small_stored", "small_gzip", "small_crossblock"};
 
     set_driver(POLICY_RANDOM, 0, 2);
@@ -1348,13 +1363,16 @@ module catalina_infl_tb;
   task automatic run_formats();
     // One long-code case on each lane, the others spread over the lanes
     string names [LANES][$] = '{
-      '{"long_litlen", "fmt_stored", "small_stored", "small_empty", "small_single_end"},
+      '{"long_litlen", "fmt_stored", "small_stored", "small_empty", "small_single_end", "small_end_match"},
       '{"long_dist", "fmt_gzip_name", "fmt_zlib_window", "fmt_raw3", "small_fixed", "small_crossblock"},
       '{"long_list", "fmt_mixed", "dist_single", "small_dynamic", "small_gzip"},
       '{"long_flat", "fmt_fixed_zlib", "fmt_gzip_all", "dist_empty"}};
+    string exact_names [$] = '{"round_far", "round_pair", "round_chain", "round_second"};
     stream_record stream;
 
     same_on_every_lane("dist_long");
+    foreach (exact_names[index])
+      same_on_every_lane(exact_names[index], 1'b1);
 
     // The driver keeps each lane's input ahead, so that no full buffer holds up the others
     set_driver(POLICY_BALANCED, 0, 2, 1);
@@ -1373,8 +1391,9 @@ module catalina_infl_tb;
   endtask
 
   // One case on the four lanes at once, with input ahead and credits returned at once. The lanes are copies of one
-  // partition, so each measured block must take the same number of cycles on every lane.
-  task automatic same_on_every_lane(string name);
+  // partition, so each measured block must take the same number of cycles on every lane, and with exact set, the
+  // lane model's count.
+  task automatic same_on_every_lane(string name, bit exact = 1'b0);
     stream_record stream [LANES];
 
     set_driver(POLICY_ROUND_ROBIN, 0, 0);
@@ -1385,6 +1404,8 @@ module catalina_infl_tb;
     end
     for (int lane = 0; lane < LANES; lane++)
       wait_finished(stream[lane]);
+    if (exact && !load_model_cycles(stream[0].case_index))
+      return;
 
     for (int block = 0; block < cases[stream[0].case_index].measured; block++) begin
       longint cycles [LANES];
@@ -1393,13 +1414,16 @@ module catalina_infl_tb;
         if (stream[lane].block_start[block] < 0 || stream[lane].block_end[block] < 0)
           fail($sformatf("%s: measured block %0d was not seen", stream[lane].label(), block));
       end
-      $display("%s block %0d: %0d, %0d, %0d and %0d cycles on lanes 0 to 3", name, block, cycles[0], cycles[1], cycles[2],
-               cycles[3]);
+      $display("%s block %0d: %0d, %0d, %0d and %0d cycles on lanes 0 to 3%s", name, block, cycles[0], cycles[1], cycles[2],
+               cycles[3], exact ? $sformatf(", model %0d", cases[stream[0].case_index].model_cycles[block]) : "");
       for (int lane = 1; lane < LANES; lane++)
         if (cycles[lane] != cycles[0])
           fail($sformatf("%s block %0d took %0d cycles on lane %0d and %0d on lane 0", name, block, cycles[lane], lane,
                          cycles[0]));
     end
+    if (exact)
+      for (int lane = 0; lane < LANES; lane++)
+        check_exact_cycles(stream[lane]);
   endtask
 
   // Random mix of cases, gaps, credits and a reset in mid-traffic

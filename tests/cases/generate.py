@@ -2,6 +2,7 @@
 """Writes the catalina-infl decoder cases (words, tokens, info) into tests/cases."""
 
 import argparse
+from fractions import Fraction
 import os
 import random
 import struct
@@ -17,13 +18,14 @@ from deflate import (  # noqa: E402
     DISTANCE_TOO_FAR, TRUNCATED, BAD_WRAPPER, STATUS_NAMES, RAW, ZLIB, GZIP,
     END_OF_BLOCK, LENGTH_BASE, LENGTH_EXTRA, DIST_BASE, DIST_EXTRA,
     FIXED_LITLEN, FIXED_DIST, canonical_codes, kraft_left, literal_token,
-    match_token, tokens_to_bytes,
+    match_token, reverse_bits, tokens_to_bytes,
 )
 from encoder import (  # noqa: E402
     BitWriter, write_dynamic_block, write_dynamic_header, write_fixed_block,
     write_stored_block, write_tokens, zlib_wrap, gzip_wrap,
 )
 from inflate import decode_stream  # noqa: E402
+from tables import Images, OFFSETS_REGISTER  # noqa: E402
 from casefile import HEADER, MEASURED_MAX, values_text, write_case, zlib_inflate  # noqa: E402
 import lane_model  # noqa: E402
 
@@ -327,6 +329,9 @@ def format_cases():
 
 # Long and unusual codes
 DIST_LONG_PAIRS = 480
+DIST_LONG_GROUPS = [([26], 1), ([1], 2), ([29], 3), ([27], 4), ([25], 5), ([28], 6),
+                    ([10, 11, 12, 13], 9), ([8, 9, 14, 15], 10), ([6, 7, 24], 11),
+                    ([4, 5, 16, 17, 18, 19, 20, 21, 22], 12), ([0], 13), ([2], 14), ([3, 23], 15)]
 
 
 def long_code_cases():
@@ -394,10 +399,7 @@ def long_code_cases():
     # code as a length symbol, so a copy that misses the likely total reads there instead. The
     # second match takes each long distance code in turn.
     rng = random.Random(35)
-    dist_groups = [([26], 1), ([1], 2), ([29], 3), ([27], 4), ([25], 5), ([28], 6),
-                   ([10, 11, 12, 13], 9), ([8, 9, 14, 15], 10), ([6, 7, 24], 11),
-                   ([4, 5, 16, 17, 18, 19, 20, 21, 22], 12), ([0], 13), ([2], 14), ([3, 23], 15)]
-    dist = with_lengths(dist_groups, 30)
+    dist = with_lengths(DIST_LONG_GROUPS, 30)
     assert kraft_left(dist) == 0
     first_symbols = [symbol for symbol in range(30) if dist[symbol] >= 9
                      and dist[symbol] + DIST_EXTRA[symbol] == 13]
@@ -459,6 +461,172 @@ def long_code_cases():
     write_dynamic_block(writer, tokens, None, [0] * 30, final=True)
     cases.append(Case("dist_empty", GZIP, gzip_wrap(writer.bytes(), text), text, OK,
                       "empty distance code, literals only"))
+    return cases
+
+
+# Rounds whose cycles the lane model counts exactly. A measured block here uses only codes of 10
+# bits or less and distance codes of 8 bits or less, never splits a pair, takes its first match at
+# candidate 0 or its successor and ends each chain at most one link after it, so the bench holds
+# the lane to the model's count itself. A stored block follows, so that the last round still finds
+# the words of every candidate.
+ROUND_GROUPS = 300
+ROUND_TAIL = bytes(range(48))
+
+
+def round_block(tokens, litlen, dist):
+    writer = BitWriter()
+    write_dynamic_block(writer, tokens, litlen, dist)
+    write_stored_block(writer, ROUND_TAIL, final=True)
+    return writer.bytes(), tokens_to_bytes(tokens) + ROUND_TAIL
+
+
+def complete_code(lengths, symbols):
+    """Gives symbols codes of 9 to 15 bits, shortest first, so that the code is complete."""
+    spare = Fraction(1) - sum(Fraction(1, 1 << length) for length in lengths if length)
+    spare = spare * (1 << 15) - len(symbols)
+    assert spare.denominator == 1 and spare >= 0
+    spare = int(spare)
+    for symbol in symbols:
+        length = 9
+        while (1 << (15 - length)) - 1 > spare:
+            length += 1
+        lengths[symbol] = length
+        spare -= (1 << (15 - length)) - 1
+    assert spare == 0 and kraft_left(lengths) == 0
+
+
+def index_is_match(images, bits):
+    """Whether the entry at these stream bits (8 index bits, then 2 slot bits) reads a match."""
+    entry = images.litlen[bits & 0xFF]
+    if entry & 3 == 0:
+        return (entry >> 2) & 0x1FF > END_OF_BLOCK
+    if entry & 3 == 2:
+        slot = (entry >> (2 + 13 * ((bits >> 8) & 3))) & 0x1FFF
+        return slot >> 10 != 0 and END_OF_BLOCK < slot & 0x1FF < 511
+    return False
+
+
+def round_cases():
+    cases = []
+
+    # A match link of 32 bits at candidate 0 ends at candidate 2, 32 bits on, and the second copy
+    # reads the match there only through the far-link flag. Length symbols 265 and 257 (3 and 4
+    # bits, 48 entries) total 16 with distance symbol 20, whose code is all zeros, so the offsets
+    # are 16, 32 and 5 (literals of 5 bits come next). The first match is symbol 281 (8 bits and 5
+    # extra) with distance symbol 24 (8 bits and 11 extra). Its likely end, 25, is no candidate,
+    # and its distance bits are drawn so that candidate 1 reads no match. The second match (symbol
+    # 257 or 265 with distance 1) ends at 40, where no candidate lies.
+    rng = random.Random(61)
+    litlen = [0] * 286
+    for symbol, length in ((265, 3), (257, 4), (END_OF_BLOCK, 7), (281, 8), (285, 8)):
+        litlen[symbol] = length
+    literals = list(range(256))
+    rng.shuffle(literals)
+    for length, count in ((5, 5), (6, 7), (7, 14), (8, 30)):
+        for _ in range(count):
+            litlen[literals.pop()] = length
+    complete_code(litlen, literals)
+    dist = with_lengths([([20], 3), (range(12), 4), ([12, 13], 5), ([14, 15], 6), ([16, 17], 7),
+                         ([18, 24, 25, 26], 8)], 30)
+    images = Images(litlen, dist)
+    assert images.registers[OFFSETS_REGISTER] & 0x3FFFF == 16 | 32 << 6 | 5 << 12
+    code = reverse_bits(canonical_codes(dist)[24], 8)
+
+    tokens = [literal_token(rng.choice(range(256)))] + [match_token(258, 1)] * 16
+    produced = 1 + 16 * 258
+    for _ in range(ROUND_GROUPS):
+        while True:
+            distance = rng.randint(DIST_BASE[24], min(produced, DIST_BASE[25] - 1))
+            if not index_is_match(images, (code | (distance - DIST_BASE[24]) << 8) >> 3):
+                break
+        first = rng.randint(131, 162)
+        second = rng.choice([3, 11, 12])
+        tokens += [match_token(first, distance), match_token(second, 1)]
+        produced += first + second
+    stream, data = round_block(tokens, litlen, dist)
+    cases.append(Case("round_far", RAW, stream, data, OK,
+                      "match links of 32 bits whose second match only the far-link flag finds"))
+
+    # A match at candidate 0 ends at candidate 1, where a pair of 4-bit literals fits the beat
+    # whole: symbol 257 (4 bits) with distance 2 (symbol 1, 2 bits) ends at offset 6 in the code of
+    # dist_long, whose offsets are 6, 12 and 23, and the pair ends at 14, where no candidate lies
+    rng = random.Random(62)
+    literals = rng.sample(range(256), 40)
+    short_literals = literals[38:]
+    litlen = with_lengths([(short_literals + [257], 4), (range(281, 285), 5),
+                           (literals[:38] + [256, 277, 278, 279, 280, 285], 6)], 286)
+    dist = with_lengths(DIST_LONG_GROUPS, 30)
+    tokens = [literal_token(symbol) for symbol in short_literals]
+    for _ in range(ROUND_GROUPS):
+        pair = [literal_token(rng.choice(short_literals)) for _ in range(2)]
+        tokens += [match_token(3, 2)] + pair
+    stream, data = round_block(tokens, litlen, dist)
+    cases.append(Case("round_pair", RAW, stream, data, OK,
+                      "a match at candidate 0, then a whole pair of literals where it ends"))
+
+    # Chains of three literals whose third link is candidate 3, reached from candidate 0 through
+    # candidate 1 alone. With 220 literals of 8 bits and the length symbols 277 to 284 totalling 13
+    # with the 1-bit distance code, the offsets are 8, 16 and 13, and each group is a literal of 8
+    # bits, the 5-bit literal and a 7-bit literal, which ends at 20, where no candidate lies.
+    rng = random.Random(63)
+    litlen = [0] * 286
+    for symbol in range(277, 285):
+        litlen[symbol] = 7 if symbol >= 281 else 8
+    litlen[END_OF_BLOCK] = 8
+    literals = list(range(256))
+    rng.shuffle(literals)
+    five = literals.pop()
+    sevens = [literals.pop() for _ in range(2)]
+    eights = [literals.pop() for _ in range(220)]
+    litlen[five] = 5
+    for symbol in sevens:
+        litlen[symbol] = 7
+    for symbol in eights:
+        litlen[symbol] = 8
+    complete_code(litlen, literals)
+    dist = [1, 1]
+    assert Images(litlen, dist).registers[OFFSETS_REGISTER] & 0x3FFFF == 8 | 16 << 6 | 13 << 12
+    tokens = []
+    for _ in range(ROUND_GROUPS):
+        tokens += [literal_token(rng.choice(eights)), literal_token(five),
+                   literal_token(rng.choice(sevens))]
+    stream, data = round_block(tokens, litlen, dist)
+    cases.append(Case("round_chain", RAW, stream, data, OK,
+                      "three-literal chains from candidate 0 through candidate 1 to candidate 3"))
+
+    # The first match at candidate 2 has a 9-bit length code, and the second copy finds the match
+    # at candidate 3 from that code's total. Seventeen literals of 5 bits and the length symbols
+    # 281 to 284 (8 bits and 5 extra) with the 1-bit distance code (symbol 16, 7 extra) give the
+    # offsets 5, 10 and 21. Each group is a 10-bit literal, symbol 257 (9 bits) with distance 1
+    # (symbol 0, 2 bits), which ends at 21, and a match there. The 9-bit code that shares its first
+    # 8 bits with that of symbol 257 belongs to symbol 267, so no other field of their entry holds
+    # the total 9 that leads from candidate 2 to candidate 3.
+    rng = random.Random(64)
+    litlen = [0] * 286
+    literals = list(range(256))
+    rng.shuffle(literals)
+    for _ in range(17):
+        litlen[literals.pop()] = 5
+    for symbol in range(281, 285):
+        litlen[symbol] = 8
+    litlen[257] = 9
+    litlen[267] = 9
+    litlen[END_OF_BLOCK] = 10
+    for symbol in [symbol for symbol in range(258, 281) if symbol != 267] + [285]:
+        litlen[symbol] = 15
+    complete_code(litlen, literals)
+    codes = canonical_codes(litlen)
+    assert codes[267] == codes[257] + 1 and codes[257] % 2 == 0
+    dist = with_lengths([([16], 1), ([0, 1], 2)], 30)
+    assert Images(litlen, dist).registers[OFFSETS_REGISTER] & 0x3FFFF == 5 | 10 << 6 | 21 << 12
+    tens = [symbol for symbol in range(256) if litlen[symbol] == 10]
+    tokens = []
+    for _ in range(ROUND_GROUPS):
+        tokens += [literal_token(rng.choice(tens)), match_token(3, 1),
+                   match_token(rng.randint(131, 162), 1)]
+    stream, data = round_block(tokens, litlen, dist)
+    cases.append(Case("round_second", RAW, stream, data, OK,
+                      "a literal, a match with a 9-bit length code at candidate 2, a second match"))
     return cases
 
 
@@ -620,6 +788,16 @@ def error_cases():
     add("err_symbol_fixed_next", RAW, writer.bytes(), BAD_SYMBOL,
         "fixed block literal/length symbol 287 after one literal, literals after it")
 
+    # The fixed offsets are 8, 16 and 12, so the match (7 + 5 bits) at the start of the second
+    # round ends at candidate 3, where the invalid code lies
+    writer = fixed_prefix(b"abc")
+    put_fixed(writer, 257)
+    writer.code(2, 5)
+    put_fixed(writer, 286)
+    writer.bits(0, 8)
+    add("err_symbol_after_match", RAW, writer.bytes(), BAD_SYMBOL,
+        "fixed block symbol 286 where a match at the start of a round ends")
+
     litlen = with_lengths([([256], 1)], 286)
     writer = BitWriter()
     writer.bits(1, 1)
@@ -746,6 +924,18 @@ def small_cases():
     write_fixed_block(writer, [literal_token(byte) for byte in b"ok"], final=True)
     cases.append(Case("small_single_end", RAW, writer.bytes(), b"ok", OK,
                       "dynamic block whose only code is symbol 256 (1 bit), then fixed"))
+
+    # The match starts a round and its end code ends on the word's last bit, so the room left
+    # after the match's distance code is exactly the 5 bits of that code and the 7 of the end code
+    text = b"ab\xe0\xf1cdefghijk"
+    writer = fixed_prefix(text)
+    put_fixed(writer, 257)
+    writer.code(3, 5)
+    put_fixed(writer, END_OF_BLOCK)
+    assert writer.count == 128
+    text += text[-4:-1]
+    cases.append(Case("small_end_match", RAW, writer.bytes(), text, OK,
+                      "fixed block whose last match and end code end on the last bit"))
     return cases
 
 
@@ -765,7 +955,8 @@ def check_case(case):
 
 # Lane cycles of the measured blocks under policy d, which the bench holds the lanes to
 BUDGET_CASES = ["workload0", "workload1", "workload2", "workload3", "virus0", "virus1", "virus2",
-                "virus3", "power0", "power1", "power2", "power3", "long_flat"]
+                "virus3", "power0", "power1", "power2", "power3", "long_flat", "round_far",
+                "round_pair", "round_chain", "round_second"]
 
 
 def write_cycles(directory, name):
@@ -781,7 +972,7 @@ def write_cycles(directory, name):
 
 def all_cases():
     return (workload_cases() + virus_cases() + power_cases() + format_cases() + long_code_cases()
-            + error_cases() + small_cases())
+            + round_cases() + error_cases() + small_cases())
 
 
 def write_all(directory):
