@@ -322,6 +322,25 @@ upside down, because the kit's macro has its clock, address and enable
 pins at its top end. Flipped, those pins face the stream control to the
 south, and the read data leaves from the north end towards the link.
 
+The strips and channels east of the region are kept for the cells that
+belong there. Before global placement, the gate at each token port and the
+tie cells of the lanes' pins are placed straight under or over their pins,
+and the strips and channels are blocked while the placer runs, so the
+region's logic stays in the region. Left free, the placer had spread it
+along both strips as far as lane 3, and its nets then crowded the token
+ports and the clock trunk. The blockages are lifted after global
+placement, so that repair, the clock tree and hold repair can still put
+buffers there. ``core_rst_n`` gates the token ports directly, so it enters
+over the channel between lanes 1 and 2 and gets a small tree of its own: a
+buffer under the pin drives one at the channel's foot, which drives one
+buffer in the middle of each lane's strip, and each of those drives its
+lane's 83 gates. The synchronized core reset gets the same kind of tree to
+the lanes' ``core_rst_n`` pins, from a buffer at the region's north-east
+corner to one over each lane's pin, because each lane needs 284 ps of the
+cycle for its own reset tree. The placer's timing repair is kept off both
+trees while it runs, since it buffered their long nets and then moved those
+buffers with the rest of the logic.
+
 .. list-table:: Pins
    :header-rows: 1
 
@@ -392,7 +411,13 @@ the lanes' mean register arrival reaches the median of the top's
 registers. The tree builder brings the top's gated branches in early,
 so after the trunk every top leaf net whose registers arrive more than 85
 ps before the latest register of either level gets a delay buffer in
-front of its sinks. The SRAM clock pins hang on the register tree. At the
+front of its sinks. The fabric domain is balanced the same way, against
+its own latest register and within 30 ps, because the fetch FIFO's
+entries sit behind clock gates and take their data from ungated
+registers. Before the tree is built, every clock gate at the top moves to
+the centre of its registers. The placer leaves a gate beside its enable
+logic, and the tree builder roots the gated branch at the registers, so a
+gate could drive 16 fF of wire to that root. The SRAM clock pins hang on the register tree. At the
 top each input buffer's clock pin gets a clock buffer of its own beside
 it, driven from the input of its leaf's buffer, because the nearest
 ungated leaf can be 58 um away and the pin loads 25 fF.

@@ -3,13 +3,15 @@
 # to 120 ps before the latest registers (top-route-03), more than the 100 ps that skew across the levels
 # may take. Every leaf net whose registers arrive, on average, more than 85 ps before the latest register
 # of either level gets a delay buffer in front of its sinks, one round at a time.
+# The fabric domain is balanced the same way against its own latest register. There the gated
+# branches of the fetch FIFO's entries come in up to 100 ps after the ungated registers that feed them,
+# and at global route hold repair met those entries 221 ps short (top-route-05).
 
-set leaf_window 85.0
-set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ::leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
-proc register_leaves {} {
+proc register_leaves {clock} {
   set leaves [dict create]
-  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match infl_lane* $master] || [string match fakeram* $master]} continue
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
@@ -77,31 +79,36 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr index
 }
 
-set latest_lane [expr {[lane_pin_arrival $lanes] + [lindex $lane_latency 2]}]
-set inserted 0
-for {set round 0} {$round < 4} {incr round} {
-  estimate_parasitics -placement
-  set leaves [register_leaves]
-  set latest $latest_lane
-  dict for {net arrivals} $leaves {
-    set latest [tcl::mathfunc::max $latest {*}$arrivals]
-  }
-  set floor [expr {$latest - $leaf_window}]
+proc delay_early_leaves {clock reference window rounds} {
+  set inserted 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set leaves [register_leaves $clock]
+    set latest $reference
+    dict for {net arrivals} $leaves {
+      set latest [tcl::mathfunc::max $latest {*}$arrivals]
+    }
+    set floor [expr {$latest - $window}]
 
-  set early {}
-  dict for {net arrivals} $leaves {
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    if {$mean < $floor} {
-      lappend early $net
+    set early {}
+    dict for {net arrivals} $leaves {
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      if {$mean < $floor} {
+        lappend early $net
+      }
+    }
+    utl::info FLW 908 [format "Early %s leaves, round %d: %d of %d leaf nets under %.1f ps (latest register %.1f ps)." \
+      $clock $round [llength $early] [dict size $leaves] $floor $latest]
+    if {[llength $early] == 0} break
+    foreach net [lsort $early] {
+      delay_leaf $net "${clock}_leaf_delay_$inserted" $::leaf_master
+      incr inserted
     }
   }
-  utl::info FLW 908 [format "Early leaves, round %d: %d of %d leaf nets under %.1f ps (latest register %.1f ps)." \
-    $round [llength $early] [dict size $leaves] $floor $latest]
-  if {[llength $early] == 0} break
-  foreach net [lsort $early] {
-    delay_leaf $net "clock_leaf_delay_$inserted" $leaf_master
-    incr inserted
-  }
+  global_connect
+  utl::info FLW 909 "Early $clock leaves: $inserted delay buffers."
 }
-global_connect
-utl::info FLW 909 "Early leaves: $inserted delay buffers."
+
+set latest_lane [expr {[lane_pin_arrival $lanes] + [lindex $lane_latency 2]}]
+delay_early_leaves core_clk $latest_lane 85.0 4
+delay_early_leaves fabric_clk 0.0 30.0 6

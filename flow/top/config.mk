@@ -38,12 +38,18 @@ export SCAN_CHAINS = core_clk 16 17 18 fabric_clk 19
 export SCAN_EXCLUDE = *.stage1*
 
 # Placement
+# The token port cells are placed under their pins and the strips east of the region are blocked
+# while the placer runs (flow/top/strips.tcl), then opened again.
+export PRE_GLOBAL_PLACE_TCL = flow/top/strips.tcl
+export POST_GLOBAL_PLACE_TCL = flow/top/post_global_place.tcl
 # The top region's cells fill 33% of its free rows after placement. At a target density of 0.55 they
 # packed into one cluster under the buffers, which the hold buffers then crowded, and detailed routing
 # stalled there (top-route-03). A target nearer the real fill spreads them over the whole region.
 export PLACE_DENSITY = 0.45
 
 # Clock tree
+# The top's own pre-tree step also moves every clock gate to the centre of its registers.
+export PRE_CTS_TCL = flow/top/pre_cts.tcl
 # The top has 388 clock gates; the tree builder keeps their branches to the same number of levels as
 # the ungated registers.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \

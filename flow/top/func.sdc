@@ -21,10 +21,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # Sign-off holds scan off in this mode. The flow leaves both controls free so that repair sees the shift paths too.
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 } else {
-  # With the controls free, their paths into the fabric domain fall under the crossing bound below, which
-  # a net that reaches every flip-flop can't meet and which sign-off never times. They are left out of
-  # setup repair here; shift mode times them at its own period.
-  set_false_path -setup -from [get_ports {scan_en scan_mode}] -to [get_clocks fabric_clk]
+  # With the controls free, the flow would time them as function inputs: into the fabric domain under
+  # the crossing bound below, and into the core domain in one period. A net that reaches every
+  # flip-flop and clock gate meets neither (scan_en to the rank tables' gates was 153 ps over at global
+  # route in top-route-06), setup repair stalled on them, and no sign-off mode times them so: function
+  # mode holds both at 0, and shift mode times them at its own period. They are left out of setup
+  # repair here.
+  set_false_path -setup -from [get_ports {scan_en scan_mode}]
 }
 
 # Drivers and loads

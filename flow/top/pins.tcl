@@ -19,8 +19,8 @@ proc place_edge_pin {name layer x y} {
 
 # Fetch interface, clocks and resets on the north edge over the top region
 # The core clock enters in the middle of the die, where its trunk in the north strip starts. The core
-# reset enters beside it, because it gates the token outputs under every lane as well as the region's
-# reset synchronizers.
+# reset enters over the channel between lanes 1 and 2: it gates the token ports under every lane, and
+# its tree runs straight down that channel to them (flow/top/strips.tcl).
 set north [list {*}[bus_bits fetch_valid] {*}[bus_bits fetch_ready] {*}[bus_bits fetch_stream*] \
   {*}[bus_bits fetch_config] {*}[bus_bits fetch_last] {*}[bus_bits fetch_data*] \
   fabric_clk fabric_rst_n]
@@ -30,7 +30,9 @@ foreach {name x} [spread $north $north_tracks] {
 }
 set middle_tracks [free_tracks top M5 [expr {($die_left + $die_right) / 2}] [expr {($die_left + $die_right) / 2 + 3}] $core_left]
 place_edge_pin core_clk M5 [lindex $middle_tracks 0] $die_top
-place_edge_pin core_rst_n M5 [lindex $middle_tracks 8] $die_top
+set channel_left [expr {[lindex [dict get $::outline lanes] 1 0] + [lindex [dict get $::outline lane_size] 0]}]
+set channel_tracks [free_tracks top M5 [expr {$channel_left + 2.5}] [expr {$channel_left + 4}] $core_left]
+place_edge_pin core_rst_n M5 [lindex $channel_tracks 0] $die_top
 
 # Token ports on the south edge, each straight under its lane's pin
 set lane_master [[ord::get_db] findMaster infl_lane]
