@@ -288,6 +288,30 @@ the standard-cell area without taps and fill.
      - 44,684 with taps, 2,211 hold buffers
      - 6,021 with taps
      - not recorded
+   * - top-route-06
+     - top
+     - d162430 with the strips, clock gate and fabric steps of c46549d, before its reset trees; lane-eco-01's views
+     - global route; detailed routing outside the flow stopped in its second iteration (20,811 violations after the first, 111 minutes on 8 threads)
+     - -218.7 (global route)
+     - -58.7 (global route)
+     - met (global route)
+     - 0 after 7 extra iterations
+     - not routed
+     - 35,690 and 6,166 taps, 1,788 hold buffers
+     - 5,592
+     - not recorded
+   * - top-route-07
+     - top
+     - flow of c46549d; lane-eco-01's views
+     - global route; detailed routing started
+     - -38.9 (global route)
+     - -1.4 (global route)
+     - met (global route)
+     - 0 after 4 extra iterations
+     - not routed
+     - 35,281 and 6,166 taps, 1,659 hold buffers
+     - 5,547
+     - not recorded
 
 Records
 -------
@@ -924,6 +948,141 @@ FIFO's entries 185 ps short (``u_fifo.g_entry[3].value[83]``), whose
 gated clocks come late in the fabric domain, which the early-leaf step
 does not look at. That repair was still running when the work was
 landed.
+
+top-route-06: the strips kept for their own cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In top-route-04 the placer had spread the region's logic along both
+strips: 425 cells, two stream registers and the core reset synchronizer in
+the north strip up to the middle of the die, and 76 flops under lane 0 in
+the south strip. Their nets shared the eight-row south strip with the
+token ports and the north strip with the clock trunk, and detailed routing
+was slowest there. ``flow/top/strips.tcl`` now places each token port's
+gate and the lanes' tie cells under their pins and blocks the strips and
+channels east of the region while the placer runs, and
+``flow/top/post_global_place.tcl`` lifts that afterwards. The same run
+moved every clock gate to the centre of its registers before the tree
+(``flow/top/pre_cts.tcl``) and balanced the fabric domain's leaves like
+the core's. Cell area per 10 um bin of the region after global placement
+now tops out at 49%, where top-route-04 reached 77% in the builder's rank
+tables by global route.
+
+.. list-table:: top-route-04 against top-route-06 at global route (flow's figures)
+   :header-rows: 1
+
+   * - figure
+     - top-route-04
+     - top-route-06
+   * - extra iterations to clear overflow
+     - 21
+     - 7
+   * - global routing time, wirelength
+     - 8:11, 542,789 um
+     - 2:01, 476,212 um
+   * - slew repairs after global route
+     - 386 nets (top-route-05)
+     - 57 nets
+   * - fabric registers at SS, after the tree
+     - 246 to 346 ps (top-route-05)
+     - 383 to 415 ps
+   * - setup, TNS
+     - -156.7 ps, -34.3 ns
+     - -218.7 ps, -58.7 ns
+
+The clock gate of the fetch FIFO's entry 3 had driven 16 fF of wire to
+its branch's root, 160 ps with a 245 ps slew (top-route-05's tree with
+global-route parasitics, a trial outside the flow), and that branch was
+clocked 208 ps after the registers that feed it. With the gates moved and
+the fabric balanced, hold repair at global route needed 77 and 137
+buffers. Setup got worse, on one cause::
+
+    Startpoint: core_rst_n (input port clocked by core_clk)
+    Endpoint: tok3_data[82] (output port clocked by core_clk)
+    slack (VIOLATED)                                                -218.74
+
+``core_rst_n`` gates the token ports directly. The repair steps had made
+its net a chain of buffers from the middle of the north edge along the
+south strip, with 93 to 139 ps in single wire buffers. Setup repair, which
+works on the worst tenth of the failing endpoints, stalled on these 332
+ports and never reached the builder's own paths (-113 ps). The reset trees
+of top-route-07 followed. Detailed routing of this database outside the
+flow (8 threads) left 20,811 violations after its first iteration, in 111
+minutes, which is no faster than top-route-04. Against the lane's first
+iteration the top has about the same count on M2, but ten times as many on
+M4 to M6 (M4 spacing 887 against 49, M4 shorts 665 against 62). Where
+these violations sit, and which workers take the time, has not been mapped
+yet: the router writes its first report after its second iteration.
+
+top-route-07: reset trees
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_rst_n`` now enters over the channel between lanes 1 and 2, and
+``flow/top/strips.tcl`` builds its tree before placement: a buffer under
+the pin, one at the channel's foot and one in the middle of each lane's
+strip for its 83 gates. The region's synchronized reset gets a tree to the
+lanes' reset pins in the north strip, since each lane takes 284 ps of the
+cycle for its own reset tree and that path was 143 ps over in top-route-06.
+Both trees' nets are kept from the placer's timing repair. In the first
+try they were not, and the placer moved the wire buffers that its repair
+had put on them, so that the way from the channel to lane 3 ran through
+two buffers at the west end of the die (-1,010.8 ps after placement). The
+run also leaves the scan controls out of the flow's setup repair: scan_en
+reaches every flip-flop and clock gate, its paths were 153 ps over in one
+period, and no sign-off mode times them so.
+
+.. list-table:: top-route-06 against top-route-07 (flow's figures)
+   :header-rows: 1
+
+   * - figure
+     - top-route-06
+     - top-route-07
+   * - setup after placement (ideal clocks), TNS
+     - -534.5 ps, -45.2 ns
+     - -138.6 ps, -5.1 ns
+   * - setup after the tree and its repair
+     - -155.3 ps
+     - -70.5 ps (``u_lane3/scan_in[2]``)
+   * - hold buffers after the tree, function and scan
+     - 1,037 and 537
+     - 1,095 and 451
+   * - extra iterations to clear overflow
+     - 7
+     - 4
+   * - setup at global route, TNS
+     - -218.7 ps, -58.7 ns
+     - -38.9 ps, -1.4 ns
+   * - hold buffers at global route
+     - 77 and 137
+     - 29 and 84
+
+The worst paths left at global route are in the builder's offsets
+(``distance_total`` to ``second_hits``, -38.9 ps), lane 2's token port to
+the end-token register in the region (-29.5 ps), and the token outputs,
+about -17 ps, which the lane's own 416 ps from clock to ``tok_data`` leaves
+little room for. The fabric step needed five rounds and 416 delay buffers,
+because each round's buffers load the tree above them and move its latest
+register later (376 to 418 ps). One delay sized to each leaf's gap would
+use far fewer; not done yet.
+
+Where detailed routing spends its time. The router works through its
+tiles in interleaved sets, each swept from west to east. Read against
+that order, the slow stretches of top-route-06's first iteration are the
+ones over the region (8, 16, 36 and 36 minutes), while the others took one
+to five minutes. So the time goes into the region, not the strips. In top-route-07's
+global routes the block south-west of the input buffers (x 10 to 60 um, y
+0 to 50 um) carries 35 to 38 um of M3 and M4 guides per um2 over about 20
+bins of 10 um, where the lane's densest bin carries 35 and most of its
+bins under 27. That block holds the literal/length rank table: 286
+entries of 9 registers, each behind its own clock gate. The placer lays
+the table out bit by bit, so the 9 registers of one entry span a half
+perimeter of 48 um (median, 27 to 65 um from the 10th to the 90th
+percentile), and the tree builder gave each gate a small tree of three
+BUFx12f (858 in all, 225 um2) whose nets run on M4 and up across the whole
+table. A trial without the tree builder's level balancing (top-route-08,
+stopped after the tree) built the same trees, because the trees follow
+the spread of the registers. A trial with one clock gate for each group of
+eight entries (top-route-09) costs 550 um2 more at synthesis in enable
+logic, so it was not taken into the flow without a routed comparison.
 
 Power ratio of the virus
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -11,18 +11,20 @@ literal or match tokens per beat on a credit-based port to its copy engine.
 At this candidate count (4, chosen from the accepted 4 to 8 to come nearest
 the cell estimate) the block holds 28 SRAM macros.
 
-![Top level after global routing (run top-route-04): the top region with its four input buffers at the west end, each pair facing across a column of logic, then lanes 0 to 3](runs/pictures/top_route04_grt.png)
+![Top level after placement (run top-route-07): the top region with its four input buffers at the west end, each pair facing across a column of logic, then lanes 0 to 3 with the token port cells in the strip under each](runs/pictures/top_route07_place.png)
 
 **Status: not signed off.** Both levels are built at full size. The lane
 is routed to GDS with its abstract, and an ECO stage on its routed
 database (lane-eco-01) closed its slew and IR misses: DRC, LVS,
 equivalence, the RTL comparison, gate-level simulation, crossings, clocks,
-power, IR drop and routing pass, and what is left are 9 input ports that
-miss setup by up to 10.2 ps and one that misses hold by 5.2 ps, and the
-lane's mutant draw. The top places, builds its tree and routes globally
-without overflow (top-route-04), but its setup misses by up to 157 ps at
-global route, and its detailed routing was stopped in its second
-iteration, so the top has no GDS or sign-off run yet.
+power, IR drop, routing and now the mutant draw (27 of 30) pass. What is
+left at the lane are 9 input ports that miss setup by up to 10.2 ps and
+one that misses hold by 5.2 ps. The top places, builds its tree and routes
+globally without overflow, and in top-route-07 its setup misses by 38.9
+ps at global route with hold met. Its detailed routing takes close to two
+hours an iteration, mostly in the block of the builder's literal/length
+rank table, and has not been run to the end, so the top has no GDS or
+sign-off run yet.
 The throughput goal is missed (below). No `make signoff` from a clean
 checkout has reached a verdict. Open items stand in `signoff/pending`.
 
@@ -32,15 +34,15 @@ checkout has reached a verdict. Open items stand in `signoff/pending`.
 |---|---|---|---|
 | lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (open) | bench `test=workload`, 7a76fe1 |
 | first-token latency | at most 12 core cycles | 8 | bench `test=latency`, 7a76fe1 |
-| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | lane -10.2 ps in sign-off on 9 `link_in_data` ports (open); top -156.7 ps at global route, flow's figure, not routed (open) | runs lane-eco-01 (ECO stage of 1c333df), top-route-04 (flow of 1722d2d) |
-| hold at FF (sign-off checks SS too) | no negative slack | lane met at FF, -5.2 ps at SS on one input port (open); top -55.0 ps at FF at global route (open) | runs lane-eco-01, top-route-04 |
+| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | lane -10.2 ps in sign-off on 9 `link_in_data` ports (open); top -38.9 ps at global route, flow's figure, not routed (open) | runs lane-eco-01 (ECO stage of 1c333df), top-route-07 (flow of c46549d) |
+| hold at FF (sign-off checks SS too) | no negative slack | lane met at FF, -5.2 ps at SS on one input port (open); top met at global route, flow's figure, not routed (open) | runs lane-eco-01, top-route-07 |
 | lane cells | about 22,000 (synthesis limit 66,000) | 25,549 routed (taps and fill apart) | run lane-eco-01 |
-| top cells, lanes apart | about 12,000 (synthesis limit 36,000) | 30,628 placed; 2,211 hold buffers by global route | run top-route-04 |
-| SLVT share | at most 32% of cells | lane 19.6% routed, top 7.3% placed | `scripts/vt_share.py` on lane-eco-01; top-route-04 placement |
+| top cells, lanes apart | about 12,000 (synthesis limit 36,000) | 30,474 placed; 35,281 at global route with 1,659 hold buffers | run top-route-07 |
+| SLVT share | at most 32% of cells | lane 19.6% routed, top 7.3% placed | `scripts/vt_share.py` on lane-eco-01; top-route-07 placement |
 | lane utilization, routed | 53% (2 points either way), width 0.8 of height | 52.2%, 104.328 x 130.41 um, 0.800 | `scripts/lane_outline.py` on lane-eco-01 |
 | die | 4:1 strip | 585.36 x 146.34 um (85,662 um2) from the lane outline, 6.024 um channels and the strips | `flow/common/outline.py` |
 | RTL coverage | 90% of lines and branches | lane RTL 99.8% of lines, 97.5% of branches; whole design 98.8% and 96.7% | run lane-route-04; `signoff --only coverage`, 2106547 |
-| bench mutants | 85% of 30 caught | top draw 93.3% (28 of 30, and 18 of 20 in control); lane draw 73.3% (22 of 30) (open) | `signoff --only mutants`: top at the RTL of 3ac6591 with the bench of 308b381, lane at the lane RTL of 9b3d767 with the bench of 6ba306c |
+| bench mutants | 85% of 30 caught | top draw 93.3% (28 of 30, and 18 of 20 in control); lane draw 90% (27 of 30, and 19 of 20 in control) | `signoff --only mutants` at the RTL of d162430 with the bench of 3cef776, both levels |
 | scan shift, every chain | each chain delivers its pattern | lane 4 of 4, top 20 of 20 (placed databases) | `scripts/scan_shift.py`, ad13def |
 | outputs known after reset (four-state) | no control output unknown | passed on the RTL and the top's netlist | `scripts/reset_sim.py`, 8a7d6bd |
 | static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | lane VDD 0.289%, VSS 0.262%, fed at its M6 pins; top not run | run lane-eco-01 |
@@ -96,15 +98,16 @@ when the content of its inputs changes. With `-j2` the lane's sign-off runs
 beside the top's flow. On the project machine, loaded, the lane took about
 2.5 hours to its abstract, most of it in detailed routing, the lane's ECO
 stage about 30 minutes on 6 threads, and the top's detailed routing took
-101 minutes for its first iteration on 8 threads (top-route-04).
+101 to 111 minutes for its first iteration on 8 threads (top-route-04 and
+top-route-06).
 
 ## RTL freeze
 
 The RTL is not frozen yet. Its last change (3ac6591) gates the token
 count and data with valid, as the interface asks. At the top's global
-route (top-route-04) the streams' end queues still miss by 130 ps, and
-other top paths missed by as much because input buffer 0 was clocked 260
-ps late, which the flow now fixes (top-route-05), so the top's next run
-may still call for RTL changes in the end queues.
+route of top-route-07 the streams' end queues meet timing and the worst
+path is in the builder's offsets (-38.9 ps), so no RTL change is planned
+for timing. The freeze waits for a routed top, because the rank tables'
+block is where detailed routing spends its time.
 Coverage runs in CI already: 99.8% of the lane's lines and 97.5% of its
 branches in the sign-off of lane-route-04.
