@@ -312,6 +312,30 @@ the standard-cell area without taps and fill.
      - 35,281 and 6,166 taps, 1,659 hold buffers
      - 5,547
      - not recorded
+   * - top-route-08
+     - top
+     - top-route-07's placement; the tree builder without level balancing
+     - clock tree, stopped (the same trees as top-route-07)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - not recorded
+   * - top-route-09
+     - top
+     - flow of c46549d; the rank tables with one clock gate for eight entries (not committed)
+     - global route
+     - -67.8 (global route)
+     - -3.7 (global route)
+     - met (global route)
+     - 0 after 4 extra iterations
+     - not routed
+     - 39,137 and 6,166 taps, 927 hold buffers
+     - 5,829
+     - not recorded
 
 Records
 -------
@@ -1081,8 +1105,12 @@ BUFx12f (858 in all, 225 um2) whose nets run on M4 and up across the whole
 table. A trial without the tree builder's level balancing (top-route-08,
 stopped after the tree) built the same trees, because the trees follow
 the spread of the registers. A trial with one clock gate for each group of
-eight entries (top-route-09) costs 550 um2 more at synthesis in enable
-logic, so it was not taken into the flow without a routed comparison.
+eight entries (top-route-09, the flow of c46549d with that RTL, to global
+route) costs 550 um2 more at synthesis in enable logic. At global route it
+lowers the densest M3 and M4 bins from 37.9 to 33.4 um per um2, but over a
+wider block, with 39,137 cells instead of 35,281, 927 hold buffers instead
+of 1,659 and setup at -67.8 ps instead of -38.9 ps (``end_token[3]``). It
+was not taken into the RTL without a routed comparison of the two.
 
 Power ratio of the virus
 ~~~~~~~~~~~~~~~~~~~~~~~~
