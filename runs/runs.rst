@@ -303,7 +303,7 @@ the standard-cell area without taps and fill.
    * - top-route-07
      - top
      - flow of c46549d; lane-eco-01's views
-     - global route; detailed routing started
+     - global route; detailed routing stopped in its first iteration to free the cores for the trials
      - -38.9 (global route)
      - -1.4 (global route)
      - met (global route)
