@@ -33,7 +33,7 @@ $(addprefix top-,$(filter-out synth,$(TOP_STAGES))): lane-abstract
 
 # The top's netlist alone, for its early sign-off before the lane has views
 top-netlist:
-	python3 -c "import sys; sys.path.insert(0, 'flow/common'); import stage; stage.make('top', ['do-yosys-canonicalize', 'do-yosys'], [], '$(NUM_CORES)')"
+	python3 -c "import sys; sys.path.insert(0, 'flow/common'); import stage; stage.synthesize('top', [], '$(NUM_CORES)')"
 
 # Databases for early sign-off
 lane-placed-odb:

@@ -276,7 +276,8 @@ module infl_builder
   infl_builder_rank_table #(
     .ENTRIES(286),
     .RANK_WIDTH(9),
-    .SYMBOL_WIDTH(9)
+    .SYMBOL_WIDTH(9),
+    .GROUP_SIZE(13)
   ) u_litlen_ranks (
     .clk(core_clk),
     .rst_n(rst_n),

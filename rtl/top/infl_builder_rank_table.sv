@@ -2,7 +2,9 @@
 module infl_builder_rank_table #(
   parameter int ENTRIES = 286,
   parameter int RANK_WIDTH = 9,
-  parameter int SYMBOL_WIDTH = 9
+  parameter int SYMBOL_WIDTH = 9,
+  // Entries in each group (a divisor of ENTRIES), or 0 for one group
+  parameter int GROUP_SIZE = 0
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -50,6 +52,61 @@ module infl_builder_rank_table #(
   end
 
   // Entries
+  // The entries sit in groups of GROUP_SIZE, each a module that synthesis keeps whole (the top's
+  // SYNTH_KEEP_MODULES), so that the read multiplexer is an OR over the groups of each group's own
+  // OR. Flattened, the OR tree of each bit paired entries at random, a different pairing for every
+  // bit, and the placer spread each entry's registers over the whole table. With GROUP_SIZE = 0 the
+  // table is one group.
+  localparam int GROUPS = GROUP_SIZE == 0 ? 1 : ENTRIES / GROUP_SIZE;
+  localparam int PER_GROUP = GROUP_SIZE == 0 ? ENTRIES : GROUP_SIZE;
+
+  if (GROUP_SIZE != 0 && ENTRIES % GROUP_SIZE != 0) begin : g_bad_group_size
+    $error("infl_builder_rank_table: ENTRIES must be a multiple of GROUP_SIZE");
+  end
+
+  logic [GROUPS-1:0][SYMBOL_WIDTH-1:0] group_symbols;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    infl_builder_rank_group #(
+      .ENTRIES(PER_GROUP),
+      .SYMBOL_WIDTH(SYMBOL_WIDTH)
+    ) u_group (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .write(write_delayed),
+      .write_symbol(write_symbol_delayed),
+      .selected(selected[group * PER_GROUP +: PER_GROUP]),
+      .read_symbol(group_symbols[group])
+    );
+  end
+
+  // Ranks past the table read as zero
+  always_comb begin
+    read_symbol = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      read_symbol = read_symbol | group_symbols[group];
+    end
+  end
+
+endmodule
+
+// One group of rank table entries: each entry is written through its own clock gate when it is
+// selected during a write, and the group reads as the OR of its selected entries.
+module infl_builder_rank_group #(
+  parameter int ENTRIES = 13,
+  parameter int SYMBOL_WIDTH = 9
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+
+  input  logic                    write,
+  input  logic [SYMBOL_WIDTH-1:0] write_symbol,
+  input  logic [ENTRIES-1:0]      selected,
+  output logic [SYMBOL_WIDTH-1:0] read_symbol
+);
+
   logic [ENTRIES-1:0][SYMBOL_WIDTH-1:0] symbols;
 
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
@@ -58,20 +115,19 @@ module infl_builder_rank_table #(
 
     infl_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(write_delayed && selected[index]),
+      .enable(write && selected[index]),
       .reset(!rst_n),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      value <= write_symbol_delayed;
+      value <= write_symbol;
     end
 
     assign symbols[index] = value;
   end
 
-  // Ranks past the table read as zero
   always_comb begin
     read_symbol = '0;
     for (int index = 0; index < ENTRIES; index++) begin
