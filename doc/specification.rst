@@ -322,6 +322,17 @@ upside down, because the kit's macro has its clock, address and enable
 pins at its top end. Flipped, those pins face the stream control to the
 south, and the read data leaves from the north end towards the link.
 
+The builder's literal/length rank table (286 entries of 9 registers, each
+entry behind its own clock gate) is built from 22 groups of 13 entries.
+Each group reads as the OR of its selected entries, the table as the OR of
+its groups, and synthesis keeps each group whole before the netlist is
+flattened, so that each group's multiplexer is mapped inside it. Mapped
+flat, the table's OR tree paired entries at random, differently for each
+bit, and the placer spread every entry's registers over the whole table
+(47.6 um median half perimeter), whose clock, select and read wires then
+filled M4 to M6 over the block. Grouped, an entry spans 6.8 um and a
+group about 24 um (trial top-route-10).
+
 The strips and channels east of the region are kept for the cells that
 belong there. Before global placement, the gate at each token port and the
 tie cells of the lanes' pins are placed straight under or over their pins,

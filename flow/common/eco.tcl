@@ -220,6 +220,18 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Long wires into the lanes
+# The lane's Liberty views give its input pins no slew limit, so no repair step sees a long wire into
+# one. At the top the scan inputs of lanes 1 to 3 hung on single buffers over up to 550 um, with a
+# 2.5 ns slew at the pin and 838 ps in the wire (top-route-11 at global route). Where a level holds
+# lanes, repair_design below also splits every wire over 200 um: on that database it buffered 22 wires
+# with 47 buffers, and the worst of those paths went from -267 ps to +77 ps. The lane holds no lane,
+# so its own ECO is unchanged.
+set wire_args {}
+if {[llength [get_cells -quiet -filter "ref_name == infl_lane"]] > 0} {
+  set wire_args [list -max_wire_length 200]
+}
+
 set before [figures]
 puts "ECO before: $before"
 
@@ -274,7 +286,7 @@ dict for {inst entry} $rail_ends {
 # Repair
 # The 5 ps margins cover the few ps between this session's slack and sign-off's.
 set margin [sta::time_sta_ui 5e-12]
-repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) {*}$wire_args -verbose
 repair_timing -setup -setup_margin $margin -verbose
 
 # Input paths

@@ -27,7 +27,7 @@ DONT_USE = "*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 STAGES = [
     ("synth", ["do-yosys-canonicalize", "do-yosys", "do-1_synth"], "1_synth.odb",
      ["flow/common/asap7.mk", "flow/common/sources.py", "flow/LEVEL/config.mk", "flow/LEVEL/*.sdc",
-      "flow/LEVEL/black_box.tcl", "flow/common/flatten_netlist.tcl"]),
+      "flow/LEVEL/black_box.tcl", "flow/LEVEL/flatten_netlist.tcl"]),
     ("floorplan", ["do-floorplan"], "2_floorplan.odb",
      ["flow/sizes.json", "flow/common/outline.py", "flow/common/sizes.tcl", "flow/common/parasitics.tcl",
       "flow/common/scan_swap.tcl", "flow/common/tapcell.tcl", "flow/common/pins.tcl", "flow/LEVEL/pins.tcl", "flow/LEVEL/macros.tcl", "flow/LEVEL/pdn.tcl"]),
@@ -136,14 +136,15 @@ def run(level, goal, settings):
 def synthesize(level, settings, threads):
     """Synthesis to 1_2_yosys.v, flattened where the level keeps modules whole through synthesis."""
     make(level, ["do-yosys-canonicalize", "do-yosys"], settings, threads)
-    if level == "top":
+    script = Path(f"flow/{level}/flatten_netlist.tcl")
+    if script.exists():
         netlist = results(level) / "1_2_yosys.v"
         environment = os.environ | {"FLATTEN_NETLIST": str(netlist), "FLATTEN_TOP": DESIGNS[level]}
         log = work(level) / "logs" / "flatten_netlist.log"
         log.parent.mkdir(parents=True, exist_ok=True)
-        print("+ yosys -c flow/common/flatten_netlist.tcl >", log, flush=True)
+        print(f"+ yosys -c {script} >", log, flush=True)
         with open(log, "w") as output:
-            subprocess.run(["yosys", "-c", "flow/common/flatten_netlist.tcl"], env=environment, stdout=output,
+            subprocess.run(["yosys", "-c", str(script)], env=environment, stdout=output,
                            stderr=subprocess.STDOUT, check=True)
         print("".join(line for line in log.read_text().splitlines(keepends=True) if line.startswith("flatten_netlist:")),
               end="", flush=True)

@@ -1,4 +1,4 @@
-# Flatten the synthesized netlist in place (yosys -c), for levels whose synthesis keeps modules whole.
+# Flatten the top's synthesized netlist in place (yosys -c), since its synthesis keeps modules whole.
 # The top keeps each rank table group as one module through synthesis (flow/top/black_box.tcl), so that
 # ABC maps its read multiplexer inside it. Every later step, and sign-off, reads one flat netlist whose
 # names are those of a flat synthesis: yosys's flatten joins the instance path with dots, as the flat
