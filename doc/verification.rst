@@ -569,6 +569,29 @@ and 2 more proved equivalent) and 18 of the 20 drawn in control logic
   ``infl_builder_litlen.sv`` stuck at 1, and the reset of the distance item
   flag in ``infl_builder_distance.sv`` stuck inactive.
 
+The rank table's groups (6ac77e6) moved the draw's sites. A run at 6ac77e6
+caught 27 of the 30 (90%) and 17 of the 20 in control logic (85%). The
+candidate and side-read mutants above and the two in control logic still
+survive, and two more do:
+
+* ``infl_clock_gate.sv``: the reset no longer opens the clock gate of
+  literal/length rank entry 172. The entries have no reset value, and
+  every rank whose symbol the fill uses is written in the same header's
+  sort pass, so what the entry keeps through a reset is never used. A
+  trial on a scratch copy of the RTL that set every entry of both rank
+  tables to all ones at reset and at the start of each sort pass passed
+  all 12 runs of the bench, while a control that set entry 172 to all
+  ones at the end of each sort pass failed four of them (``BAD_SYMBOL``).
+* In control logic, the hold of the internal core reset in
+  ``infl_reset_control.sv`` stuck, so that the internal reset asserts at
+  the first core edge after ``core_rst_n`` falls instead of when the
+  fabric acknowledge returns, two or three core edges later. The token
+  outputs are gated by ``core_rst_n`` itself and the core side of the
+  crossing FIFO clears on the synchronized request, so no port differs
+  while the reset is held, and the release is the same. Only a core
+  reset shorter than the interface's minimum would show it, which a
+  standalone simulation of the module with a one-cycle pulse confirmed.
+
 A first run of the same draw, with the ``dist_long`` made for six
 candidates, caught 25 of the 30 (83.3%). At four candidates that case no
 longer put the second match where only the likely total finds it, so the
