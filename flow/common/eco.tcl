@@ -14,6 +14,9 @@ source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+source flow/common/net_names.tcl
+set renamed [rename_nets_like_instances $block]
+utl::info FLW 915 "ECO: $renamed nets renamed apart from the instances of their names"
 
 # Timing and electrical figures
 # The fanout count crashes unless report_check_types has run first.
