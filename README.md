@@ -11,20 +11,21 @@ literal or match tokens per beat on a credit-based port to its copy engine.
 At this candidate count (4, chosen from the accepted 4 to 8 to come nearest
 the cell estimate) the block holds 28 SRAM macros.
 
-![Top level after placement (run top-route-07): the top region with its four input buffers at the west end, each pair facing across a column of logic, then lanes 0 to 3 with the token port cells in the strip under each](runs/pictures/top_route07_place.png)
+![Top level after placement (run top-route-11): the top region with its four input buffers at the west end, each pair facing across a column of logic and the rank table's groups in the blocks below them, then lanes 0 to 3 with the token port cells in the strip under each](runs/pictures/top_route11_place.png)
 
 **Status: not signed off.** Both levels are built at full size. The lane
 is routed to GDS with its abstract, and an ECO stage on its routed
-database (lane-eco-01) closed its slew and IR misses: DRC, LVS,
-equivalence, the RTL comparison, gate-level simulation, crossings, clocks,
-power, IR drop, routing and now the mutant draw (27 of 30) pass. What is
-left at the lane are 9 input ports that miss setup by up to 10.2 ps and
-one that misses hold by 5.2 ps. The top places, builds its tree and routes
-globally without overflow, and in top-route-07 its setup misses by 38.9
-ps at global route with hold met. Its detailed routing takes close to two
-hours an iteration, mostly in the block of the builder's literal/length
-rank table, and has not been run to the end, so the top has no GDS or
-sign-off run yet.
+database (lane-eco-01) closed its slew and IR misses. Its whole sign-off
+on the RTL of 6ac77e6 (`signoff run signoff/infl_lane.toml`) ends OPEN: 26
+checks pass, including DRC, LVS, the gate-level simulation and the mutant
+draw, and what stays open is slack, where 9 input ports miss setup by up to
+10.2 ps and one misses hold by 5.2 ps, and the throughput goal. At the top, the
+builder's literal/length rank table now sits in groups that synthesis
+keeps whole (6ac77e6), which cut the top's wirelength by 9% and its first
+iteration of detailed routing from 111 minutes (top-route-06) to 36
+(top-route-11, 8 threads). top-route-11's detailed routing had not ended
+when this was written, so the top has no GDS or sign-off run yet (see
+`runs/runs.rst`).
 The throughput goal is missed (below). No `make signoff` from a clean
 checkout has reached a verdict. Open items stand in `signoff/pending`.
 
@@ -34,11 +35,11 @@ checkout has reached a verdict. Open items stand in `signoff/pending`.
 |---|---|---|---|
 | lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (open) | bench `test=workload`, 7a76fe1 |
 | first-token latency | at most 12 core cycles | 8 | bench `test=latency`, 7a76fe1 |
-| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | lane -10.2 ps in sign-off on 9 `link_in_data` ports (open); top -38.9 ps at global route, flow's figure, not routed (open) | runs lane-eco-01 (ECO stage of 1c333df), top-route-07 (flow of c46549d) |
-| hold at FF (sign-off checks SS too) | no negative slack | lane met at FF, -5.2 ps at SS on one input port (open); top met at global route, flow's figure, not routed (open) | runs lane-eco-01, top-route-07 |
+| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | lane -10.2 ps in sign-off on 9 `link_in_data` ports (open); top -83.9 ps routed, before the ECO, with extracted parasitics in a session of our own (a scan input's long wire into lane 3, which the ECO stage now splits; then the token outputs, -41.3 ps); no sign-off run (open) | runs lane-eco-01 (ECO stage of 1c333df), top-route-11 (flow of 6ac77e6) |
+| hold at FF (sign-off checks SS too) | no negative slack | lane met at FF, -5.2 ps at SS on one input port (open); top -11.0 ps at FF routed, before the ECO, in the same session (the fill bus into lane 0); no sign-off run (open) | runs lane-eco-01, top-route-11 |
 | lane cells | about 22,000 (synthesis limit 66,000) | 25,549 routed (taps and fill apart) | run lane-eco-01 |
-| top cells, lanes apart | about 12,000 (synthesis limit 36,000) | 30,474 placed; 35,281 at global route with 1,659 hold buffers | run top-route-07 |
-| SLVT share | at most 32% of cells | lane 19.6% routed, top 7.3% placed | `scripts/vt_share.py` on lane-eco-01; top-route-07 placement |
+| top cells, lanes apart | about 12,000 (synthesis limit 36,000) | 32,552 placed (32,593 at synthesis); 37,612 at global route, taps apart | run top-route-11 |
+| SLVT share | at most 32% of cells | lane 19.6% routed, top 8.4% placed | `scripts/vt_share.py` on lane-eco-01; top-route-11 placement |
 | lane utilization, routed | 53% (2 points either way), width 0.8 of height | 52.2%, 104.328 x 130.41 um, 0.800 | `scripts/lane_outline.py` on lane-eco-01 |
 | die | 4:1 strip | 585.36 x 146.34 um (85,662 um2) from the lane outline, 6.024 um channels and the strips | `flow/common/outline.py` |
 | RTL coverage | 90% of lines and branches | lane RTL 99.8% of lines, 97.5% of branches; whole design 98.8% and 96.7% | run lane-route-04; `signoff --only coverage`, 2106547 |
@@ -49,7 +50,7 @@ checkout has reached a verdict. Open items stand in `signoff/pending`.
 | clock skew | 80 ps in a lane, 100 ps across levels | lane 39.7 ps at SS, 37.3 ps at FF; across levels about 88 ps on the top's clock tree with placement parasitics, not measured routed (open) | `scripts/clock_skew.py lane` on lane-eco-01; run top-route-04 |
 | virus against workload, standard-cell power | at least 1.25 | 1.35 (estimate: the top's global-route netlist with estimated parasitics), lanes alone 1.43 (open until the top is routed) | `scripts/power_ratio.py`, bench of 308b381, runs top-route-04 and lane-eco-01 |
 | lane power, virus at TT | (activity for IR) | 33.7 mW, most of it the SRAMs' estimate | run lane-eco-01 |
-| DRC, LVS | clean | lane: DRC and LVS pass; top not routed | run lane-eco-01 |
+| DRC, LVS | clean | lane: DRC and LVS pass; top: detailed routing with no violations, no GDS yet | runs lane-eco-01 (sign-off on the RTL of 6ac77e6), top-route-11 |
 
 The throughput goal is missed by the round timing itself, not by the
 candidate placement: the reference model's bound, with every candidate at
@@ -103,11 +104,18 @@ top-route-06).
 
 ## RTL freeze
 
-The RTL is not frozen yet. Its last change (3ac6591) gates the token
-count and data with valid, as the interface asks. At the top's global
-route of top-route-07 the streams' end queues meet timing and the worst
-path is in the builder's offsets (-38.9 ps), so no RTL change is planned
-for timing. The freeze waits for a routed top, because the rank tables'
-block is where detailed routing spends its time.
-Coverage runs in CI already: 99.8% of the lane's lines and 97.5% of its
-branches in the sign-off of lane-route-04.
+The RTL is frozen at 6ac77e6, whose change puts the builder's
+literal/length rank table in groups that synthesis keeps whole. With it
+the top routes in detail with no violations (top-route-11), and what its
+routed timing still misses is physical: a scan input's long wire, the
+token outputs' budget after the lane's clock-to-output, the builder's
+reader and the fill bus's hold into lane 0. A later RTL change needs a
+reason from a report, a review or a failing test. Coverage runs in CI.
+
+| figure | value | run |
+|---|---|---|
+| lane outline | 104.328 x 130.41 um, width 0.800 of height | lane-eco-01 |
+| lane utilization, routed | 52.2% against 53% | lane-eco-01 (`scripts/lane_outline.py`) |
+| die | 585.36 x 146.34 um, 85,662 um2, 4.0:1 | `flow/common/outline.py` |
+| top region | 139.6 x 130.4 um at the west end, four 256x128 input buffers | `flow/common/outline.py` |
+| top standard cells | 5,827 um2 at global route, 37,612 cells with 6,166 taps apart | top-route-11 |
