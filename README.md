@@ -21,11 +21,13 @@ checks pass, including DRC, LVS, the gate-level simulation and the mutant
 draw, and what stays open is slack, where 9 input ports miss setup by up to
 10.2 ps and one misses hold by 5.2 ps, and the throughput goal. At the top, the
 builder's literal/length rank table now sits in groups that synthesis
-keeps whole (6ac77e6), which cut the top's wirelength by 9% and its first
-iteration of detailed routing from 111 minutes (top-route-06) to 36
-(top-route-11, 8 threads). top-route-11's detailed routing had not ended
-when this was written, so the top has no GDS or sign-off run yet (see
-`runs/runs.rst`).
+keeps whole (6ac77e6), which cut the top's wirelength by 9% and let its
+detailed routing finish with no violations in 148 minutes, where the first
+iteration alone had taken 111 (top-route-11 against top-route-06, 8
+threads). After its ECO stage the top has a GDS, and sign-off's timing
+checks find three token output bits 4.8 ps short of setup and one scan
+hop 14.4 ps short of hold at FF; register-to-register setup is met. The
+top's whole sign-off has not been run yet (see `runs/runs.rst`).
 The throughput goal is missed (below). No `make signoff` from a clean
 checkout has reached a verdict. Open items stand in `signoff/pending`.
 
@@ -35,11 +37,11 @@ checkout has reached a verdict. Open items stand in `signoff/pending`.
 |---|---|---|---|
 | lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (open) | bench `test=workload`, 7a76fe1 |
 | first-token latency | at most 12 core cycles | 8 | bench `test=latency`, 7a76fe1 |
-| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | lane -10.2 ps in sign-off on 9 `link_in_data` ports (open); top -83.9 ps routed, before the ECO, with extracted parasitics in a session of our own (a scan input's long wire into lane 3, which the ECO stage now splits; then the token outputs, -41.3 ps); no sign-off run (open) | runs lane-eco-01 (ECO stage of 1c333df), top-route-11 (flow of 6ac77e6) |
-| hold at FF (sign-off checks SS too) | no negative slack | lane met at FF, -5.2 ps at SS on one input port (open); top -11.0 ps at FF routed, before the ECO, in the same session (the fill bus into lane 0); no sign-off run (open) | runs lane-eco-01, top-route-11 |
+| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | lane -10.2 ps in sign-off on 9 `link_in_data` ports (open); top -4.8 ps in sign-off's timing checks on 3 token output bits (open); register-to-register setup met | runs lane-eco-01 (ECO stage of 1c333df), top-route-11 (flow of 6ac77e6 with its ECO stage) |
+| hold at FF (sign-off checks SS too) | no negative slack | lane met at FF, -5.2 ps at SS on one input port (open); top -14.4 ps at FF and -4.1 ps at TT on one scan hop in the fetch FIFO, in sign-off's timing checks (open) | runs lane-eco-01, top-route-11 |
 | lane cells | about 22,000 (synthesis limit 66,000) | 25,549 routed (taps and fill apart) | run lane-eco-01 |
 | top cells, lanes apart | about 12,000 (synthesis limit 36,000) | 32,552 placed (32,593 at synthesis); 37,612 at global route, taps apart | run top-route-11 |
-| SLVT share | at most 32% of cells | lane 19.6% routed, top 8.4% placed | `scripts/vt_share.py` on lane-eco-01; top-route-11 placement |
+| SLVT share | at most 32% of cells | lane 19.6% routed, top 11.9% routed | `scripts/vt_share.py` on lane-eco-01 and top-route-11 |
 | lane utilization, routed | 53% (2 points either way), width 0.8 of height | 52.2%, 104.328 x 130.41 um, 0.800 | `scripts/lane_outline.py` on lane-eco-01 |
 | die | 4:1 strip | 585.36 x 146.34 um (85,662 um2) from the lane outline, 6.024 um channels and the strips | `flow/common/outline.py` |
 | RTL coverage | 90% of lines and branches | lane RTL 99.8% of lines, 97.5% of branches; whole design 98.8% and 96.7% | run lane-route-04; `signoff --only coverage`, 2106547 |
@@ -50,7 +52,7 @@ checkout has reached a verdict. Open items stand in `signoff/pending`.
 | clock skew | 80 ps in a lane, 100 ps across levels | lane 39.7 ps at SS, 37.3 ps at FF; across levels about 88 ps on the top's clock tree with placement parasitics, not measured routed (open) | `scripts/clock_skew.py lane` on lane-eco-01; run top-route-04 |
 | virus against workload, standard-cell power | at least 1.25 | 1.35 (estimate: the top's global-route netlist with estimated parasitics), lanes alone 1.43 (open until the top is routed) | `scripts/power_ratio.py`, bench of 308b381, runs top-route-04 and lane-eco-01 |
 | lane power, virus at TT | (activity for IR) | 33.7 mW, most of it the SRAMs' estimate | run lane-eco-01 |
-| DRC, LVS | clean | lane: DRC and LVS pass; top: detailed routing with no violations, no GDS yet | runs lane-eco-01 (sign-off on the RTL of 6ac77e6), top-route-11 |
+| DRC, LVS | clean | lane: DRC and LVS pass; top: GDS written, no router or antenna marker, sign-off's DRC and LVS not run yet | runs lane-eco-01 (sign-off on the RTL of 6ac77e6), top-route-11 |
 
 The throughput goal is missed by the round timing itself, not by the
 candidate placement: the reference model's bound, with every candidate at
@@ -107,9 +109,9 @@ top-route-06).
 The RTL is frozen at 6ac77e6, whose change puts the builder's
 literal/length rank table in groups that synthesis keeps whole. With it
 the top routes in detail with no violations (top-route-11), and what its
-routed timing still misses is physical: a scan input's long wire, the
-token outputs' budget after the lane's clock-to-output, the builder's
-reader and the fill bus's hold into lane 0. A later RTL change needs a
+routed timing still misses after the ECO stage is physical: three token
+output bits after the lane's clock-to-output (4.8 ps) and one scan hop's
+hold (14.4 ps at FF). A later RTL change needs a
 reason from a report, a review or a failing test. Coverage runs in CI.
 
 | figure | value | run |
