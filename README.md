@@ -26,7 +26,8 @@ detailed routing finish with no violations in 148 minutes, where the first
 iteration alone had taken 111 (top-route-11 against top-route-06, 8
 threads). After its ECO stage the top has a GDS, and sign-off's timing
 checks find three token output bits 4.8 ps short of setup and one scan
-hop 14.4 ps short of hold at FF; register-to-register setup is met. The
+hop 14.4 ps short of hold at FF, and 51 clock pins in the fetch FIFO
+with a 110 ps slew against 60; register-to-register setup is met. The
 top's whole sign-off has not been run yet (see `runs/runs.rst`).
 The throughput goal is missed (below). No `make signoff` from a clean
 checkout has reached a verdict. Open items stand in `signoff/pending`.
