@@ -53,7 +53,7 @@ checkout has reached a verdict. Open items stand in `signoff/pending`.
 | clock skew | 80 ps in a lane, 100 ps across levels | lane 39.7 ps at SS, 37.3 ps at FF; across levels about 88 ps on the top's clock tree with placement parasitics, not measured routed (open) | `scripts/clock_skew.py lane` on lane-eco-01; run top-route-04 |
 | virus against workload, standard-cell power | at least 1.25 | 1.35 (estimate: the top's global-route netlist with estimated parasitics), lanes alone 1.43 (open until the top is routed) | `scripts/power_ratio.py`, bench of 308b381, runs top-route-04 and lane-eco-01 |
 | lane power, virus at TT | (activity for IR) | 33.7 mW, most of it the SRAMs' estimate | run lane-eco-01 |
-| DRC, LVS | clean | lane: DRC and LVS pass; top: GDS written, no router or antenna marker, sign-off's DRC and LVS not run yet | runs lane-eco-01 (sign-off on the RTL of 6ac77e6), top-route-11 |
+| DRC, LVS | clean | lane: DRC and LVS pass; top: LVS passes in sign-off, no router or antenna marker, sign-off's DRC not run yet | runs lane-eco-01 (sign-off on the RTL of 6ac77e6), top-route-11 |
 
 The throughput goal is missed by the round timing itself, not by the
 candidate placement: the reference model's bound, with every candidate at
