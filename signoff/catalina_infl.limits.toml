@@ -68,3 +68,9 @@ min = 2.0
 [[goal]]
 figure = "bench_first_token_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: lanes at 53% utilization with width 0.8 of height, 6 um channels and the
+# strips, on a 4:1 die (585.36 x 146.34 um).
+[[goal]]
+figure = "die_area_um2"
+max = 85700
