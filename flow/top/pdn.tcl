@@ -50,8 +50,11 @@ define_pdn_grid -name lanes -voltage_domains CORE -macro -cells infl_lane -grid_
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 # Input buffers, each with its own M5 straps over its M4 rails
+# The halo is the rows' own. At 1.0 um it also took the standard cell grid's vias off the first rail
+# beyond each buffer, and the fetch clock buffers on that rail above the middle pair hung 20 um from
+# the nearest feed (12 mV of VDD at a trial of the denser grid on top-route-12).
 define_pdn_grid -name buffers -voltage_domains CORE -macro -cells fakeram_256x128 \
-  -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+  -halo {0.54 0.54 0.54 0.54} -grid_over_boundary
 straps buffers M5 macro_m5 -offset [dict get [size top power macro_m5] offset_um]
 add_pdn_connect -grid buffers -layers {M4 M5}
 add_pdn_connect -grid buffers -layers {M5 M6}
