@@ -86,9 +86,17 @@ def write_png(path, image):
                      + chunk(b"IEND", b""))
 
 
-def draw(nodes, ground, path):
+def supply_volts(path, net):
+    """The net's supply voltage, from the analysis script that wrote the voltage file."""
+    script = path.parent / f"{net}.tcl"
+    match = re.search(r'^set ::so::volts "([0-9.]+)"', script.read_text(), re.M)
+    if not match:
+        raise ValueError(f"no supply voltage in {script}")
+    return float(match[1])
+
+
+def draw(nodes, ground, reference, path):
     """Worst drop in each pixel, the gaps between rails filled from their neighbours, and a scale on the right."""
-    reference = min(v for _, _, v in nodes) if ground else max(v for _, _, v in nodes)
     drops = [(x, y, abs(v - reference)) for x, y, v in nodes]
     left, right = min(x for x, _, _ in drops), max(x for x, _, _ in drops)
     bottom, top = min(y for _, y, _ in drops), max(y for _, y, _ in drops)
@@ -145,7 +153,8 @@ def main():
             try:
                 nodes = read_voltages(path)
                 picture = folder / f"ir_{level}_{net}.png"
-                worst, reference, (x, y, _) = draw(nodes, ground, picture)
+                reference = 0.0 if ground else supply_volts(path, net)
+                worst, reference, (x, y, _) = draw(nodes, ground, reference, picture)
             except (OSError, ValueError) as error:
                 failed.append(f"{level} {net}: {error}")
                 continue
