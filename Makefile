@@ -46,25 +46,24 @@ check-lane-floorplan: lane-place
 check-top-floorplan: top-place
 	python3 scripts/check_floorplan.py top
 
-# Hand-off views: the routed top and the lane abstract
+# Hand-off views
+# handoff-views checks the routed top's GDS against the lane's and copies it with its netlist before
+# sign-off. handoff writes the whole folder and its manifest after make signoff from what the flow and
+# sign-off left, reruns neither, and fails on a missing or stale input. LANE_SIGNOFF and TOP_SIGNOFF
+# can name another sign-off folder of the same databases, such as a run with --only power,ir.
 LANE_RESULTS = build/flow/lane/results/asap7/infl_lane/base
 TOP_RESULTS = build/flow/top/results/asap7/catalina_infl/base
 HANDOFF = build/handoff
+LANE_SIGNOFF ?= build/signoff/infl_lane
+TOP_SIGNOFF ?= build/signoff/catalina_infl
 
-handoff: top-finish
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/catalina_infl $(HANDOFF)/infl_lane
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/catalina_infl/catalina_infl.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/catalina_infl/catalina_infl.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/catalina_infl/catalina_infl.spef
-	cp flow/top/func.sdc flow/top/shift.sdc $(HANDOFF)/catalina_infl/
-	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/infl_lane/infl_lane.gds
-	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/infl_lane/infl_lane.v
-	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/infl_lane/infl_lane.spef
-	cp $(LANE_RESULTS)/infl_lane.lef $(LANE_RESULTS)/infl_lane_slow.lib $(LANE_RESULTS)/infl_lane_typical.lib \
-	  $(LANE_RESULTS)/infl_lane_fast.lib $(HANDOFF)/infl_lane/
-	cp flow/lane/func.sdc flow/lane/shift.sdc $(HANDOFF)/infl_lane/
-	ls -l $(HANDOFF)/*
+.PHONY: handoff-views
+
+handoff-views: top-finish
+	python3 scripts/handoff.py views --out $(HANDOFF)
+
+handoff:
+	python3 scripts/handoff.py folder --out $(HANDOFF) --lane-signoff $(LANE_SIGNOFF) --top-signoff $(TOP_SIGNOFF)
 
 # The top's supply feed points for sign-off's IR drop, one set under each bump (committed, generated)
 signoff/catalina_infl.bumps.toml: flow/top/bumps.py flow/sizes.json flow/common/outline.py
@@ -82,7 +81,7 @@ signoff-lane: lane-abstract
 	rm -f build/signoff/infl_lane.failed
 	$(SIGNOFF_RUN) signoff/infl_lane.toml --out build/signoff/infl_lane || touch build/signoff/infl_lane.failed
 
-signoff-top: handoff signoff/catalina_infl.bumps.toml signoff-lane
+signoff-top: handoff-views signoff/catalina_infl.bumps.toml signoff-lane
 	rm -f build/signoff/catalina_infl.failed
 	$(SIGNOFF_RUN) signoff/catalina_infl.toml --out build/signoff/catalina_infl || touch build/signoff/catalina_infl.failed
 
@@ -97,13 +96,12 @@ signoff: signoff-lane signoff-top
 # The project's own checks, for what the signoff command does not measure
 own-checks: scan-shift-lane scan-shift-top reset-sim physical-checks
 
-# Scan shift through every chain, in a four-state gate-level simulation of the latest database
-scan-shift-lane: lane-place
-	python3 scripts/scan_shift.py lane
+# Scan shift through every chain, in a four-state gate-level simulation of the final databases
+scan-shift-lane: lane-finish
+	python3 scripts/scan_shift.py lane $(LANE_RESULTS)/6_final.odb
 
-# The lanes inside the top are simulated from the lane's latest database
-scan-shift-top: top-place
-	python3 scripts/scan_shift.py top
+scan-shift-top: top-finish
+	python3 scripts/scan_shift.py top $(TOP_RESULTS)/6_final.odb --lane-db $(LANE_RESULTS)/6_final.odb
 
 # Power-up reset of the RTL and of the top's synthesized netlist
 reset-sim: top-synth
