@@ -12,6 +12,8 @@ port to its copy engine. The ports, formats and behaviour seen from outside
 are given in the interface page, which is part of this specification.
 
 The accelerator holds two of these blocks, for eight concurrent streams.
+What the chip needs in order to place them is given in the integration
+page.
 
 Levels and names
 ----------------
@@ -173,33 +175,60 @@ A lane decodes one block at a time from its data link. Its stages are the
 link register and a 4-word FIFO with a 64-bit lookahead window, candidate
 generation at ``CANDIDATES`` bit offsets, the table read in one
 literal/length copy per candidate with decode logic beside each macro,
-the chain builder, the distance read in two distance copies, the prefix
-resolver and the token assembly with the credit counter. The resolver is
-the one-cycle position loop: from the current position it picks the
-registered chain that starts there and adds its length. No chain at the
-position is a miss, and the generator restarts at the exact position.
+the chain builder, the distance read in two distance copies and the token
+assembly with the credit counter.
 
 The table entry holds the total bit count of a code and its length extra
 bits, which the builder computes, so that no adder sits after the SRAM.
 Codes of 9 and 10 bits resolve from the entry's overflow slots, and only
 literal/length codes of 11 bits or more go through the long-code unit.
 
-The candidate placement policy, its cycle-by-cycle behaviour and the
-throughput it reaches on each data class are given in the model page.
+Rounds
+~~~~~~
 
-Candidate count
-~~~~~~~~~~~~~~~
+The lane decodes in rounds, and its bit position moves once a round, not
+once a cycle. A round forms the candidate addresses at the exact position
+(``GENERATE``), reads and decodes the entries and builds the chain from
+candidate 0 (``DECODE``), and reads the two distance copies when the chain
+reaches a match (``DISTANCE``). The position register takes the chain's end
+in the round's last cycle, and the next round's ``GENERATE`` hands the
+chain to the token assembly while it forms the next addresses. Every round
+starts at the exact position, so no round misses. This is policy (d) of the
+reference model, whose page gives the placement rule, the cycle table and
+the throughput on each data class.
 
-``CANDIDATES`` may be 4 to 8, and the plan named 6. The lane is built with
-4, the count whose size comes nearest the estimate of 22,000 cells a lane.
-At 6 the lane synthesized to 32,867 cells and placed at 33,338; at 4 it
-synthesizes to 24,758. At 5 it would sit between the two, and above 6 it
-only grows. The model puts the cost on the workload at under 1% (0.441
-against 0.443 tokens per cycle on text-like data under the lane's policy),
-because text-like chains end at their first match long before the
-candidates run out. The short-code virus loses most, 1.00 against 1.67,
-since a beat then carries three tokens. The lane has 4 literal/length copies
-and 2 distance copies, and the block 28 macros.
+.. list-table:: Round length
+   :header-rows: 1
+
+   * - round
+     - core cycles
+   * - no match
+     - 2
+   * - one or two matches
+     - 3
+   * - literal/length code of 11 bits or more at the position
+     - 4, or 5 with a match
+   * - first match with a distance code over 8 bits
+     - 2 more
+
+A round waits in ``GENERATE`` until the 48 bits from the position are in
+the word FIFO (or the stream's last word is there) and the output stage can
+take its chain. A stored block goes through the same two-cycle rounds, with
+up to ``SLOTS`` bytes in each.
+
+The requirements asked for a one-cycle position loop, in which a resolver
+picks every cycle the registered chain that starts at the position and adds
+its length, and a missing chain restarts the generator at the exact
+position. That loop is the model's policy (a). A chain resolves two or
+three cycles after its addresses are formed, so each cycle's candidates
+must be placed past two chains that are still in flight, at the sum of
+their guessed lengths. On text-like data that guess misses 2.8 times for
+every hit, and (a) reaches 0.265 tokens per cycle against 0.441 under (d),
+both at four candidates. The lane was therefore built with exact rounds,
+which take two or three cycles but never miss.
+
+Throughput
+~~~~~~~~~~
 
 Throughput is defined per lane as tokens emitted per core cycle from a
 dynamic block's first token to its last, with its tables loaded, credits
@@ -209,6 +238,211 @@ from the committed generator. The fetch port carries 128 bits at 800 MHz,
 102.4 Gb/s, so four lanes at 2 tokens per cycle are limited by input when
 tokens average more than 12.8 bits, and the workload staggers its streams
 so that each lane is measured with its input ahead.
+
+The goal is not met. The lowest lane reaches 0.426 tokens per cycle
+(``workload2``, text-like, bench ``test=workload`` in the sign-off of
+lane-eco-02 and top-route-12), and the binary-like lanes reach 0.590 and
+0.592. The cause is the round timing, not the candidate placement. With
+every candidate at a true link start, the model's bound under these rounds
+is 0.82 tokens per cycle on text-like data at four candidates (0.83 at six).
+78% of text-like tokens are matches, so most rounds wait a cycle for their
+distance read, and at the bound the two distance copies end about four
+chains in five.
+
+Candidate count
+~~~~~~~~~~~~~~~
+
+``CANDIDATES`` may be 4 to 8, and the plan named 6. The lane is built with
+4, the count whose size comes nearest the estimate of 22,000 cells a lane.
+At 6 the lane synthesized to 32,867 cells and placed at 33,338. At 4 it
+synthesized to 24,758 when the count was chosen, and it synthesizes to
+25,097 at RTL freeze (see Size). At 5 it would sit between the two, and
+above 6 it only grows. The model puts the cost on the workload at under 1%
+(0.441 against 0.443 tokens per cycle on text-like data under the lane's
+policy), because text-like chains end at their first match long before the
+candidates run out. The short-code virus loses most, 1.00 against 1.67,
+since a beat then carries three tokens. The lane has 4 literal/length copies
+and 2 distance copies, and the block 28 macros.
+
+Size
+----
+
+The plan put a lane at about 22,000 cells and the top level, lanes apart,
+at about 12,000, which made about 100,000 for the block. Built at four
+candidates, a lane synthesizes to 25,097 cells and is routed at 25,549, and
+the top synthesizes to 32,585 and is routed at 37,886. The block therefore
+holds 140,082 routed cells (four lanes and the top, with tap and fill cells
+apart) and 28 SRAM macros (4 input buffers, and 4 literal/length and 2
+distance copies in each of the 4 lanes). These figures replace the plan's
+estimates as the block's planned size. All figures in this section come
+from the databases of lane-eco-02 and top-route-12.
+
+At synthesis the lane is 14% over its estimate and the top 2.7 times its
+estimate. At the top the table builder takes 19,700 cells, 8,300 of them
+in the writers of the table images, and the control of the four streams
+takes 6,000.
+
+.. list-table:: Lane cells at synthesis by unit (one lane)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flip-flops
+   * - window and candidate addresses
+     - 6,939
+     - 223
+   * - entry decode and distance addresses
+     - 4,199
+     - 210
+   * - distance decode
+     - 3,843
+     - 99
+   * - word FIFO
+     - 2,738
+     - 516
+   * - token assembly and credit counter
+     - 2,078
+     - 281
+   * - chain build, position and round control
+     - 1,987
+     - 56
+   * - long-code registers
+     - 1,718
+     - 490
+   * - candidate offsets
+     - 619
+     - 148
+   * - link and fill registers, status
+     - 512
+     - 207
+   * - long-code unit
+     - 464
+     - 19
+   * - lane
+     - 25,097
+     - 2,249
+
+.. list-table:: Top cells at synthesis by unit (lanes apart)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flip-flops
+   * - builder, literal/length and distance image writers
+     - 8,314
+     - 333
+   * - stream control, four streams
+     - 5,980
+     - 456
+   * - builder, header reader, code-length code and parser
+     - 4,584
+     - 646
+   * - builder, rank tables
+     - 3,978
+     - 2,754
+   * - link and fill bus launch
+     - 1,823
+     - 111
+   * - fetch FIFO and its synchronizers
+     - 1,754
+     - 1,220
+   * - builder, candidate offsets
+     - 1,437
+     - 280
+   * - builder, code counts
+     - 1,278
+     - 406
+   * - side read
+     - 1,116
+     - 134
+   * - wrapper header unit
+     - 778
+     - 108
+   * - token port gates and scan wiring
+     - 568
+     - 0
+   * - lane status registers
+     - 456
+     - 66
+   * - request unit
+     - 357
+     - 70
+   * - builder, control
+     - 128
+     - 37
+   * - reset control
+     - 34
+     - 16
+   * - top
+     - 32,585
+     - 6,637
+
+Each level's synthesized netlist is flat and names only its flip-flops, so
+a gate is counted with the unit whose flip-flops, SRAM pins or output ports
+it drives, and a gate that drives several units is shared equally among
+them. The counts include the buffers and ties that the floorplan step
+removes.
+
+The flow then removes the synthesis buffers, swaps every flip-flop on a
+chain for a scan flop of the same drive, which adds no cell, and adds the
+cells below.
+
+.. list-table:: From synthesis to the routed database
+   :header-rows: 1
+
+   * - step
+     - lane
+     - top
+   * - cells at synthesis
+     - 25,097
+     - 32,585
+   * - synthesis buffers and ties removed at the floorplan
+     - -2,643
+     - -2,491
+   * - logic cells
+     - 22,454
+     - 30,094
+   * - flip-flops swapped for scan flops (no cells added)
+     - 2,249
+     - 6,618
+   * - tie cells
+     - 53
+     - 218
+   * - port buffers
+     - 520
+     - 479
+   * - design and timing repair buffers and clones, placement to ECO
+     - 1,343
+     - 2,562
+   * - clock tree buffers, delay buffers and dummy loads
+     - 433
+     - 2,334
+   * - clock balance delay buffers and input buffer clock buffers
+     -
+     - 361
+   * - lane clock trunk and reset tree buffers
+     -
+     - 19
+   * - hold buffers, clock tree to ECO
+     - 742
+     - 1,815
+   * - scan output buffers
+     - 4
+     - 4
+   * - routed cells
+     - 25,549
+     - 37,886
+   * - tap cells, not counted
+     - 1,755
+     - 6,166
+   * - fill cells, not counted
+     - 37,154
+     - 81,248
+
+The flow adds 14% to the lane's logic cells and 26% to the top's, most of it
+at the top in the clock tree (397 clock gates against 13 in a lane),
+placement repair and hold repair. Over the whole block that is 132,973 cells
+at synthesis, 119,910 logic cells and 140,082 routed cells.
 
 Latency
 -------
@@ -257,9 +491,12 @@ from the far macros, 25 ps of setup, 30 ps of uncertainty and about 40 ps of
 on-chip variation, which leaves about 615 ps for entry decode and chain
 build. A chain built link after link is about 40 gate levels, so the chain
 builder compares all ends with all starts at once and joins links by
-pointer doubling, about 20 levels. The position loop itself is about 420
-ps. SLVT cells are held to 32% of the cells, so this cycle gets them first
-and the rest of the lane stays LVT.
+pointer doubling, about 20 levels. The position takes the chain's end in
+this cycle, or in the distance cycle after a match, and the window shift at
+the new position forms the next addresses in the cycle after, so the
+position loop spans the round and adds no path of its own. The plan's one-cycle loop, estimated at about 420
+ps, is not built (see Lane). SLVT cells are held to 32% of the cells, so
+this cycle gets them first and the rest of the lane stays LVT.
 
 The link and the fill bus cross about 420 um of M6 in one cycle. A link
 beat leaves an input buffer about 240 ps after the clock edge and reaches
@@ -387,7 +624,8 @@ spacing.
 
 Supply bumps lie on one 50 um grid over the whole block, with VDD and VSS
 alternating on its sites in a checkerboard. Each supply therefore has a
-bump every 70.7 um on the diagonal, about 20 each on a 160 x 640 um die.
+bump every 70.7 um on the diagonal, 18 each on the 585.36 x 146.34 um
+die, in three rows of twelve sites.
 The bump map is written from the die outline by a script and given to
 sign-off as the feed points of each net, on the M9 straps under each pad.
 
@@ -398,6 +636,75 @@ of the two levels add, we give the lane 0.6% and the top 1.8%. The SRAM
 currents are 2.0 mW per 256x64, 1.2 mW per 256x32 and 3.0 mW per 256x128
 at a read every cycle.
 
+Top grid sizing
+~~~~~~~~~~~~~~~
+
+The top grid is sized for the current that it carries at the virus power.
+The top's virus power is 165.9 mW (top-route-12), which is 237 mA on each
+rail, or 13.2 mA per bump on average over the 18 bumps of a rail. A lane
+draws 33.7 mW (48 mA) and lies under about three bumps of each rail, so
+those bumps carry about 16 mA each. The top's share of the drop is 1.8% of
+0.7 V, or 12.6 mV.
+
+Sign-off takes 0.401 ohm per square for M7, M8 and M9. A set of parallel
+straps of width w on pitch p then has a resistance of 0.401 p / w ohm per
+square of the area that it covers, along its own direction. Current leaves
+a bump through the M9 straps under the pad and spreads in the M8 and M9
+mesh out to about half the diagonal spacing of the rail's bumps (35 um).
+For a pad of 16 um the spreading drop is about I R / (2 pi) ln(35 / 8),
+where R is the mesh resistance per square.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch of a VDD and VSS pair (um)
+     - ohm per square
+     - spreading drop at 16 mA (mV)
+   * - M8, M9 before
+     - 1.6
+     - 25.0
+     - 6.3
+     - 23.7
+   * - M8, M9
+     - 2.0
+     - 6.0
+     - 1.2
+     - 4.5
+   * - M7 before
+     - 0.544
+     - 10.8
+     - 8.0
+     -
+   * - M7
+     - 0.544
+     - 5.4
+     - 4.0
+     -
+
+With the straps of 1.6 um on a 25 um pitch, the spreading drop alone was
+the 25.3 mV (3.6%) that the first routed top measured. The deck limits M8
+and M9 to 2.0 um (M8.W.5, M9.W.5) and wants 1.0 um between wide straps
+(M8.S.8), so the densest pair is 2.0 um of VDD, 1.0 um of space, 2.0 um of
+VSS and 1.0 um of space, on a 6.0 um pitch. That brings the spreading drop
+to about a third of the share. The M9 pair under the first bump column is
+centred on it, and the pad of every bump covers two or three straps of its
+own rail, all of which sign-off takes as feed points.
+
+M7 carries the current from M8 down to the lanes' M6 supply pins, which are
+horizontal stripes on a 5.4 um pitch. One M7 pair every 5.4 um crosses
+every stripe of every lane with a via array, about 460 crossings of each
+rail in a lane, or 0.1 mA per crossing. Over the top region this takes 20%
+of the M7 tracks instead of 10%. The input buffers have their own M5 straps
+every 2.16 um over their M4 rails, joined to M4 and to the M6 straps above.
+Their halo is the rows' own 0.54 um, so that the first rail beyond a buffer
+keeps its feeds from the straps.
+
+On the placement of top-route-12, this grid drops 0.92% on VDD and 1.14%
+on VSS, against 3.62% and 4.04% with the grid before. The worst nodes are
+then the lanes' own.
+
 The power virus drives all four lanes at full token rate with short codes,
 reads every SRAM every cycle and keeps the fetch port at full rate. It must
 draw at least 25% more standard-cell power than the sustained workload.
@@ -406,9 +713,9 @@ Clock tree and scan
 -------------------
 
 Each lane has its own tree from its ``core_clk`` pin, with skew within 80
-ps. At the top the lanes' clock pins are taken off the tree builder's
-sinks, because it would otherwise put them on one macro tree with the
-top's 388 clock gates and balance every top register to the lanes'
+ps. At the top the lanes' clock pins are taken off the tree builder's sinks,
+because it would otherwise put them on one macro tree with the top's clock
+gates (397 at RTL freeze) and balance every top register to the lanes'
 insertion delay, which gave 1,000 ps of latency. After the top region's
 tree is built, a trunk of its own drives the lanes. It is an H-tree in
 the north strip: a root buffer at the clock pin, a middle buffer between
