@@ -1,4 +1,4 @@
-# Timing and supply ECO on the routed database, between route and finish
+# One ECO pass on a routed database (flow/common/eco.tcl runs the passes)
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -6,10 +6,10 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set start [clock seconds]
+set pass $::env(ECO_PASS)
+set stem 5_4_eco_pass$pass
 
-# The route stage's own result. 5_route.odb is only its copy, which this stage overwrites, so a rerun
-# always starts from the routed database and never from an earlier ECO.
-read_db $results/5_3_fillcell.odb
+read_db $::env(ECO_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -184,6 +184,7 @@ proc rail_end_clock_cells {block rails reach} {
 
 proc write_report {file before after lines} {
   set channel [open $file w]
+  puts $channel "pass $::env(ECO_PASS) from [file tail $::env(ECO_INPUT)]"
   puts $channel [format "%-6s %-6s %12s %12s %12s %12s" corner check "WNS before" "TNS before" "WNS after" "TNS after"]
   foreach corner $::env(CORNERS) {
     foreach check {setup hold} {
@@ -196,23 +197,25 @@ proc write_report {file before after lines} {
     puts $channel $line
   }
   close $channel
+  set channel [open $::env(ECO_OUTPUT).figures w]
+  puts $channel $after
+  close $channel
 }
 
-proc pass_unchanged {results reports figures reason} {
+proc pass_unchanged {reports stem figures reason} {
   utl::info FLW 912 "ECO: $reason; the routed database passes unchanged."
-  file copy -force $results/5_3_fillcell.odb $results/5_4_eco.odb
-  file copy -force $results/5_3_fillcell.odb $results/5_route.odb
-  write_report $reports/5_4_eco.rpt $figures $figures [list "$reason: database unchanged"]
+  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+  write_report $reports/$stem.rpt $figures $figures [list "$reason: database unchanged" "result: unchanged"]
   exit
 }
 
 # Parasitics of the routed wires
 # They are extracted in a session of their own, because extract_parasitics rewrites every net's wire.
 # On the rewritten wires detailed_route found 570,000 markers in its first pass and then crashed.
-set ::env(ECO_DATABASE) $results/5_3_fillcell.odb
-set ::env(ECO_SPEF) $::env(OBJECTS_DIR)/5_4_eco_before.spef
+set ::env(ECO_DATABASE) $::env(ECO_INPUT)
+set ::env(ECO_SPEF) $::env(OBJECTS_DIR)/${stem}_before.spef
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) flow/common/eco_extract.tcl \
-  >& $::env(LOG_DIR)/5_4_eco_extract.log
+  >& $::env(LOG_DIR)/${stem}_extract.log
 read_parasitics $::env(ECO_SPEF)
 
 # Constraints, read after the parasitics as sign-off reads them
@@ -245,8 +248,17 @@ dict for {inst entry} $rail_ends {
   lassign $entry feed gap
   utl::info FLW 913 [format "ECO: %s sits %.2f um beyond the last feed of its rail end" [$inst getName] [expr {$gap / double($dbu)}]]
 }
-if {[clean $before] && [dict size $rail_ends] == 0} {
-  pass_unchanged $results $reports $before "no violations and no clock cell on a rail end"
+
+# Early clock leaves, where the level has a step for them
+set early_leaves {}
+set clock_step flow/$::env(FLOW_LEVEL)/eco_clock.tcl
+if {[file exists $clock_step]} {
+  source $clock_step
+  set early_leaves [early_clock_leaves]
+}
+
+if {[clean $before] && [dict size $rail_ends] == 0 && [llength $early_leaves] == 0} {
+  pass_unchanged $reports $stem $before "no violations, no early clock leaf and no clock cell on a rail end"
 }
 
 remove_fillers
@@ -261,11 +273,22 @@ foreach inst [$block getInsts] {
 # extracted ones. estimate_parasitics -global_routing would replace the extraction on every net.
 # The stored guides are loaded by grt::have_routes first: -start_incremental alone leaves them unjoined
 # to the pins, and the resizer then stops with RSZ-0074.
+# A later pass estimates changed nets from placement instead. The guides that the pass before it
+# stored don't follow its changes, so the resizer found a route to one of two pins on such a net and
+# stopped (RSZ-0074, lane, second pass), and global_route leaves a routed design as it is. Its routing
+# still starts from the stored guides and reroutes the changed nets.
 if {![grt::have_routes]} {
   error "ECO: the routed database holds no global-route guides"
 }
 global_route -start_incremental
-est::set_parasitics_src global_routing
+set setup_args {}
+if {$pass == 1} {
+  est::set_parasitics_src global_routing
+} else {
+  est::set_parasitics_src placement
+  # Buffer removal crashed in its slew estimate on such nets (signal 11 in stitchTrees, lane, second pass)
+  lappend setup_args -skip_buffer_removal
+}
 
 # Clock cells onto the feeds of their rails
 # The legalizer puts each on the nearest free sites to its new place.
@@ -286,11 +309,16 @@ dict for {inst entry} $rail_ends {
   dict set moved [$inst getName] 1
 }
 
+set leaf_buffers 0
+if {[llength $early_leaves] > 0} {
+  set leaf_buffers [delay_clock_leaves $early_leaves $pass]
+}
+
 # Repair
 # The 5 ps margins cover the few ps between this session's slack and sign-off's.
 set margin [sta::time_sta_ui 5e-12]
 repair_design -slew_margin $::env(SLEW_MARGIN) {*}$wire_args -verbose
-repair_timing -setup -setup_margin $margin -verbose
+repair_timing -setup -setup_margin $margin {*}$setup_args -verbose
 
 # Input paths
 # An input buffer at the west edge drives up to 100 um of feed-through wire to its output buffer, and
@@ -430,7 +458,7 @@ foreach {min_max goal} {max setup min hold} {
         }
       }
     }
-    set name eco_${goal}_[dict size $delayed]
+    set name eco${pass}_${goal}_[dict size $delayed]
     set result [delay_pin $block [$pin instance] $term $name $kinds $means $margin $skew_limit $goal]
     set label "[get_full_name $pin] [format %.1f $slack]"
     if {$result eq ""} {
@@ -444,8 +472,8 @@ dict for {name entry} $delayed {
   utl::info FLW 915 "ECO: $name $entry"
 }
 
-repair_timing -setup -setup_margin $margin -verbose
-repair_timing -hold -setup_margin $margin -hold_margin $margin -verbose
+repair_timing -setup -setup_margin $margin {*}$setup_args -verbose
+repair_timing -hold -setup_margin $margin -hold_margin $margin {*}$setup_args -verbose
 set estimated [figures]
 puts "ECO estimated: $estimated"
 
@@ -548,11 +576,11 @@ set added [expr {[llength [$block getInsts]] - [dict size $old_masters]}]
 utl::info FLW 911 "ECO: $changed nets changed, $placed cells placed anew, $added cells added."
 
 if {$changed == 0} {
-  pass_unchanged $results $reports $before "the repair changed no net"
+  pass_unchanged $reports $stem $before "the repair changed no net"
 }
 
 # Routing
-global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${stem}_congestion.rpt
 
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
@@ -563,7 +591,7 @@ append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set drc_report $reports/5_4_eco_drc.rpt
+set drc_report $reports/${stem}_drc.rpt
 
 # detailed_route can stop with DRT-1231 (a pin without access point) on a net that the ECO left
 # alone, once it rips that net up beside a new or moved cell. Those nets lose their wires too, and
@@ -592,7 +620,7 @@ for {set attempt 1} {1} {incr attempt} {
 set channel [open $drc_report]
 set markers [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
-set antennas [check_antennas -report_file $reports/5_4_eco_antennas.log]
+set antennas [check_antennas -report_file $reports/${stem}_antennas.log]
 if {![design_is_routed]} {
   error "ECO: nets left unrouted"
 }
@@ -605,22 +633,23 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-write_db $results/5_4_eco.odb
-file copy -force $results/5_4_eco.odb $results/5_route.odb
+write_db $::env(ECO_OUTPUT)
 
 # Figures after, from a fresh extraction of the written database
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/5_4_eco_after.spef
-read_parasitics $::env(OBJECTS_DIR)/5_4_eco_after.spef
+write_spef $::env(OBJECTS_DIR)/${stem}_after.spef
+read_parasitics $::env(OBJECTS_DIR)/${stem}_after.spef
 set after [figures]
 puts "ECO after: $after"
 
 set seconds [expr {[clock seconds] - $start}]
-write_report $reports/5_4_eco.rpt $before $after [list \
+write_report $reports/$stem.rpt $before $after [list \
   "estimated before routing: $estimated" \
   "clock cells moved off rail ends: [dict size $moved], left there: [dict size $left]" \
+  "early clock leaves delayed: [llength $early_leaves] with $leaf_buffers buffers" \
   "port registers buffered: [dict size $delayed] ($delayed)" \
   "nets changed: $changed, cells added: $added" \
   "router runs: $attempt, DRC markers: $markers, antenna violations: $antennas" \
-  "run time: $seconds s on $::env(NUM_CORES) threads"]
+  "run time: $seconds s on $::env(NUM_CORES) threads" \
+  "result: [expr {[clean $after] ? {clean} : {open}}]"]

@@ -35,12 +35,13 @@ STAGES = [
                                               "flow/LEVEL/strips.tcl", "flow/LEVEL/post_global_place.tcl"]),
     ("cts", ["do-cts"], "4_cts.odb", ["flow/common/pre_cts.tcl", "flow/LEVEL/pre_cts.tcl", "flow/common/post_cts.tcl",
                                         "flow/common/repair.tcl", "flow/LEVEL/clock_trunk.tcl",
-                                        "flow/LEVEL/clock_balance.tcl"]),
+                                        "flow/LEVEL/clock_balance.tcl", "flow/LEVEL/clock_leaves.tcl"]),
     ("grt", ["do-5_1_grt"], "5_1_grt.odb", ["flow/common/repair.tcl"]),
     ("route", ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"], "5_route.odb", []),
     # ORFS's generic run target gives the ECO script the flow's whole environment.
     ("eco", ["RUN_SCRIPT=flow/common/eco.tcl", "RUN_LOG_NAME_STEM=5_4_eco", "run"], "5_4_eco.odb",
-     ["flow/common/eco.tcl", "flow/common/eco_extract.tcl", "flow/common/net_names.tcl"]),
+     ["flow/common/eco.tcl", "flow/common/eco_pass.tcl", "flow/common/eco_extract.tcl", "flow/common/net_names.tcl",
+      "flow/LEVEL/eco_clock.tcl", "flow/LEVEL/clock_leaves.tcl"]),
     ("finish", ["do-finish", "do-gds"], "6_final.gds", []),
     ("abstract", [], "infl_lane.lef", ["flow/common/write_views.tcl"]),
 ]
@@ -104,6 +105,9 @@ def run(level, goal, settings):
             own += rtl(level)
         if name == "floorplan" and level == "top":
             own += sorted(results("lane").glob("infl_lane*.l*"))
+        # The top's GDS merges the lane's own, which can change while the lane's views stay the same
+        if name == "finish" and level == "top":
+            own.append(results("lane") / "6_final.gds")
         if name == "abstract":
             result = f"{DESIGNS[level]}.lef"
         stage_key = key(level, name, own, settings, previous)

@@ -1,0 +1,85 @@
+# Timing and supply ECO on the routed database, between route and finish
+# Each pass judges the routed database on its own extracted parasitics, repairs, routes the changed nets
+# and extracts again (flow/common/eco_pass.tcl). A pass estimates its repairs before routing them, and
+# routing moved a fetch FIFO scan hop from +5.0 ps hold to -14.4 ps (top-route-12), so passes repeat on
+# the routed result until its own figures hold. The best routed result goes on to finish.
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set passes 3
+
+# Shortfall of a pass's routed figures: negative slack summed over corners and checks, in ps, and the
+# electrical violations. Less is better, and a clean result has none.
+proc shortfall {figures} {
+  set total 0.0
+  foreach corner $::env(CORNERS) {
+    foreach check {setup hold} {
+      set total [expr {$total + max(0.0, -[lindex [dict get $figures $corner $check] 0])}]
+    }
+  }
+  return [list [dict get $figures electrical] $total]
+}
+
+foreach old [glob -nocomplain $results/5_4_eco_pass*.odb* $reports/5_4_eco_pass*] {
+  file delete $old
+}
+
+# Passes
+# The route stage's own result is 5_3_fillcell.odb, so a rerun of this stage always starts from the
+# routed database and never from an earlier ECO.
+set input $results/5_3_fillcell.odb
+set best ""
+set best_shortfall ""
+set summary {}
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  set output $results/5_4_eco_pass$pass.odb
+  set ::env(ECO_PASS) $pass
+  set ::env(ECO_INPUT) $input
+  set ::env(ECO_OUTPUT) $output
+  set log $::env(LOG_DIR)/5_4_eco_pass$pass.log
+  puts "ECO pass $pass from [file tail $input], log $log"
+  if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+                flow/common/eco_pass.tcl >& $log} message]} {
+    error "ECO pass $pass failed: $message (see $log)"
+  }
+
+  set channel [open $reports/5_4_eco_pass$pass.rpt]
+  set report [read $channel]
+  close $channel
+  if {![regexp -line {^result: (clean|open|unchanged)$} $report line result]} {
+    error "ECO pass $pass: no result line in $reports/5_4_eco_pass$pass.rpt"
+  }
+  set channel [open $output.figures]
+  set figures [string trim [read $channel]]
+  close $channel
+  set pass_shortfall [shortfall $figures]
+  puts "ECO pass $pass: $result, shortfall $pass_shortfall"
+  lappend summary "pass $pass: $result, slew/cap/fanout violations and negative slack (ps) $pass_shortfall"
+
+  if {$best eq "" || [lindex $pass_shortfall 0] < [lindex $best_shortfall 0]
+      || ([lindex $pass_shortfall 0] == [lindex $best_shortfall 0]
+          && [lindex $pass_shortfall 1] <= [lindex $best_shortfall 1])} {
+    set best $output
+    set best_shortfall $pass_shortfall
+  }
+  if {$result ne "open"} break
+  set input $output
+}
+
+file copy -force $best $results/5_4_eco.odb
+file copy -force $best $results/5_route.odb
+
+# One report for the stage: each pass's report, then the choice
+set channel [open $reports/5_4_eco.rpt w]
+foreach report [lsort -dictionary [glob $reports/5_4_eco_pass\[0-9\].rpt]] {
+  set source [open $report]
+  puts $channel [string trim [read $source]]
+  close $source
+  puts $channel ""
+}
+foreach line $summary {
+  puts $channel $line
+}
+puts $channel "kept: [file tail $best]"
+close $channel
+puts "ECO: kept [file tail $best]"
