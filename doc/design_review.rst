@@ -30,8 +30,8 @@ their records in ``runs/``.
      - Offsets placed two unknown tokens ahead gave 0.70 and 0.73 tokens
        per cycle on zlib level-6 text.
      - high
-     - The model compares three placement policies on workload data fixed
-       beforehand; the lane implements the best, and a miss of 2.0 stays
+     - The model compares placement policies on workload data fixed
+       beforehand. The lane implements policy (d), and a miss of 2.0 stays
        open with its figure and cause.
      - model page, ``test=workload`` (``FIGURE tokens_per_cycle``), goal
        ``bench_tokens_per_cycle``
@@ -45,8 +45,8 @@ their records in ``runs/``.
      - Lane 3 was four link registers from the buffer, so a short first
        code took 12 cycles and a 9-bit code 13.
      - high
-     - Feed-through link and fill bus launched from the buffer's
-       registered output, registered only in the taking lane; 9- and
+     - The link and fill bus are feed-throughs launched from the buffer's
+       registered output and registered only in the taking lane. 9- and
        10-bit codes resolve from the entry.
      - ``test=latency`` on lane 3 (``FIGURE first_token_latency_cycles``),
        goal ``bench_first_token_latency_cycles``
@@ -57,12 +57,12 @@ their records in ``runs/``.
      - ``test=formats`` with distance codes up to 15 bits
    * - DR-06
      - A fabric reset alone cleared the write pointer while the read side
-       still held 4, so the reader popped 9 stale words; ``fetch_ready``
-       stayed high at the first edge of the reset.
+       still held 4, so the reader popped 9 stale words, and
+       ``fetch_ready`` stayed high at the first edge of the reset.
      - high
      - Each reset is synchronized into both domains, both FIFO sides are
        cleared while either is in effect and released after both have
-       seen both end; ``fetch_ready`` is gated by the raw fabric reset.
+       seen both end. ``fetch_ready`` is gated by the raw fabric reset.
      - ``test=reset_fabric``, ``test=reset_core``
    * - DR-07
      - The builder began a header with 6 of its words present while
@@ -82,8 +82,8 @@ their records in ``runs/``.
      - A credit counter behind a closed clock gate kept its count through a
        core reset and was unknown after power-up.
      - medium
-     - The clock gate wrapper ORs the synchronous reset into the enable;
-       the minimum reset lengths are specified.
+     - The clock gate wrapper ORs the synchronous reset into the enable,
+       and the minimum reset lengths are specified.
      - ``test=reset_core``, the four-state reset simulation
    * - DR-10
      - The token ports sat under the lanes with no row for a top-level
@@ -91,28 +91,28 @@ their records in ``runs/``.
      - high
      - A south strip of eight top-level rows inside the core.
      - ``scripts/check_floorplan.py top`` on the placed top (run
-       top-place-01, passed); the top-level electrical check is not run
-       yet
+       top-place-01, passed), and the top-level electrical check (passed
+       in the sign-off of top-route-12)
    * - DR-11
      - A chain built link after link in the table-read cycle was about 1.0
        ns, 400 ps over.
      - medium
      - Total lengths stored in the entry, all-pairs end/start compare with
        pointer doubling, SLVT first in this cycle.
-     - placed and routed timing at SS in ``runs/``: the table-read cycle
+     - placed and routed timing at SS in ``runs/``. The table-read cycle
        was 38 ps over at placement at four candidates (lane-place-04) and
        met in the sign-offs of the routed lane (lane-route-03 and
-       lane-route-04), whose remaining setup misses are on input ports;
-       SLVT 19.6% of the routed lane's cells (lane-route-04)
+       lane-route-04), whose remaining setup misses are on input ports.
+       SLVT is 19.6% of the routed lane's cells (lane-route-04).
    * - DR-12
      - A lane sized from synthesized area came to 54 to 55% before hold
        buffers.
      - medium
      - The lane is sized from routed content, and its outline is fixed at
        RTL freeze from measured growth.
-     - ``scripts/check_floorplan.py lane`` in CI; the outline derived
+     - ``scripts/check_floorplan.py lane`` in CI. The outline derived
        again at four candidates routed at 52.5% (lane-route-03) and 52.1%
-       (lane-route-04, ``scripts/lane_outline.py``)
+       (lane-route-04, ``scripts/lane_outline.py``).
    * - DR-13
      - 270 near-equally used symbols gave 28 codes of 9 bits, and each cost
        3 idle cycles, capping throughput at 1.87.
@@ -123,19 +123,21 @@ their records in ``runs/``.
      - A valid block from another encoder with a single 1-bit distance code
        (or none at all) was rejected as an incomplete code.
      - high
-     - Incomplete codes follow zlib: a single code of length 1 and an empty
-       distance code are accepted, and only the use of an unused codeword
-       is an error.
+     - Incomplete codes follow zlib. A single code of length 1 and an
+       empty distance code are accepted, and only the use of an unused
+       codeword is an error.
      - ``test=formats`` (both cases, hand-built)
    * - R2-2
      - VDD and VSS on two 50 um grids offset by 25 um put bumps 35 um
        apart, twice the bumps that a 50 um pitch allows.
      - high
-     - One 50 um grid with VDD and VSS alternating; the bump map script
-       writes it from the outline.
+     - One 50 um grid with VDD and VSS alternating, which the bump map
+       script writes from the outline.
      - ``flow/top/bumps.py`` writes the map into
        ``signoff/catalina_infl.bumps.toml``, the top's sign-off feed points,
-       and CI checks the file against it; the top's IR run is not run yet
+       and CI checks the file against it. The top's IR check has run alone
+       on top-route-12 with the corrected feed points (integration, Open
+       items).
    * - R2-3
      - A stream with an invalid code in word 100 of 10,000 stopped
        retirement, filled its buffer and blocked the fetch port for every
@@ -149,7 +151,7 @@ their records in ``runs/``.
        only lane progress retired words.
      - high
      - A resumable wrapper unit retires the words it passes and holds
-       nothing shared while it waits; the 20-word rule starts at the first
+       nothing shared while it waits. The 20-word rule starts at the first
        block header.
      - ``test=admission``, ``test=formats``
    * - R2-5

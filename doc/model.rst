@@ -89,7 +89,7 @@ throughput was measured.
      - one dynamic block of 32,000 literals with 2- to 5-bit codes, for the
        placement study
    * - ``power0`` to ``3``
-     - the power virus: one dynamic block each of 36,288 down to 32,004
+     - the power virus, one dynamic block each of 36,288 down to 32,004
        literals with 8-bit codes, the bytes of each beat the complements of
        those before
    * - ``fmt_*``
@@ -160,9 +160,9 @@ The model decodes each measured block from its data start through the table
 images, as the lane does, and counts cycles. A link is what one
 literal/length entry decodes: a pair, a literal, the end code, or a match
 together with its distance code and extra bits. Each round reads one
-literal/length copy per candidate at candidate positions in the 64-bit window from the
-round's base, and the chain builder joins links whose end is another
-candidate. A distance entry is read one cycle after the literal/length
+literal/length copy per candidate, at candidate positions in the 64-bit
+window from the round's base, and the chain builder joins links whose end
+is another candidate. A distance entry is read one cycle after the literal/length
 entry, by two copies, so a round holds at most two matches. Throughput is
 tokens per cycle from the beat of a block's first token to the beat of its
 last, inclusive, with tables loaded, credits returned at once and input
@@ -170,7 +170,7 @@ always ahead. The model's tokens are checked against the decoder on every
 block. Stored blocks and waits for input are described under the chosen
 policy but are not part of the study.
 
-We compared three placement policies.
+We compared four placement policies.
 
 (a) A round issues every cycle. Candidate 0 sits at the registered exact
 position and the others at the sum of the last two resolved chain lengths
@@ -306,16 +306,16 @@ multiply-adds per block. Against (c), (d) gives up 8% on text-like data,
 
 The cycle table below is that of (c). The lane differs from it in a few
 places that the model's round simulation showed to cost nothing on the
-workload (0.475 to 0.478 on text): it has no ``R+1`` beat, so a chain stops
-at one beat of ``SLOTS`` tokens, the first distance copy reads only at candidate 0 or its
-successor, and after the first match the chain takes at most one more
-link. A literal/length code of 11 bits or more takes 2 extra cycles
+workload (0.475 to 0.478 on text). It has no ``R+1`` beat, so a chain
+stops at one beat of ``SLOTS`` tokens, the first distance copy reads only
+at candidate 0 or its successor, and after the first match the chain takes
+at most one more link. A literal/length code of 11 bits or more takes 2 extra cycles
 instead of 3, and a distance code over 8 bits also takes 2 extra cycles,
 because the comparison beside the distance read did not fit the cycle. A
 stored block is sent at 4 bytes every 2 cycles. When a pair would overfill
 the beat, the lane takes its first literal and starts the next round at the
 second, where the model ends the round before the pair. The model does not
-yet count these long-code, stored-block and split-pair cycles of the lane.
+count these long-code, stored-block and split-pair cycles of the lane.
 The split pair matters at four candidates, where a beat has three slots. On
 the short-code virus the lane then needs 23,973 cycles for ``virus0``
 against the model's 31,917 (1.33 tokens per cycle rather than 1.00), and a
@@ -354,8 +354,8 @@ link starts at a candidate. It stops before a link that would make more
 than 8 tokens, before a link with a bit past ``P + 63`` (code, extra bits,
 distance code and the 8-, 10- or 15-bit index alike), before a match whose
 distance code is not read, before a code of 11 bits or more, after
-``CANDIDATES`` links and after the end code. A pair counts as two tokens, and a pair may
-be split across the two beats.
+``CANDIDATES`` links and after the end code. A pair counts as two tokens,
+and a pair may be split across the two beats.
 
 Copy 0 reads the distance code of the first match reached from ``P``
 through literal and pair links. Copy 1 is chosen in the same cycle. From

@@ -485,17 +485,17 @@ the buffer than lane 0, and only the taking lane registers a beat.
 Timing budget
 -------------
 
-The binding cycle is the table read: the SRAM's 218 ps clock-to-output with
-the 10% derate for a typical-only view is 240 ps, then up to 50 ps of wire
-from the far macros, 25 ps of setup, 30 ps of uncertainty and about 40 ps of
-on-chip variation, which leaves about 615 ps for entry decode and chain
-build. A chain built link after link is about 40 gate levels, so the chain
+The binding cycle is the table read. The SRAM's 218 ps clock-to-output
+with the 10% derate for a typical-only view is 240 ps, then come up to
+50 ps of wire from the far macros, 25 ps of setup, 30 ps of uncertainty and
+about 40 ps of on-chip variation, which leaves about 615 ps for entry
+decode and chain build. A chain built link after link is about 40 gate levels, so the chain
 builder compares all ends with all starts at once and joins links by
 pointer doubling, about 20 levels. The position takes the chain's end in
 this cycle, or in the distance cycle after a match, and the window shift at
 the new position forms the next addresses in the cycle after, so the
-position loop spans the round and adds no path of its own. The plan's one-cycle loop, estimated at about 420
-ps, is not built (see Lane). SLVT cells are held to 32% of the cells, so
+position loop spans the round and adds no path of its own. The plan's
+one-cycle loop, estimated at about 420 ps, is not built (see Lane). SLVT cells are held to 32% of the cells, so
 this cycle gets them first and the rest of the lane stays LVT.
 
 The link and the fill bus cross about 420 um of M6 in one cycle. A link
@@ -506,10 +506,10 @@ lane 3's west edge sees the beat at 850 ps, and its capture registers get
 the remaining 150 ps less the uncertainty. The link's control bits and the
 fill bus leave the top's registers and reach lane 3 by about 700 ps. The
 lane's constraints carry these figures, with a 10 ps output delay that
-holds each feed-through to 110 ps. The port budgets are those of the requirements: 500 ps on
-the fetch port against the fabric clock and 450 ps on the token ports
-against the core clock, both counted from the mean clock arrival at the
-port registers.
+holds each feed-through to 110 ps. The port budgets come from the
+requirements, with 500 ps on the fetch port against the fabric clock and
+450 ps on the token ports against the core clock, both counted from the
+mean clock arrival at the port registers.
 
 Floorplan
 ---------
@@ -518,16 +518,16 @@ The die is a 4:1 rectangle with a 2 um margin for pins. Inside the core two
 thin top-level strips of rows run the full length: an 8 um north strip for
 the core clock trunk buffers, the status repeaters and the scan wiring, and
 a south strip of eight rows (2.16 um) that holds a top-level buffer at every
-token port, because sign-off wants a buffer at each switching port and a
-lane pin cannot serve. The four lanes fill the height between the strips in
+token port, because sign-off requires a buffer at each switching port and
+a lane pin cannot serve as one. The four lanes fill the height between the strips in
 one row, with 6 um channels between them. The top region is at the west
 end, next to lane 0 and the scan pins.
 
 The lane is sized from its content. At four candidates synthesis gives
-2,831 um2 of cells, which grew 13% to placement at six candidates, and
-3,511 um2 of SRAM, so about 6,700 um2 placed at the placed target of
-51.3% (53% routed, less the growth through the clock tree and hold repair)
-needs a core of about 13,100 um2. At a width of 0.8 of the height on the
+2,831 um2 of cells and 3,511 um2 of SRAM. The cells grew 13% from
+synthesis to placement at six candidates, so about 6,700 um2 placed at the
+placed target of 51.3% needs a core of about 13,100 um2. The placed target
+is the routed 53% less the growth through the clock tree and hold repair. At a width of 0.8 of the height on the
 row and site grid the lane is 104.328 by 130.41 um (``flow/sizes.json``).
 The strips and the 6 um channels then give a die of 585.36 by 146.34 um,
 and a top region of about 140 by 130 um for the 5,616 um2 of input buffers
@@ -535,9 +535,9 @@ and about 4,900 um2 of top-level cells. The outline is fixed at RTL freeze
 from the routed lane's measured growth, and the runs record the measured
 figures.
 
-In each lane the literal/length copies stand in two columns, two in each at
-four candidates, along the west and east edges, mirrored so that their pins face the lane's
-centre. The two distance copies stand back to back in the centre near the
+In each lane the literal/length copies stand in two columns along the
+west and east edges, two in each at four candidates, mirrored so that
+their pins face the lane's centre. The two distance copies stand back to back in the centre near the
 south edge. The word FIFO and candidate generator sit in the north centre,
 the decode logic on the pin side of each macro, the chain builder and
 resolver in the centre, and token assembly along the south edge. The link
@@ -579,7 +579,7 @@ along both strips as far as lane 3, and its nets then crowded the token
 ports and the clock trunk. The blockages are lifted after global
 placement, so that repair, the clock tree and hold repair can still put
 buffers there. ``core_rst_n`` gates the token ports directly, so it enters
-over the channel between lanes 1 and 2 and gets a small tree of its own: a
+over the channel between lanes 1 and 2 and gets a small tree of its own. A
 buffer under the pin drives one at the channel's foot, which drives one
 buffer in the middle of each lane's strip, and each of those drives its
 lane's 83 gates. The synchronized core reset gets the same kind of tree to
@@ -625,8 +625,7 @@ spacing.
 Supply bumps lie on one 50 um grid over the whole block, with VDD and VSS
 alternating on its sites in a checkerboard. Each supply therefore has a
 bump every 70.7 um on the diagonal, 18 each on the 585.36 x 146.34 um
-die, in three rows of twelve sites.
-The bump map is written from the die outline by a script and given to
+die, in three rows of twelve sites. The bump map is written from the die outline by a script and given to
 sign-off as the feed points of each net, on the M9 straps under each pad.
 
 The limit is a static drop of 3% per rail at 1.25 times the power-virus
@@ -640,8 +639,8 @@ Top grid sizing
 ~~~~~~~~~~~~~~~
 
 The top grid is sized for the current that it carries at the virus power.
-The top's virus power is 165.9 mW (top-route-12), which is 237 mA on each
-rail, or 13.2 mA per bump on average over the 18 bumps of a rail. A lane
+The virus power of the whole block, lanes included, is 165.9 mW
+(top-route-12), which is 237 mA on each rail, or 13.2 mA per bump on average over the 18 bumps of a rail. A lane
 draws 33.7 mW (48 mA) and lies under about three bumps of each rail, so
 those bumps carry about 16 mA each. The top's share of the drop is 1.8% of
 0.7 V, or 12.6 mV.
@@ -701,9 +700,9 @@ every 2.16 um over their M4 rails, joined to M4 and to the M6 straps above.
 Their halo is the rows' own 0.54 um, so that the first rail beyond a buffer
 keeps its feeds from the straps.
 
-On the placement of top-route-12, this grid drops 0.92% on VDD and 1.14%
-on VSS, against 3.62% and 4.04% with the grid before. The worst nodes are
-then the lanes' own.
+On the placement of top-route-12 (trial top-ir-01), this grid drops 0.92%
+on VDD and 1.14% on VSS, against 3.62% and 4.04% with the grid before. The
+worst nodes are then the lanes' own.
 
 The power virus drives all four lanes at full token rate with short codes,
 reads every SRAM every cycle and keeps the fetch port at full rate. It must
@@ -735,16 +734,17 @@ entries sit behind clock gates and take their data from ungated
 registers. Before the tree is built, every clock gate at the top moves to
 the centre of its registers. The placer leaves a gate beside its enable
 logic, and the tree builder roots the gated branch at the registers, so a
-gate could drive 16 fF of wire to that root. The SRAM clock pins hang on the register tree. At the
-top each input buffer's clock pin gets a clock buffer of its own beside
-it, driven from the input of its leaf's buffer, because the nearest
+gate could drive 16 fF of wire to that root. The SRAM clock pins hang on
+the register tree. At the top each input buffer's clock pin gets a clock
+buffer of its own beside it, driven from the input of its leaf's buffer, because the nearest
 ungated leaf can be 58 um away and the pin loads 25 fF.
 
 Flip-flops are swapped to scan flops (SDFH) by a database script and
 stitched by location, with the registers behind each clock gate kept
-together, so that a chain crosses between gated branches of the tree, whose
-arrivals differ, as seldom as it can. Each lane has 4 chains, and the top has 3 in the core
-domain and 1 in the fabric domain, 20 in all, each chain in one domain.
+together, so that a chain crosses between gated branches of the tree,
+whose arrivals differ, as seldom as it can. Each lane has 4 chains, and the
+top has 3 in the core domain and 1 in the fabric domain, 20 in all, each
+chain in one domain.
 Synchronizer first stages and reset synchronizers stay off the chains.
 At the top, hold repair gives a scan hop a margin of 5 ps instead of the
 15 ps that function paths get. A hop between two flops on one leaf buffer

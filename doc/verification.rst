@@ -5,11 +5,10 @@ The top-level testbench ``catalina_infl_tb`` checks the block at its ports
 against the catalina-infl interface specification. It drives the fetch port
 on ``fabric_clk``, models the four copy engines on ``core_clk``, and compares
 every token of every beat with the token file of its case in
-``tests/cases``, which the reference model writes. The block stands once, as
-``dut``, with its default parameters, so a beat carries up to three tokens
-at the design's four candidates.
-The bench looks at ports only, reads the case files with ``$readmemh`` and
-writes nothing.
+``tests/cases``, which the reference model writes. The block is
+instantiated once, as ``dut``, with its default parameters, so a beat
+carries up to three tokens at the design's four candidates. The bench looks
+at ports only, reads the case files with ``$readmemh`` and writes nothing.
 
 Testbench
 ---------
@@ -88,8 +87,9 @@ Checks in every run
    * - ``fetch_ready`` changes only at a ``fabric_clk`` edge or with a reset,
        and the token outputs only at a ``core_clk`` edge or with a reset
      - Top-level ports
-   * - Each case file is whole: the last-word flag only on the last word and
-       the end token only at the end, with the status of the info file
+   * - Each case file is whole. The last-word flag is set only on the last
+       word, and the end token comes only at the end with the status of the
+       info file
      - (test data)
 
 A run stops at the first error with ``BENCH FAIL`` and the reason, and
@@ -208,9 +208,9 @@ at least a tenth of a core period away from every core edge.
      - all
      -
 
-Two decoding cases that the review asked for run in ``formats``: a block
-whose distance code is a single 1-bit symbol (``dist_single``) and one whose
-distance code is empty (``dist_empty``).
+Two decoding cases from the design review (R2-1) run in ``formats``. One
+block has a distance code of a single 1-bit symbol (``dist_single``), and
+one has an empty distance code (``dist_empty``).
 
 Two short streams reach corners of the lane that the longer cases miss.
 ``small_end_match`` (in ``formats``) ends with a match at the start of a
@@ -224,7 +224,8 @@ Credit limit checks
 ~~~~~~~~~~~~~~~~~~~
 
 The check at each beat is against the count that the lane had before that
-edge: beats received minus credit pulses sampled at earlier edges. Where a
+edge, which is the beats received less the credit pulses sampled at earlier
+edges. Where a
 run says that a lane is filled to its limit, its copy engine returns credits
 only for beats beyond the limit, and the lane must end up holding exactly
 that many beats, all of the stream under test. This catches a lane that
@@ -291,8 +292,8 @@ was set when the largest excess was 6.1% (``long_flat`` at six candidates)
 and is kept at four.
 
 The short-code cases ``virus0`` to ``virus3`` of the placement study are not
-run by the bench, and the lane takes a quarter fewer cycles on them
-than the model because of the split pair. Nearly every link there is a
+run by the bench, and the lane takes a quarter fewer cycles on them than
+the model because of the split pair. Nearly every link there is a
 pair, and with three slots a second pair does not fit the beat. The lane
 then takes the pair's first literal and starts the next round at the
 second, where the model ends the round before the pair. A copy of the model
@@ -366,8 +367,7 @@ took exactly these counts. In the lane's own mutant draw (Known misses) a
 lane that split every pair after a match took 1,501 cycles on
 ``round_pair``, one that lost the third link when it lay at candidate 3
 took 1,199 on ``round_chain``, and one that read the 9-bit code's total
-from the wrong field took 1,798 on ``round_second``.
-The four cases add 21,000 core cycles to ``formats`` (86,000 in all), most
+from the wrong field took 1,798 on ``round_second``. The four cases add 21,000 core cycles to ``formats`` (86,000 in all), most
 of them spent while the builder serves the sixteen headers one at a time.
 
 Offsets that the builder gets wrong cost far more than the margin. With
@@ -542,14 +542,15 @@ files under ``tb/``::
 run go on to its Nth error.
 
 Each test runs in an ``initial`` process of its own, which waits for the
-power-on reset in the main process. Verilator inlines every timed task into
-its caller, and with all twelve tests in the main process the bench
+power-on reset in the main process, because Verilator inlines every timed
+task into its caller. With all twelve tests in the main process the bench
 compiled to one C++ function of about 157,000 lines, which took about 25
 minutes to build. Split by test, the largest function is about 29,000
 lines, the build takes about a minute on four jobs, and the twelve runs
-take 2 to 7 s each where they took 43 to 45 s. The sign-off tool's bench
-check then took 130 s and its mutant check 1,205 s, with the same draw and
-verdicts as before the change (27 of 30 and 17 of 20 caught).
+take 2 to 7 s each instead of 43 to 45 s. The sign-off tool's bench check
+then took 130 s and its mutant check 1,205 s, with the same draw and
+verdicts as the bench with every test in the main process (27 of 30 and
+17 of 20 caught).
 
 Known misses
 ------------
@@ -613,7 +614,7 @@ Cycle checks catches all three.
 The lane's own draw (``signoff run signoff/infl_lane.toml --only
 mutants``) changes every copy of the lane alike, so the same-cycles rule
 cannot see its mutants, and one that only costs cycles must show against
-the model. In the sign-off of the routed lane (runs lane-route-03) it
+the model. In the sign-off of the routed lane (run lane-route-03) it
 caught 18 of 30. A run at d162430 with the bench of that commit caught 22
 of 30 (73.3%, against 85%, with 8 more proved equivalent and 1 set aside)
 and 19 of the 20 in control logic. The ``round_*`` cases,

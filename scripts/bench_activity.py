@@ -19,7 +19,7 @@ MODELS = ["rtl/models/fakeram_256x64.v", "rtl/models/fakeram7_256x32.v", "rtl/mo
 
 # The bench is instantiated under a wrapper that starts the trace at the first token beat, so that both runs are
 # averaged over their decoding and not over the table loads before it. The kit's clock gate model is built on a
-# primitive with timing checks that Verilator can't use, so the wrapper brings a plain one.
+# primitive with timing checks that Verilator cannot use, so the wrapper brings a plain one.
 WRAPPER = """`timescale 1ns / 1ps
 module ICGx1_ASAP7_75t_R (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
   logic open_gate;

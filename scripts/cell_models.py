@@ -36,7 +36,7 @@ def clock_gate_names(files):
     return sorted(set(names))
 
 
-# The Liberty views give the clock gates as a state table, which read_liberty can't turn into a model.
+# The Liberty views give the clock gates as a state table, which read_liberty cannot turn into a model.
 # The latch is open while CLK is low and takes ENA or SE, and GCLK is CLK while the latch holds a one.
 CLOCK_GATE = """module {name} (input CLK, input ENA, input SE, output GCLK);
   reg open;

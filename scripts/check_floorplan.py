@@ -5,7 +5,7 @@ check_floorplan.py lane|top [--db FILE] [--sizes FILE] [--config FILE]
 
 Reads the placed database in openroad's Python and the flow's own settings (flow/sizes.json and
 the level's config.mk). Prints one line for each failed item and exits 1 when any failed. A check
-that can't run (no database, no openroad) fails too.
+that cannot run (no database, no openroad) fails too.
 """
 
 import argparse
@@ -306,7 +306,7 @@ def check_lane(report, layout, plan, config):
                   f"{width:.2f} x {height:.2f} um, the plan says {plan['width_um']} x {plan['height_um']}")
     report.expect(abs(width / height - plan["aspect"]) <= plan["aspect_tolerance"], "aspect",
                   f"width/height {width / height:.3f}, target {plan['aspect']}")
-    # The target holds for the routed lane; a placed one is held to it less the growth measured through the
+    # The target holds for the routed lane. A placed lane is held to it less the growth measured through the
     # clock tree and hold repair.
     used = utilization(layout)
     growth = plan["placed_growth_pct"] if config.get("stage") == "place" else 0.0

@@ -23,7 +23,7 @@ CORNERS = ["slow", "fast"]
 MEASURE = """
 source scripts/unannotated.tcl
 puts "SKEW falling [llength [all_registers -fall_clock core_clk -clock_pins]]"
-# all_registers also returns fakeram_256x128's clock pins; SRAMs are counted by the loop below, in the lane only
+# all_registers also returns fakeram_256x128's clock pins, so SRAMs are skipped here and counted below (lane only)
 foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
   if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
   puts "ARRIVAL flop [get_full_name $pin] [get_property $pin arrival_max_rise]"

@@ -1,5 +1,5 @@
-# The top's netlist with the lane's under each u_laneN, and each level's parasitics, in an sta session.
-# Set top_netlist, top_spef, lane_netlist and lane_spef first; an empty spef name reads none.
+# The top's netlist with the lane's under each u_laneN, and each level's parasitics, for OpenSTA.
+# Set top_netlist, top_spef, lane_netlist and lane_spef first. An empty SPEF name reads no parasitics.
 
 read_verilog $lane_netlist
 read_verilog $top_netlist

@@ -2,7 +2,7 @@
 """Setup and hold across the hierarchy in sta: the top's netlist with the lane's in each u_laneN, func mode.
 
 flat_timing.py [--top-netlist FILE] [--top-spef FILE] [--lane-netlist FILE] [--lane-spef FILE] [--corners ...]
-flat_timing.py --lane-alone    the same session on the lane by itself, with the lane's func SDC
+flat_timing.py --lane-alone    the same checks on the lane by itself, with the lane's func SDC
 
 An empty --*-spef reads none, and the check then fails on the drivers without parasitics.
 """
@@ -119,7 +119,7 @@ def main():
     folder = ROOT / "build/checks"
     folder.mkdir(parents=True, exist_ok=True)
     print(f"{name}: " + ", ".join(inputs))
-    # One corner a session: with several loaded, derived latencies mix the corners
+    # Run each corner in its own sta process, because derived latencies mix when several corners are loaded
     with ThreadPoolExecutor(max_workers=2) as pool:
         results = list(pool.map(lambda corner: run(options, corner, folder, name), options.corners))
     for corner, (result, seconds, log) in zip(options.corners, results):

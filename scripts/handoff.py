@@ -7,8 +7,8 @@ handoff.py folder [--out FOLDER] [--lane-signoff FOLDER] [--top-signoff FOLDER]
     after sign-off: the whole folder with its manifest
 
 Neither the flow nor sign-off runs again. The folder is staged beside its place and replaces the old one
-only once every input was found and checked, and each corner's SPEF comes from an extraction of the
-final database in an OpenROAD session of its own.
+only once every input has been found and checked. Each corner's SPEF comes from an extraction of the
+final database in an OpenROAD process of its own.
 """
 
 import argparse
@@ -154,8 +154,8 @@ def signoff_run(folder, design):
 
 
 def check_inputs(run, hashes, carried):
-    """Sign-off must have read the databases and constraints that stand now. Other sources of the checkout
-    that moved on since are returned, for the manifest."""
+    """Sign-off must have read the current databases and constraints. Other sources of the checkout that
+    have changed since are returned, for the manifest."""
     stale, moved = [], []
     for name, expected in sorted(run["report"]["inputs"].items()):
         path = Path(name)
@@ -233,7 +233,8 @@ def rules_file():
 
 
 def extract(design, database, corner, rules, spef, log):
-    """One corner in one session: with several corners loaded, a session can mix their results."""
+    """Extract one corner per OpenROAD process, because a process with several corners loaded can mix
+    their results."""
     environment = os.environ | {"HANDOFF_DATABASE": str(database), "HANDOFF_CORNER": corner,
                                 "HANDOFF_RULES": str(rules), "HANDOFF_SPEF": str(spef)}
     command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", "2", str(ROOT / "scripts/handoff_extract.tcl")]

@@ -58,7 +58,7 @@ def main():
         return 1
     scale = float(block.getDbUnitsPerMicron())
 
-    # Areas: standard cells with taps and tie cells, fill and decap left out
+    # Areas, with taps and tie cells counted and fill and decap left out
     cells = macros = 0.0
     spacers = 0
     unknown = []

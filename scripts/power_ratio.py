@@ -168,7 +168,7 @@ def write_activity(values, path):
 
 
 def session(options, test, folder):
-    """Tcl of one test's session and the files that it reads."""
+    """Tcl of one test's sta run and the files that it reads."""
     if options.lane_alone:
         inputs = [options.lane_netlist] + [spef for spef in (options.lane_spef,) if spef]
         load = f"read_verilog {{{options.lane_netlist}}}\nlink_design infl_lane\n"
@@ -214,7 +214,7 @@ def judge(test, result):
                 failed.append(f"unparsed line: {line}")
                 continue
             mapping.append(f"{kind} {mapped}/{count}")
-            # Registers and ports may miss a few bits that synthesis recoded; gates and SRAM outputs may not
+            # Registers and ports may miss a few bits that synthesis recoded, but gates and SRAM outputs may not
             if count and mapped / count < (LEAST_MAPPED if kind in ("registers", "ports") else 1.0):
                 failed.append(f"{kind}: only {mapped} of {count} annotated, first missing {fields[4]}")
             if kind == "registers" and count == 0:

@@ -396,7 +396,7 @@ def main():
         empty = out / "physical_cells.v"
         empty.write_text("".join(f"module {name} ();\nendmodule\n" for name in sorted(physical - known)))
 
-        # Stimulus: random bits on every scan input for the longest chain and a margin
+        # Random bits on every scan input, longest chain plus a margin
         longest = max((chain["length"] for chain in expected.values()), default=0)
         cycles = longest + MARGIN
         width = max(info["ports"]["scan_in"]["bits"]) + 1
@@ -445,7 +445,7 @@ def main():
         print(f"{head}: {'ok' if passed else 'FAIL'}, {seen}")
     on_chains = sum(chain["flops"] for chain in info["chains"].values())
     print(f"{info['design']}: {on_chains} of its own {info['scan_flops']} scan flops are on the chains traced")
-    # Synchronizer first stages stay off the chains (specification, Clock tree and scan)
+    # Synchronizer first stages off the chains
     stages = sorted(name for chain in info["chains"].values() for name in chain["synchronizers"])
     if stages:
         failed += 1
