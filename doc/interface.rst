@@ -600,3 +600,106 @@ stored as 0.
 Canonical codes are read most-significant bit first from the stream, as
 RFC 1951 packs them. A code c of length L is valid when c minus the first
 code of length L is below the count of length L.
+
+Requests that meet
+------------------
+
+Some requests can meet on one resource of the block, either in the same
+cycle or with one arriving while the other is still in progress. The table
+gives the outcome of each, or says where it is free. The run column names
+the bench runs that drive the case and check its outcome at the ports. In
+the last three rows the order shows at the ports only as latency, so there
+the runs check that every word and beat still arrives intact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - requests
+     - outcome
+     - run
+   * - a table fill and a block on the same lane
+     - They never meet. The builder writes a lane's tables only while the
+       lane runs no block, after its last ``stat_done`` and before the next
+       ``START``. The last beat of the block before may still wait for
+       credit while the fill runs, or when the next block starts, and it
+       leaves unchanged ahead of the next block's tokens. Fills for the
+       other lanes pass a running block, since a lane registers only its
+       own fill beats.
+     - ``collisions``, ``fill_overlap``
+   * - a configuration word and data words on its ID
+     - The word takes effect in stream order, as under Fetch words, also
+       when it is taken in the cycle in which the stream before its target
+       ends. It goes to the next stream that has received no data word when
+       the word is taken.
+     - ``config_order``, ``collisions``
+   * - headers of several streams waiting for the builder
+     - The builder builds one header at a time and holds one more in a
+       request register. The register takes a stream as soon as its header
+       is admitted while the register is empty. Streams still waiting when
+       it empties are taken in turn, starting with the stream after the one
+       it took last. A header that is not admitted holds neither the builder
+       nor the register.
+     - ``collisions``, ``admission``
+   * - a ``tokN_credit`` pulse at the edge of a beat
+     - A beat leaves only while the count before its edge is below the
+       limit, and the pulse at that edge is counted as well, so the count
+       stays as it was. A credit at the limit therefore frees the lane from
+       the next edge on. A pulse that finds no beat outstanding is ignored,
+       also when the stream's first beat leaves at the same edge.
+     - ``collisions``, ``credits``
+   * - the discard after an error and the first word of the next stream
+     - The discard ends with the ``fetch_last`` word of the stream that
+       failed. The next stream's first word starts the next stream whether
+       it arrives while the discard runs, in the cycle in which it ends or
+       later, or was already in the input buffer when the error was found.
+       None of its words is discarded.
+     - ``collisions``, ``errors``
+   * - ``fabric_rst_n`` during a table fill
+     - The builder finishes the header and its fill, but the block does not
+       start, and the stream ends with ``FABRIC_RESET`` after the tokens of
+       its earlier blocks. Streams waiting for the builder end the same way,
+       and a header already held in the request register is still built and
+       written first. The next stream on each lane gets a fill of its own.
+     - ``collisions``
+   * - ``core_rst_n`` during a table fill
+     - The fill stops with the rest of the core domain. What it has written
+       is never read, because every Huffman block writes all its table
+       entries before it starts.
+     - ``collisions``, ``random``
+   * - ``fabric_rst_n`` during the discard after an error
+     - No second end token, as under Resets.
+     - ``reset_fabric``, ``collisions``
+   * - ``fabric_rst_n`` during the trailer
+     - Every token of the Deflate data has left, and the end token carries
+       ``FABRIC_RESET`` in place of ``OK``.
+     - ``collisions``
+   * - ``fabric_rst_n`` while the end token of an error is still to leave
+     - The stream sends one end token, with the error's status or with
+       ``FABRIC_RESET``. Which one is free.
+     - ``collisions``
+   * - ``core_rst_n`` during a discard
+     - The stream is dropped with the rest of the core domain and sends
+       nothing more. The next stream on the lane is decoded as usual.
+     - ``collisions``, ``random``
+   * - the last word of a stream, written in the cycle in which the stream
+       two ahead of it on the ID ends
+     - Both take effect, and the stream keeps its end.
+     - ``admission``
+   * - a word written into an input buffer and a read of that buffer, in
+       one cycle
+     - The buffer has one port. The read goes first, and the word waits at
+       the head of the crossing FIFO until the port is free, holding up the
+       words behind it. After a header or wrapper read, that reader leaves
+       the next cycle to the write. No word is lost or reordered.
+     - ``admission``, ``formats``, ``workload``, ``virus``
+   * - a header read and a wrapper read, in one cycle
+     - They share one read port. The header read goes first, and the wrapper
+       read follows in a later cycle.
+     - ``admission``, ``reset_core``, ``reset_fabric``
+   * - a ``START``, a ``CREDIT`` or ``FINISH`` and data words due on the data
+       link in one cycle
+     - ``START`` goes first, then ``CREDIT`` or ``FINISH`` from the lowest
+       lane, then the data words, one lane after another in turn. Only the
+       latency of the later beats changes.
+     - ``errors``, ``formats``, ``fill_overlap``

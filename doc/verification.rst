@@ -100,7 +100,9 @@ no transfer for 30,000 core cycles while work is outstanding, and a limit of
 Runs
 ----
 
-Every run is one plusargs entry of the bench. The core clock period comes
+Every run is one plusargs entry of the bench. A ``+test`` entry can name
+several tests with commas, which then run one after the other in the same
+simulation (sign-off takes at most twelve runs). The core clock period comes
 from ``+period_ns`` and ``fabric_clk`` runs at 1.25 times it, with its edges
 at least a tenth of a core period away from every core edge.
 
@@ -139,6 +141,16 @@ at least a tenth of a core period away from every core edge.
        of the three.
      - Latency
      - DR-04
+   * - ``collisions``
+     - Runs after ``latency`` in the same simulation. The builder's order
+       with several headers waiting, credit pulses at the edge of a beat
+       and with nothing outstanding, a beat held across the next block's
+       fill and past its ``START``, configuration words and discards swept
+       across the end of a stream, and each reset cutting a fill, a
+       trailer, a waiting end token and a discard (interface, Requests
+       that meet).
+     - Requests that meet
+     -
    * - ``reset_core``, ``reset_fabric``
      - The reset alone in mid-traffic, twice: with 3 and with 8 entries
        queued in the crossing FIFO, held for the minimum length and for

@@ -1473,16 +1473,401 @@ module catalina_infl_tb;
     reset_end(random_range(16, 40));
   endtask
 
+  // Requests that meet on one resource, each driven on purpose and held to the interface's outcome
+
+  // The builder: while it builds one header, its request register takes the first stream admitted after it. The other
+  // two wait, and when the register empties it takes them in turn after the stream it took last. They arrive in the
+  // reverse of that turn, so neither arrival nor lane number gives their order.
+  task automatic builder_turns();
+    stream_record first;
+    stream_record waiting [LANES];
+    int pushed [3];
+    int order [3];
+
+    set_driver(POLICY_ORDERED, 0, 0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_engine(lane, 0, 0);
+      configure_for(lane, "small_dynamic", 15);
+    end
+    for (int lead = 1; lead <= 2; lead++) begin
+      longint previous;
+      first = send_stream(lead, "small_dynamic");
+      wait_driver_idle();
+      wait_cycles(60);
+      for (int step = 0; step < 3; step++) begin
+        pushed[step] = (lead + 3 - step) % LANES;
+        waiting[pushed[step]] = send_stream(pushed[step], "small_dynamic");
+      end
+      order[0] = pushed[0];
+      order[1] = ((pushed[1] - pushed[0] - 1) & 3) < ((pushed[2] - pushed[0] - 1) & 3) ? pushed[1] : pushed[2];
+      order[2] = order[1] == pushed[1] ? pushed[2] : pushed[1];
+      wait_finished(first);
+      foreach (pushed[step])
+        wait_finished(waiting[pushed[step]]);
+
+      previous = first.first_beat_cycle;
+      $display("builder turns: lane %0d served first, its first beat at cycle %0d", lead, previous);
+      foreach (order[step]) begin
+        stream_record stream = waiting[order[step]];
+        if (stream.last_taken_cycle + 20 > first.first_beat_cycle)
+          fail($sformatf("bench error: %s was not admitted while the builder served lane %0d", stream.label(), lead));
+        $display("builder turns: %s last word at cycle %0d, first beat at cycle %0d", stream.label(), stream.last_taken_cycle,
+                 stream.first_beat_cycle);
+        if (stream.first_beat_cycle <= previous)
+          fail($sformatf("the builder served %s out of turn, where lanes %0d, %0d, %0d and %0d were due in that order (first beat at cycle %0d, the stream due before it at %0d)",
+                         stream.label(), lead, order[0], order[1], order[2], stream.first_beat_cycle, previous));
+        previous = stream.first_beat_cycle;
+      end
+    end
+  endtask
+
+  function automatic longint shortest_gap(stream_record stream);
+    longint gap = 1 << 30;
+    for (int beat = 1; beat < stream.beat_cycle.size(); beat++)
+      if (stream.beat_cycle[beat] - stream.beat_cycle[beat - 1] < gap)
+        gap = stream.beat_cycle[beat] - stream.beat_cycle[beat - 1];
+    return gap;
+  endfunction
+
+  // Credits: a pulse at the edge of a beat counts, a pulse with no beat outstanding does not, even when a stream's first
+  // beat leaves at that edge, and a credit frees the lane only from the next edge
+  task automatic credit_meets_beat();
+    stream_record stream;
+    longint meets;
+
+    set_driver(POLICY_ORDERED, 0, 0);
+
+    // Limit 2 with credits back after 0 to 3 cycles
+    set_engine(1, 0, 3);
+    meets = engines[1].credit_meets;
+    configure_for(1, "fmt_raw3", 2);
+    stream = send_stream(1, "fmt_raw3");
+    wait_finished(stream);
+    meets = engines[1].credit_meets - meets;
+    $display("credits: %0d edges of %s carried a beat and a credit", meets, stream.label());
+
+    // Every credit counted, so the next stream fills exactly its limit
+    engines[1].hold = 1'b1;
+    configure_for(1, "small_dynamic", 2);
+    stream = send_stream(1, "small_dynamic");
+    expect_fill(stream);
+    set_engine(1, 0, 0);
+    wait_finished(stream);
+    if (meets < 50)
+      fail($sformatf("only %0d edges carried a beat and a credit at limit 2 with credits back within 3 cycles", meets));
+
+    // Limit 1 with credits back at the next edge: a beat every other edge at most, and no slower
+    set_engine(1, 0, 0);
+    configure_for(1, "fmt_raw3", 1);
+    stream = open_stream(1, "fmt_raw3");
+    stream.log_beats = 1'b1;
+    push_words(stream, 0, cases[stream.case_index].words);
+    wait_finished(stream);
+    $display("credits: %s at limit 1, beats at least %0d edges apart", stream.label(), shortest_gap(stream));
+    if (shortest_gap(stream) != 2)
+      fail($sformatf("%s at limit 1 with credits at the next edge: beats at least %0d edges apart, where a credit frees the lane from the next edge",
+                     stream.label(), shortest_gap(stream)));
+
+    // Pulses while the engine holds nothing, so each stream's first beat meets one, then exactly the limit outstanding
+    meets = engines[1].zero_meets;
+    for (int round = 0; round < 3; round++) begin
+      set_engine(1, 0, 0);
+      engines[1].hold = 1'b1;
+      engines[1].zero_pulse = 1'b1;
+      configure_for(1, "small_dynamic", 3);
+      stream = send_stream(1, "small_dynamic");
+      wait_tokens(stream, 1);
+      engines[1].zero_pulse = 1'b0;
+      expect_fill(stream);
+      set_engine(1, 0, 0);
+      wait_finished(stream);
+    end
+    meets = engines[1].zero_meets - meets;
+    $display("credits: %0d first beats met a credit pulse with no beat outstanding", meets);
+    if (meets != 3)
+      fail($sformatf("bench error: %0d of 3 first beats met a pulse with no beat outstanding", meets));
+  endtask
+
+  // Table fill: the next block's tables are written while the lane still holds the last beat of the block before, once
+  // with that beat leaving during the fill and once with it still there when the next block starts
+  task automatic fill_after_block();
+    string name = "small_crossblock";
+    stream_record stream;
+    int boundary = -1;
+    int hold_token;
+    longint widest = 0;
+    longint holds [2];
+
+    set_driver(POLICY_ORDERED, 0, 0);
+    set_engine(2, 0, 0);
+    configure_for(2, name, 15);
+    stream = open_stream(2, name);
+    stream.log_beats = 1'b1;
+    push_words(stream, 0, cases[stream.case_index].words);
+    wait_finished(stream);
+
+    // The widest gap between beats is the next block's header and fill
+    for (int beat = 1; beat < stream.beat_cycle.size(); beat++)
+      if (stream.beat_cycle[beat] - stream.beat_cycle[beat - 1] > widest) begin
+        widest = stream.beat_cycle[beat] - stream.beat_cycle[beat - 1];
+        boundary = beat - 1;
+      end
+    if (boundary < 1 || widest < 400) begin
+      fail($sformatf("bench error: %s has no second beat before its block boundary or no fill gap (%0d cycles)", name, widest));
+      return;
+    end
+    hold_token = stream.beat_end[boundary - 1];
+    $display("fill after block: %s ends its first block with the beat after token %0d, then %0d cycles to the next beat", name,
+             hold_token, widest);
+
+    holds[0] = widest - 150;
+    holds[1] = widest + 100;
+    foreach (holds[round]) begin
+      stream_record held;
+      configure_for(2, name, 1);
+      held = open_stream(2, name);
+      held.log_beats = 1'b1;
+      held.hold_token = hold_token;
+      held.hold_cycles = int'(holds[round]);
+      push_words(held, 0, cases[held.case_index].words);
+      wait_finished(held);
+      if (!held.hold_done || held.beat_end.size() != stream.beat_end.size())
+        fail($sformatf("bench error: %s was not split into the same beats at limit 1", held.label()));
+      else
+        $display("fill after block: %s held its last beat of block 1 for %0d cycles, which left at cycle %0d, next block's first beat at %0d",
+                 held.label(), holds[round], held.beat_cycle[boundary], held.beat_cycle[boundary + 1]);
+    end
+  endtask
+
+  // Configuration: a word for the next stream arrives around the cycle in which the stream before its target ends.
+  // With the next stream still empty the word is for it, and once it has a word, for the stream after it.
+  task automatic config_at_stream_end();
+    stream_record ending;
+    stream_record next_stream;
+    stream_record target;
+    stream_record last;
+    longint start;
+    longint ends = -1;
+
+    set_driver(POLICY_ORDERED, 0, 0);
+    set_engine(0, 0, 0);
+    for (int with_word = 0; with_word <= 1; with_word++) begin
+      for (int round = 0; round <= SWEEP_ROUNDS; round++) begin
+        configure_for(0, "small_stored", 4);
+        ending = send_stream(0, "small_stored");
+        if (with_word) begin
+          next_stream = open_stream(0, "small_stored");
+          push_words(next_stream, 0, 1);
+        end
+        wait_driver_idle();
+        start = core_cycle;
+        if (round == 0) begin
+          wait_finished(ending);
+          ends = ending.end_cycle - start;
+        end else begin
+          wait_cycles(int'(ends) - SWEEP_EARLY + round);
+        end
+
+        // Disabled from the target on, so a word taken for the wrong stream shows as tokens missing or too many
+        send_config(0, 1'b0, FORMAT_RAW, 4);
+        if (with_word)
+          push_words(next_stream, 1, cases[next_stream.case_index].words - 1);
+        target = send_stream(0, "small_stored");
+        configure_for(0, "err_stored_length", 4);
+        last = send_stream(0, "err_stored_length");
+        wait_finished(last);
+        if (round > 0 && round % 6 == 0)
+          $display("configuration sweep (%s): round %0d, %s ended at cycle %0d, disabled stream %s", with_word ? "next stream open" :
+                   "next stream empty", round, ending.label(), ending.end_cycle, target.label());
+      end
+    end
+    drain("the configuration sweep");
+  endtask
+
+  // Discard: the first word of the next stream arrives while the top still discards an ended stream's words, from
+  // right behind its last word to a few cycles after it, and once with both streams in the buffer before the error
+  task automatic discard_then_next();
+    string failing = "err_wrapper_gzip";
+    string good = "small_gzip";
+    stream_record ended;
+    stream_record next_stream;
+
+    set_driver(POLICY_ORDERED, 0, 0);
+    set_engine(3, 0, 0);
+    configure_for(3, failing, 4);
+    for (int round = -1; round <= 5; round++) begin
+      ended = open_stream(3, failing);
+      push_words(ended, 0, cases[ended.case_index].words - 1);
+      wait_finished(ended);
+      wait_cycles(20);
+      push_words(ended, cases[ended.case_index].words - 1, 1);
+      if (round >= 0) begin
+        wait_driver_idle();
+        wait_cycles(round);
+      end
+      next_stream = send_stream(3, good);
+      wait_finished(next_stream);
+    end
+    void'(send_stream(3, failing));
+    void'(send_stream(3, good));
+    drain("the discard rounds");
+  endtask
+
+  // Streams whose outcome a reset fixes: the end token alone, with the status given
+  task automatic expect_cut(stream_record stream, int status, int tokens);
+    wait_finished(stream);
+    if (stream.end_status != status || stream.position != tokens)
+      fail($sformatf("%s ended with status %0d after %0d tokens, where %0d tokens and status %0d were due", stream.label(),
+                     stream.end_status, stream.position, tokens, status));
+  endtask
+
+  // Resets: either reset in the middle of a table fill; a fabric reset while a stream discards its trailer, another
+  // waits to send an error's end token and a third discards its words after an error; a core reset during a discard
+  task automatic resets_cut();
+    string name = "small_dynamic";
+    string after_names [LANES] = '{"", "dist_single", "small_fixed", "small_crossblock"};
+    stream_record measured;
+    stream_record cut [LANES];
+    stream_record trailer;
+    stream_record waiting_end;
+    stream_record ended;
+    longint start;
+    longint first_beat;
+
+    // The cycles from handover to the first beat; the fill is the last 530 or so before it
+    set_driver(POLICY_ORDERED, 0, 0);
+    for (int lane = 0; lane < LANES; lane++)
+      set_engine(lane, 0, 2);
+    configure_for(1, name, 8);
+    measured = send_stream(1, name);
+    wait_driver_idle();
+    start = core_cycle;
+    wait_finished(measured);
+    first_beat = measured.first_beat_cycle - start;
+    if (first_beat < 600) begin
+      fail($sformatf("bench error: %s took %0d cycles to its first beat, too few to hold a fill", measured.label(), first_beat));
+      return;
+    end
+
+    // A fabric reset with two more headers waiting, one with none, and a core reset with two waiting. With none
+    // waiting, the next stream on lane 1 reaches the builder's request register while the cut header is still built.
+    for (int round = 0; round < 3; round++) begin
+      bit core = round == 2;
+      int last_lane = round == 1 ? 1 : LANES - 1;
+      for (int lane = 1; lane <= last_lane; lane++)
+        configure_for(lane, name, 8);
+      cut[1] = send_stream(1, name);
+      wait_driver_idle();
+      start = core_cycle;
+      wait_cycles(60);
+      for (int lane = 2; lane <= last_lane; lane++)
+        cut[lane] = send_stream(lane, name);
+      while (core_cycle < start + first_beat - 200)
+        @(negedge core_clk);
+      if (cut[1].first_beat_cycle >= 0 || !driver_idle())
+        fail("bench error: the block on lane 1 started before the reset, so the reset missed its fill");
+      reset_begin(core, !core);
+      if (!core)
+        for (int lane = 1; lane <= last_lane; lane++) begin
+          cut[lane].may_vanish = 1'b0;
+          cut[lane].may_complete = 1'b0;
+        end
+      // Other cases follow, so that a header or fill left over from the cut shows in their tokens
+      for (int lane = 1; lane < LANES; lane++)
+        configure_for(lane, after_names[lane], 8);
+      reset_end(20);
+      if (!core)
+        for (int lane = 1; lane <= last_lane; lane++)
+          expect_cut(cut[lane], STATUS_FABRIC_RESET, 0);
+      for (int lane = 1; lane < LANES; lane++)
+        void'(send_stream(lane, after_names[lane]));
+      drain("the streams after a reset in a fill");
+    end
+
+    // A fabric reset finds lane 0 in the trailer of a stream, lane 2 with an error's end token waiting for credit, and
+    // lane 3 discarding after an error. The trailer stream has 20 zero words after the case, which the top discards,
+    // so that its header is admitted without the last word, which is held back.
+    configure_for(0, "small_gzip", 6);
+    trailer = open_stream(0, "small_gzip");
+    for (int word = 0; word < cases[trailer.case_index].words + 19; word++) begin
+      push_item(0, 1'b0, word < cases[trailer.case_index].words ? word_pool[cases[trailer.case_index].word_base + word][127:0] : '0,
+                1'b0, trailer.number, word);
+      trailer.words_queued++;
+    end
+    set_engine(2, 0, 0);
+    engines[2].hold = 1'b1;
+    configure_for(2, "err_symbol_fixed", 1);
+    waiting_end = send_stream(2, "err_symbol_fixed");
+    configure_for(3, "err_wrapper_gzip", 6);
+    ended = open_stream(3, "err_wrapper_gzip");
+    push_words(ended, 0, 20);
+    wait_finished(ended);
+    wait_tokens(trailer, trailer.tokens - 1);
+    wait_tokens(waiting_end, 1);
+    wait_cycles(100);
+    if (trailer.finished || waiting_end.finished)
+      fail($sformatf("bench error: %s or %s ended before the reset", trailer.label(), waiting_end.label()));
+    reset_begin(1'b0, 1'b1);
+    trailer.may_vanish = 1'b0;
+    waiting_end.may_vanish = 1'b0;
+    set_engine(2, 0, 0);
+    for (int lane = 0; lane < LANES; lane++)
+      configure_for(lane, lane == 0 ? "small_gzip" : "small_dynamic", 6);
+    reset_end(16);
+    expect_cut(trailer, STATUS_FABRIC_RESET, trailer.tokens - 1);
+    wait_finished(waiting_end);
+    $display("resets: %s, whose end token waited for credit, %s", waiting_end.label(), outcome_text(waiting_end));
+    void'(send_stream(0, "small_gzip"));
+    void'(send_stream(2, "small_dynamic"));
+    void'(send_stream(3, "small_dynamic"));
+    drain("the streams after a fabric reset in a discard");
+
+    // A core reset while lane 3 discards after an error
+    configure_for(3, "err_wrapper_gzip", 6);
+    ended = open_stream(3, "err_wrapper_gzip");
+    push_words(ended, 0, 20);
+    wait_finished(ended);
+    wait_cycles(50);
+    reset_begin(1'b1, 1'b0);
+    configure_for(3, "small_gzip", 6);
+    void'(send_stream(3, "small_gzip"));
+    reset_end(16);
+  endtask
+
+  task automatic run_collisions();
+    builder_turns();
+    drain("the builder turns");
+    credit_meets_beat();
+    drain("the credit cases");
+    fill_after_block();
+    drain("the fill after a block");
+    config_at_stream_end();
+    discard_then_next();
+    resets_cut();
+  endtask
+
   // Tests
   // Each test runs in a process of its own. Verilator inlines every timed task into its caller, and
   // with all tests in one process the bench compiled to one function of about 157,000 lines.
-  bit test_started;
+  // A run may name several tests (+test=latency,collisions), which then run one after the other.
+  string test_list [$];
+  int test_turn = -1;
   bit test_finished;
+
+  function automatic int test_position(string name);
+    foreach (test_list[index])
+      if (test_list[index] == name)
+        return index;
+    return -1;
+  endfunction
 
 `define BENCH_TEST(name, call) \
   initial begin \
-    wait (test_started); \
-    if (test_name == name) begin \
+    int position; \
+    wait (test_turn >= 0); \
+    position = test_position(name); \
+    if (position >= 0) begin \
+      wait (test_turn == position); \
       call; \
       test_finished = 1'b1; \
     end \
@@ -1500,6 +1885,7 @@ module catalina_infl_tb;
   `BENCH_TEST("errors", run_errors())
   `BENCH_TEST("formats", run_formats())
   `BENCH_TEST("random", run_random())
+  `BENCH_TEST("collisions", run_collisions())
 
 `undef BENCH_TEST
 
@@ -1538,6 +1924,14 @@ module catalina_infl_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "none";
+    begin
+      int from = 0;
+      for (int index = 0; index <= test_name.len(); index++)
+        if (index == test_name.len() || test_name[index] == ",") begin
+          test_list.push_back(test_name.substr(from, index - 1));
+          from = index + 1;
+        end
+    end
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($value$plusargs("period_ns=%f", core_period));
@@ -1581,15 +1975,18 @@ module catalina_infl_tb;
     reset_end(0);
     wait_cycles(20);
 
-    if (test_name == "workload")
+    if (test_position("workload") >= 0)
       cycle_limit = 600000;
-    if (!(test_name inside {"workload", "virus", "latency", "reset_core", "reset_fabric", "config_order", "admission",
-                            "fill_overlap", "credits", "errors", "formats", "random"}))
-      fail($sformatf("unknown test '%s'", test_name));
-    test_started = 1'b1;
-    wait (test_finished);
-
-    drain("the run");
+    foreach (test_list[index])
+      if (!(test_list[index] inside {"workload", "virus", "latency", "reset_core", "reset_fabric", "config_order", "admission",
+                                     "fill_overlap", "credits", "errors", "formats", "random", "collisions"}))
+        fail($sformatf("unknown test '%s'", test_list[index]));
+    foreach (test_list[index]) begin
+      test_finished = 1'b0;
+      test_turn = index;
+      wait (test_finished);
+      drain(index + 1 < test_list.size() ? $sformatf("test %s", test_list[index]) : "the run");
+    end
     foreach (streams[index])
       $display("%s %s, beats from cycle %0d to %0d", streams[index].label(), outcome_text(streams[index]),
                streams[index].first_beat_cycle, streams[index].end_cycle);

@@ -244,6 +244,16 @@ package infl_tb_pkg;
     int watch_token;
     longint watch_cycle;
 
+    // Beats as they arrive, each with the token count after it
+    bit log_beats;
+    longint beat_cycle [$];
+    int beat_end [$];
+
+    // The copy engine holds the beat that ends before this token for hold_cycles
+    int hold_token;
+    int hold_cycles;
+    bit hold_done;
+
     function new(int number, int id, int case_index, bit enabled, int format, int limit);
       this.number = number;
       this.id = id;
@@ -261,6 +271,7 @@ package infl_tb_pkg;
       first_serial = -1;
       watch_token = -1;
       watch_cycle = -1;
+      hold_token = -1;
       foreach (block_start[block]) begin
         block_start[block] = -1;
         block_end[block] = -1;
@@ -304,6 +315,11 @@ package infl_tb_pkg;
     int delay_high;
     bit spurious;
     bit pulse_in_reset;
+    bit zero_pulse;
+
+    // Edges at which a credit pulse and a beat meet, with beats held and with none
+    longint credit_meets;
+    longint zero_meets;
 
     function new(int lane);
       this.lane = lane;
@@ -328,9 +344,15 @@ package infl_tb_pkg;
       return 1'b1;
     endfunction
 
-    function void step(longint cycle, bit beat, int limit, int stream, string label, bit lane_idle);
+    function void step(longint cycle, bit beat, int limit, int stream, string label, bit lane_idle, int delay = -1);
       bit returned;
       returned = pulse && held > 0;
+      if (beat && pulse) begin
+        if (held > 0)
+          credit_meets++;
+        else
+          zero_meets++;
+      end
 
       // Beat against the count that the lane had before this edge
       if (beat) begin
@@ -341,7 +363,7 @@ package infl_tb_pkg;
         beats++;
         if (held > most_held)
           most_held = held;
-        release_cycle.push_back(cycle + random_range(delay_low, delay_high));
+        release_cycle.push_back(cycle + (delay >= 0 ? delay : random_range(delay_low, delay_high)));
         owner.push_back(stream);
       end
       if (returned)
@@ -354,6 +376,8 @@ package infl_tb_pkg;
         void'(release_cycle.pop_front());
         void'(owner.pop_front());
       end else if (spurious && lane_idle && held == 0 && release_cycle.size() == 0) begin
+        pulse = 1'b1;
+      end else if (zero_pulse && held == 0 && release_cycle.size() == 0) begin
         pulse = 1'b1;
       end
     endfunction
@@ -562,8 +586,18 @@ package infl_tb_pkg;
           fail($sformatf("lane %0d: one beat carries tokens of two streams at cycle %0d", lane, cycle));
         tokens++;
       end
-      if (owner != null)
-        engine.step(cycle, 1'b1, owner.limit, owner.number, owner.label(), 1'b0);
+      if (owner != null) begin
+        int delay = -1;
+        if (owner.log_beats) begin
+          owner.beat_cycle.push_back(cycle);
+          owner.beat_end.push_back(owner.position);
+        end
+        if (owner.hold_token >= 0 && owner.position == owner.hold_token) begin
+          delay = owner.hold_cycles;
+          owner.hold_done = 1'b1;
+        end
+        engine.step(cycle, 1'b1, owner.limit, owner.number, owner.label(), 1'b0, delay);
+      end
     endfunction
   endclass
 
