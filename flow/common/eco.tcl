@@ -38,9 +38,15 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   set ::env(ECO_OUTPUT) $output
   set log $::env(LOG_DIR)/5_4_eco_pass$pass.log
   puts "ECO pass $pass from [file tail $input], log $log"
+  # A later pass that fails leaves the best result before it, and the report says so
   if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
                 flow/common/eco_pass.tcl >& $log} message]} {
-    error "ECO pass $pass failed: $message (see $log)"
+    if {$pass == 1} {
+      error "ECO pass 1 failed: $message (see $log)"
+    }
+    utl::warn FLW 923 "ECO pass $pass failed ($message, see $log); the best pass before it is kept"
+    lappend summary "pass $pass: failed, see [file tail $log]"
+    break
   }
 
   set channel [open $reports/5_4_eco_pass$pass.rpt]
