@@ -494,9 +494,10 @@ builder compares all ends with all starts at once and joins links by
 pointer doubling, about 20 levels. The position takes the chain's end in
 this cycle, or in the distance cycle after a match, and the window shift at
 the new position forms the next addresses in the cycle after, so the
-position loop spans the round and adds no path of its own. The plan's
-one-cycle loop, estimated at about 420 ps, is not built (see Lane). SLVT cells are held to 32% of the cells, so
-this cycle gets them first and the rest of the lane stays LVT.
+position loop spans the round and adds no path of its own. The one-cycle
+loop of the requirements, estimated at about 420 ps, is not built (see
+Lane). SLVT cells are held to 32% of the cells, so this cycle gets them
+first and the rest of the lane stays LVT.
 
 The link and the fill bus cross about 420 um of M6 in one cycle. A link
 beat leaves an input buffer about 240 ps after the clock edge and reaches
@@ -705,8 +706,11 @@ on VDD and 1.14% on VSS, against 3.62% and 4.04% with the grid before. The
 worst nodes are then the lanes' own.
 
 The power virus drives all four lanes at full token rate with short codes,
-reads every SRAM every cycle and keeps the fetch port at full rate. It must
-draw at least 25% more standard-cell power than the sustained workload.
+and its IR analysis takes every SRAM as read every cycle. The fetch port
+runs at full rate until the input buffers fill, because the four lanes
+together take at most 85 bits a cycle of its 102 (see the verification
+plan). The virus must draw at least 25% more standard-cell power than the
+sustained workload.
 
 Clock tree and scan
 -------------------
