@@ -26,8 +26,6 @@ export SCAN_CHAINS = core_clk 0 1 2 3
 # The feed-through has 85 ps for some 120 um of wire between its port buffers, which the stock BUFx2
 # doesn't make, so every port buffer is a BUFx6f.
 export PLACE_DENSITY = 0.62
-# The link capture registers move next to their ports before scan stitching (flow/lane/post_global_place.tcl)
-export POST_GLOBAL_PLACE_TCL = flow/lane/post_global_place.tcl
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx6f_ASAP7_75t_L
 
 # Routing
