@@ -2,11 +2,11 @@
 # Each pass judges the routed database on its own extracted parasitics, repairs, routes the changed nets
 # and extracts again (flow/common/eco_pass.tcl). A pass estimates its repairs before routing them, and
 # routing moved a fetch FIFO scan hop from +5.0 ps hold to -14.4 ps (top-route-12), so passes repeat on
-# the routed result until its own figures hold. The best routed result goes on to finish.
+# the routed result until its own figures hold, up to ECO_PASSES (3). The best routed result goes on to finish.
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
-set passes 3
+set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 3}]
 
 # Shortfall of a pass's routed figures: negative slack summed over corners and checks, in ps, and the
 # electrical violations. Less is better, and a clean result has none.

@@ -62,3 +62,7 @@ export PRE_GLOBAL_ROUTE_TCL = flow/common/repair.tcl
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# ECO
+# A pass of the top's ECO stage takes about 25 minutes on 14 threads, so the top stops after two.
+export ECO_PASSES = 2
