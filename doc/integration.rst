@@ -236,12 +236,16 @@ and 0.77 V at FF). Its layout has no supply pins. It is fed from the bumps
 over it, through the V9 and pad shapes that the chip's bump layer adds on
 top of the block's M9 straps.
 
-The block's top supply layer is a set of vertical M9 straps, 1.6 um wide,
-in VDD and VSS pairs every 25 um. Every second pair runs under a column of
-bump sites, with the VDD strap 1.6 um west of the sites' centre and the VSS
-strap 1.6 um east of it. The VDD straps run from y = 20.77 to 122.37 um
-and the VSS straps from y = 23.97 to 125.57 um. Horizontal M8 straps, 1.6
-um wide and five on each supply, take the current down to the M7 grid.
+The block's top supply layer is a set of vertical M9 straps, 2.0 um wide,
+in VDD and VSS pairs every 6.0 um with 1.0 um between the straps. The pair
+at the first bump column is centred on it, with the VDD strap 1.5 um west
+of the sites' centre and the VSS strap 1.5 um east of it, so the VDD
+straps lie at x = 16.18 + 6k um and the VSS straps at x = 19.18 + 6k um.
+The VDD straps run from y = 2.77 to 142.57 um and the VSS straps from y =
+5.77 to 139.57 um. Horizontal M8 straps of the same width and pitch take
+the current down to M7, whose straps cross every M6 supply stripe of every
+lane with a via array. Each 16 um pad covers two or three straps of its
+own supply (42 strap runs on each supply in all).
 
 The bump grid has 36 sites, three rows of twelve at a pitch of 50 um, with
 16 um pads. The first site is at (17.68, 23.17) um from the block's
@@ -250,7 +254,8 @@ VDD where i + j is even and VSS where it is odd, which gives 18 bumps on
 each supply. Two blocks placed with their origins a whole number of
 pitches apart keep their sites on one grid of the chip, and an even total
 number of pitches between them also keeps the two checkerboards in step.
-Each bump must land on its own supply's strap only.
+Each bump's V9 cuts must land on its own supply's straps only, since the
+pad also covers straps of the other supply.
 
 .. list-table:: Power of one block, power virus at TT
    :header-rows: 1
