@@ -16,22 +16,16 @@ the cell estimate) the block holds 28 SRAM macros.
 **Status: not signed off.** Both levels are built at full size, and one
 `make signoff` from a clean checkout has reached a verdict at both levels
 (lane-eco-02 and top-route-12, see `runs/runs.rst`). The lane's sign-off
-ends OPEN: 26 checks pass, including DRC, LVS, the gate-level simulation
-and the mutant draw, and what stays open is slack, where 9 input ports miss
-setup by up to 10.2 ps and one misses hold by 5.2 ps, and the throughput
-goal. The top's first whole sign-off ends FAIL with 24 checks passed, DRC
-and LVS among them. Its IR check failed to start, because the bump feed
-points reached past the ends of the M9 straps; with the points corrected
-it runs on the same database and fails on the drop, 3.6% on VDD and 4.0%
-on VSS against the top's 1.8% share, worst at the lanes' nodes. What
-stays open at the top is slack (three token output bits 4.8 ps short of
-setup, one fetch FIFO scan hop 14.4 ps short of hold at FF), the clock
-slew of 51 fetch FIFO clock pins (110 ps at TT against 60), the lane's
-open items and the throughput goal. The project's own checks add two
-misses, skew across the levels (132.8 ps against 100) and flat setup on
-the link into lane 3 (-23.9 ps). The FIFO's clock leaves are rebuilt by
-c18d285, judged so far at the clock tree and at global route. Open items stand in
-`signoff/pending`.
+ends OPEN on slack (9 `link_in_data` ports short of setup by up to 10.2 ps,
+one short of hold by 5.2 ps) and the throughput goal. The top's ends FAIL,
+24 checks passed including DRC and LVS, on static IR drop (3.6% on VDD and
+4.0% on VSS against its 1.8% share), slack, clock slew in the fetch FIFO
+and the lane's open items. Since then the top's grid has been sized for
+its current (0.92% and 1.14% in a trial on the same placement, top-ir-01),
+the ECO stage repeats until its routed figures hold, and its first pass on
+top-route-12 brought skew across the levels from 132.8 to 86.4 ps
+(top-eco-01). A whole run with these changes is recorded in `runs/runs.rst`
+when it has ended. Open items stand in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -96,7 +90,7 @@ make lane-place                            # lane through global placement
 make top-place                             # top level through global placement
 .ci/run                                    # the landing checks
 make -j2 signoff SIGNOFF_FLAGS=--record    # both levels to GDS, the sign-off command and the own checks
-make handoff                               # GDS, netlists, SPEF, lane LEF and Liberty, SDC in build/handoff
+make handoff                               # hand-off views and their manifest in build/handoff (after make signoff)
 ```
 
 Every flow stage keeps its database under `build/flow/LEVEL/` and reruns only
@@ -107,6 +101,28 @@ lane about an hour to its abstract (detailed routing 30 minutes), the top
 about 2.5 hours from synthesis to GDS (detailed routing 72 minutes, its ECO
 stage 26), the top's sign-off 29 minutes and the own checks about half an
 hour (lane-eco-02 and top-route-12). The bench builds in about a minute.
+
+## Hand-off views
+
+`make handoff` writes `build/handoff` from the final databases and the
+sign-off outputs of the last `make signoff`, without running the flow or
+sign-off again. It stops, naming the make target to run, when an input is
+missing or when a sign-off report lists a database, lane view or SDC other
+than the one in `build/` now. The folder is staged beside `build/handoff`
+and replaces it only when every step has passed. `LANE_SIGNOFF` and
+`TOP_SIGNOFF` can name another sign-off folder of the same databases.
+
+| file | contents |
+|---|---|
+| `catalina_infl/layout/catalina_infl.gds`, `.v` | routed top with the lanes' layouts merged in (the SRAMs stay empty cells, since the kit has no layout for them), and its netlist |
+| `infl_lane/abstract/infl_lane.lef`, `infl_lane_{slow,typical,fast}.lib` | lane abstract, each timing view written in an OpenROAD process of its own from an SDC without input drivers |
+| `infl_lane/netlist/infl_lane.v` | routed lane netlist, which the lane's SPEF annotates |
+| `LEVEL/parasitics/LEVEL_{slow,typical,fast}.spef` | parasitics of each level at each corner, extracted one corner per process (the kit has one set of extraction rules, so the three files of a level differ only in their date line) |
+| `LEVEL/constraints/{func,shift}.sdc` | constraints of both modes |
+| `LEVEL/activity/virus_activity.tcl` | virus activity in the form that sign-off's power analysis reads |
+| `catalina_infl/activity/workload.saif` | sustained workload activity of the bench, lanes included (`make bench-activity`) |
+| `LEVEL/ir/{VDD,VSS}.voltage.csv`, `.png` | node voltages of sign-off's static IR check and their maps |
+| `MANIFEST.tsv`, `MANIFEST.txt` | every file with its size, SHA-256, source, run, commit and purpose |
 
 ## RTL freeze
 
