@@ -44,8 +44,8 @@ when it has ended. Open items stand in `signoff/pending`.
 | bench mutants | 26 of 30, and 14 of 20 in control | top draw 27 of 30 and 17 of 20; lane draw 27 of 30 and 19 of 20 | whole sign-off of b41d39c, both levels |
 | scan shift, every chain | each chain delivers its pattern | lane 4 of 4 (final database), top 20 of 20 (placed database with the lanes' final ones) | `scripts/scan_shift.py` in the make of lane-eco-02 and top-route-12 |
 | outputs known after reset (four-state) | no control output unknown | passed on the RTL and the top's synthesized netlist | `scripts/reset_sim.py` in the same make |
-| static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | lane VDD 0.289%, VSS 0.262%, fed at its M6 pins; top VDD 3.62%, VSS 4.04%, worst at lane 3's node (fails) | sign-off of lane-eco-02; `signoff --only power,ir` on top-route-12 with the corrected feed points |
-| clock skew | 80 ps in a lane, 100 ps across levels | lane 39.7 ps at SS, 37.3 ps at FF; across the levels 132.8 ps at SS and 77.8 ps at FF (open) | `scripts/clock_skew.py` on lane-eco-02 and top-route-12 |
+| static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | lane VDD 0.289%, VSS 0.262%, fed at its M6 pins; top VDD 3.62%, VSS 4.04%, worst at lane 3's node (fails); sized grid 0.92% and 1.14% in a trial on the same placement | sign-off of lane-eco-02; `signoff --only power,ir` on top-route-12 with the corrected feed points; trial top-ir-01 (3a1bd50) |
+| clock skew | 80 ps in a lane, 100 ps across levels | lane 39.7 ps at SS, 37.3 ps at FF; across the levels 132.8 ps at SS and 77.8 ps at FF (open), 86.4 and 57.2 ps after the first ECO pass with the early-leaf step (trial) | `scripts/clock_skew.py` on lane-eco-02 and top-route-12; trial top-eco-01 (ecc41e3) |
 | clock slew at register pins (sign-off, TT) | at most 60 ps | lane 55.7 ps; top 110.3 ps on 51 fetch FIFO pins (open); with c18d285 the fabric pins stay under 40 ps at the clock tree and under 45 ps at global route (not routed in detail) | sign-off of lane-eco-02 and top-route-12; trial top-route-13 |
 | virus against workload, standard-cell power | at least 1.25 | 1.352 (42.87 against 31.70 mW, final netlists and SPEF) | `scripts/power_ratio.py` on top-route-12 and lane-eco-02 |
 | block power, virus at TT | (activity for IR) | 165.9 mW, of which 158.2 mW in the SRAMs and lanes as macros (estimates) | sign-off of top-route-12 |
