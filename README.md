@@ -13,19 +13,21 @@ the cell estimate) the block holds 28 SRAM macros.
 
 ![Top level after placement (run top-route-11): the top region with its four input buffers at the west end, each pair facing across a column of logic and the rank table's groups in the blocks below them, then lanes 0 to 3 with the token port cells in the strip under each](runs/pictures/top_route11_place.png)
 
-**Status: not signed off.** Both levels are built at full size, and one
-`make signoff` from a clean checkout has reached a verdict at both levels
-(lane-eco-02 and top-route-12, see `runs/runs.rst`). The lane's sign-off
-ends OPEN on slack (9 `link_in_data` ports short of setup by up to 10.2 ps,
-one short of hold by 5.2 ps) and the throughput goal. The top's ends FAIL,
-24 checks passed including DRC and LVS, on static IR drop (3.6% on VDD and
-4.0% on VSS against its 1.8% share), slack, clock slew in the fetch FIFO
-and the lane's open items. Since then the top's grid has been sized for
-its current (0.92% and 1.14% in a trial on the same placement, top-ir-01),
-the ECO stage repeats until its routed figures hold, and its first pass on
-top-route-12 brought skew across the levels from 132.8 to 86.4 ps
-(top-eco-01). A whole run with these changes is recorded in `runs/runs.rst`
-when it has ended. Open items stand in `signoff/pending`.
+**Status: not signed off; release 1.0 is not signed off.** The last
+`make signoff` that reached a verdict at both levels is lane-eco-02 and
+top-route-12 (see `runs/runs.rst`). The lane ends OPEN on slack (9
+`link_in_data` ports short of setup by up to 10.2 ps, one short of hold by
+5.2 ps) and the throughput goal, and the top FAIL, 24 checks passed
+including DRC and LVS, on static IR drop (3.6% on VDD and 4.0% on VSS
+against its 1.8% share), slack, clock slew in the fetch FIFO and the
+lane's open items. The whole run of this round at 4c4a00f rebuilt the lane
+with the same result (lane-eco-04, OPEN, and FAIL under `signoff run
+--release`) and routed the top with its grid sized for its current
+(top-route-14), but its ECO stage was stopped by an error of ours and the
+top's sign-off was not reached. In trials on top-route-12 the sized grid
+reads 0.92% and 1.14% (top-ir-01), and the ECO's early-leaf step brings
+skew across the levels from 132.8 to 86.4 ps (top-eco-01). Open items
+stand in `signoff/pending`.
 
 ## Targets and measured results
 
