@@ -582,64 +582,52 @@ if {$changed == 0} {
 # Routing
 global_route -end_incremental -congestion_report_file $reports/${stem}_congestion.rpt
 
-set arguments {}
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set drc_report $reports/${stem}_drc.rpt
-
+# Detailed routing, in sessions of its own (flow/common/eco_route.tcl)
 # detailed_route can stop with DRT-1231 (a pin without access point) on a net that the ECO left
 # alone, once it rips that net up beside a new or moved cell. Those nets lose their wires too, and
-# the router runs again.
+# the router runs again in a new session: run again in the session that failed, it stalled.
+set ::env(ECO_ROUTE_INPUT) $::env(OBJECTS_DIR)/${stem}_unrouted.odb
+set ::env(ECO_ROUTE_PINS) $::env(OBJECTS_DIR)/${stem}_no_access.txt
+set ::env(ECO_ROUTE_RESULT) $::env(OBJECTS_DIR)/${stem}_routed.txt
+set ::env(ECO_ROUTE_DRC) $reports/${stem}_drc.rpt
+set ::env(ECO_ROUTE_ANTENNAS) $reports/${stem}_antennas.log
+file delete $::env(ECO_ROUTE_RESULT)
 for {set attempt 1} {1} {incr attempt} {
-  file delete $drc_report
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$arguments} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
+  write_db $::env(ECO_ROUTE_INPUT)
+  set log $::env(LOG_DIR)/${stem}_route$attempt.log
+  if {![catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+                 flow/common/eco_route.tcl >& $log} message]} break
   set unrouted {}
-  foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output] {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} continue
-    set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    lappend unrouted [$net getName]
+  if {[file exists $::env(ECO_ROUTE_PINS)]} {
+    set channel [open $::env(ECO_ROUTE_PINS)]
+    set pins [split [string trim [read $channel]] "\n"]
+    close $channel
+    foreach pin $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} continue
+      set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      lappend unrouted [$net getName]
+    }
   }
   if {$attempt == 3 || [llength $unrouted] == 0} {
-    error "ECO: detailed_route failed: $message"
+    error "ECO: detailed routing failed (see $log): $message"
   }
   utl::warn FLW 917 "ECO: DRT-1231 on [join $unrouted {, }]; routing again without their wires"
 }
-
-set channel [open $drc_report]
-set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+set channel [open $::env(ECO_ROUTE_RESULT)]
+lassign [read $channel] markers antennas
 close $channel
-set antennas [check_antennas -report_file $reports/${stem}_antennas.log]
-if {![design_is_routed]} {
-  error "ECO: nets left unrouted"
-}
-if {$markers > 0} {
-  error "ECO: the router left $markers DRC markers ($drc_report)"
-}
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-write_db $::env(ECO_OUTPUT)
+file delete $::env(ECO_ROUTE_INPUT)
 
 # Figures after, from a fresh extraction of the written database
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/${stem}_after.spef
-read_parasitics $::env(OBJECTS_DIR)/${stem}_after.spef
+# The routed database is in this session only as its netlist, which routing and fill leave as it was.
+set ::env(ECO_DATABASE) $::env(ECO_OUTPUT)
+set ::env(ECO_SPEF) $::env(OBJECTS_DIR)/${stem}_after.spef
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) flow/common/eco_extract.tcl \
+  >& $::env(LOG_DIR)/${stem}_extract_after.log
+read_parasitics $::env(ECO_SPEF)
 set after [figures]
 puts "ECO after: $after"
 
