@@ -11,23 +11,23 @@ literal or match tokens per beat on a credit-based port to its copy engine.
 At this candidate count (4, chosen from the accepted 4 to 8 to come nearest
 the cell estimate) the block holds 28 SRAM macros.
 
-![Top level after placement (run top-route-11): the top region with its four input buffers at the west end, each pair facing across a column of logic and the rank table's groups in the blocks below them, then lanes 0 to 3 with the token port cells in the strip under each](runs/pictures/top_route11_place.png)
+![The routed top (top-eco-02): the top region at the west end with its four input buffers, then lanes 0 to 3 as hardened blocks](runs/pictures/top_eco02_final.png)
 
 **Status: not signed off; release 1.0 is not signed off.** The last
 `make signoff` that reached a verdict at both levels is lane-eco-02 and
-top-route-12 (see `runs/runs.rst`). The lane ends OPEN on slack (9
-`link_in_data` ports short of setup by up to 10.2 ps, one short of hold by
-5.2 ps) and the throughput goal, and the top FAIL, 24 checks passed
-including DRC and LVS, on static IR drop (3.6% on VDD and 4.0% on VSS
-against its 1.8% share), slack, clock slew in the fetch FIFO and the
-lane's open items. The whole run of this round at 4c4a00f rebuilt the lane
-with the same result (lane-eco-04, OPEN, and FAIL under `signoff run
---release`) and routed the top with its grid sized for its current
-(top-route-14), but its ECO stage was stopped by an error of ours and the
-top's sign-off was not reached. In trials on top-route-12 the sized grid
-reads 0.92% and 1.14% (top-ir-01), and the ECO's early-leaf step brings
-skew across the levels from 132.8 to 86.4 ps (top-eco-01). Open items
-stand in `signoff/pending`.
+top-route-12. The whole run at 4c4a00f rebuilt the lane with the same
+result (lane-eco-04: OPEN on slack, 9 `link_in_data` ports short of setup
+by up to 10.2 ps and one short of hold by 5.2 ps, and on the throughput
+goal; FAIL under `signoff run --release`) and routed the top with its
+sized grid (top-route-14). The top's ECO stage then stalled in routing;
+9f9601d routes each ECO pass in sessions of its own, and that stage, run by
+hand on top-route-14 with the finish and the top's sign-off after it
+(top-eco-02, see `runs/runs.rst`), meets setup, the clock slew limit, skew
+across the levels (91.6 ps at SS) and static IR drop (0.92% on VDD and
+1.14% on VSS against 1.8%). The top's slack stays OPEN on hold at FF,
+-4.1 ps on 7 endpoints, and flat timing misses by 4.8 ps on the link into
+lane 3. These top figures come from that run by hand, not yet from a
+clean checkout. Open items stand in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -35,23 +35,23 @@ stand in `signoff/pending`.
 |---|---|---|---|
 | lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (open) | bench `test=workload`, whole sign-off of b41d39c |
 | first-token latency | at most 12 core cycles | 8 | bench `test=latency`, whole sign-off of b41d39c |
-| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | lane -10.2 ps on 9 `link_in_data` ports (open); top -4.8 ps on 3 token output bits (open), register-to-register met; flat across the levels -23.9 ps on the link into lane 3 (open) | sign-off of lane-eco-02 and top-route-12 (`make signoff`, flow of bd1ef2f); `scripts/flat_timing.py` |
-| hold at FF (sign-off checks SS too) | no negative slack | lane met at FF, -5.2 ps at SS on one input port (open); top -14.4 ps at FF and -4.1 ps at TT on one fetch FIFO scan hop (open) | sign-off of lane-eco-02 and top-route-12 |
+| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | lane -10.2 ps on 9 `link_in_data` ports (open); top met; flat across the levels -4.8 ps on the link into lane 3 (open) | sign-off of lane-eco-04 (`make signoff` at 4c4a00f) and top-eco-02 (ECO of 9f9601d by hand); `scripts/flat_timing.py` on both |
+| hold at FF (sign-off checks SS too) | no negative slack | lane met at FF, -5.2 ps at SS on one input port (open); top -4.1 ps at FF on 7 endpoints, 9.3 ps in all (open) | sign-off of lane-eco-04 and top-eco-02 |
 | lane cells | about 22,000 (synthesis limit 66,000) | 25,097 at synthesis, 25,549 routed (taps and fill apart) | lane-eco-02 |
 | top cells, lanes apart | about 12,000 (synthesis limit 36,000) | 32,585 at synthesis, 37,886 routed (taps and fill apart) | top-route-12 |
-| SLVT share | at most 32% of cells | lane 19.6%, top 11.9%, routed | `scripts/vt_share.py` on lane-eco-02 and top-route-12 |
+| SLVT share | at most 32% of cells | lane 19.6%, top 11.4% of 38,136 cells, routed | `scripts/vt_share.py` on lane-eco-02 and top-eco-02 |
 | lane utilization, routed | 53% (2 points either way), width 0.8 of height | 52.2%, 104.328 x 130.41 um, 0.800 | `scripts/lane_outline.py` on lane-eco-02 |
 | die | 4:1 strip | 585.36 x 146.34 um (85,662 um2) from the lane outline, 6.024 um channels and the strips | `flow/common/outline.py` |
 | RTL coverage | 90% of lines and branches | lane RTL 99.8% of lines, 97.5% of branches; whole design 98.8% and 96.7% | whole sign-off of b41d39c, both levels |
 | bench mutants | 26 of 30, and 14 of 20 in control | top draw 27 of 30 and 17 of 20; lane draw 27 of 30 and 19 of 20 | whole sign-off of b41d39c, both levels |
-| scan shift, every chain | each chain delivers its pattern | lane 4 of 4 (final database), top 20 of 20 (placed database with the lanes' final ones) | `scripts/scan_shift.py` in the make of lane-eco-02 and top-route-12 |
+| scan shift, every chain | each chain delivers its pattern | lane 4 of 4, top 20 of 20 (6,618 flops), final databases | `scripts/scan_shift.py` in the make of lane-eco-02; on top-eco-02 |
 | outputs known after reset (four-state) | no control output unknown | passed on the RTL and the top's synthesized netlist | `scripts/reset_sim.py` in the same make |
-| static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | lane VDD 0.289%, VSS 0.262%, fed at its M6 pins; top VDD 3.62%, VSS 4.04%, worst at lane 3's node (fails); sized grid 0.92% and 1.14% in a trial on the same placement | sign-off of lane-eco-02; `signoff --only power,ir` on top-route-12 with the corrected feed points; trial top-ir-01 (3a1bd50) |
-| clock skew | 80 ps in a lane, 100 ps across levels | lane 39.7 ps at SS, 37.3 ps at FF; across the levels 132.8 ps at SS and 77.8 ps at FF (open), 86.4 and 57.2 ps after the first ECO pass with the early-leaf step (trial) | `scripts/clock_skew.py` on lane-eco-02 and top-route-12; trial top-eco-01 (ecc41e3) |
-| clock slew at register pins (sign-off, TT) | at most 60 ps | lane 55.7 ps; top 110.3 ps on 51 fetch FIFO pins (open); with c18d285 the fabric pins stay under 40 ps at the clock tree and under 45 ps at global route (not routed in detail) | sign-off of lane-eco-02 and top-route-12; trial top-route-13 |
+| static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | lane VDD 0.289%, VSS 0.262%, fed at its M6 pins; top VDD 0.92% (6.41 mV), VSS 1.14% (7.97 mV) with the sized grid (met) | sign-off of lane-eco-02; sign-off of top-eco-02 (grid of 3a1bd50) |
+| clock skew | 80 ps in a lane, 100 ps across levels | lane 39.7 ps at SS, 37.3 ps at FF; across the levels 91.6 ps at SS and 62.8 ps at FF (met) | `scripts/clock_skew.py` on lane-eco-02; `clock_skew.py flat` on top-eco-02 and lane-eco-04 |
+| clock slew at register pins (sign-off, TT) | at most 60 ps | lane 55.7 ps; top met with the fetch FIFO's leaves split (c18d285) | sign-off of lane-eco-02 and top-eco-02 |
 | virus against workload, standard-cell power | at least 1.25 | 1.352 (42.87 against 31.70 mW, final netlists and SPEF) | `scripts/power_ratio.py` on top-route-12 and lane-eco-02 |
 | block power, virus at TT | (activity for IR) | 165.9 mW, of which 158.2 mW in the SRAMs and lanes as macros (estimates) | sign-off of top-route-12 |
-| DRC, LVS | clean | both levels pass DRC and LVS in sign-off; no router or antenna marker | sign-off of lane-eco-02 and top-route-12 |
+| DRC, LVS | clean | both levels pass DRC and LVS in sign-off; no router or antenna marker | sign-off of lane-eco-04 and top-eco-02 |
 
 The throughput goal is missed by the round timing itself, not by the
 candidate placement: the reference model's bound, with every candidate at
