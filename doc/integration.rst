@@ -282,8 +282,9 @@ blocks draw 474 mA and 592 mA on each rail.
 The specification allows the block a static drop of 3% per rail at 1.25
 times the virus power, and shares it as 0.6% in the lane and 1.8% in the
 top level at the virus power itself. At the virus power the lane drops
-0.289% on VDD and 0.262% on VSS, and the top level 3.62% on VDD and 4.04%
-on VSS, worst at lane 3, which is an open item (below). Sign-off takes the
+0.289% on VDD and 0.262% on VSS (lane-eco-02), and the top level 0.92%
+(6.41 mV) on VDD and 1.14% (7.97 mV) on VSS with its sized grid (sign-off
+of top-eco-02). Sign-off takes the
 supply as ideal at five feed points along each bump's strap, so these
 figures leave out the bumps, the package and the chip's own grid.
 
@@ -353,35 +354,17 @@ another run.
      - 0.426 tokens per cycle on the lowest lane against 2.0 (the model's
        bound under the lane's round timing is 0.82 on text-like data)
      - a block decodes the workload at about a fifth of the goal's rate
-   * - top-level setup
-     - three token output bits miss by up to 4.8 ps at SS
-       (``tok1_data[1]``)
-     - the block needs up to 4.8 ps of the chip's 450 ps on those bits
    * - top-level hold
-     - one fetch FIFO scan hop misses by 14.4 ps at FF and 4.1 ps at TT,
-       in both modes
+     - 7 endpoints miss by up to 4.1 ps at FF (9.3 ps in all), in both
+       modes; setup is met (sign-off of top-eco-02, a run by hand)
      - none at the ports
    * - lane setup and hold
      - 9 ``link_in_data`` ports miss setup by up to 10.2 ps at SS and one
        misses hold by 5.2 ps at SS, against the lane's own budgets
      - none at the ports
-   * - clock slew
-     - 110.3 ps at TT against 60 ps on 51 fetch FIFO clock pins. The
-       rebuilt leaves of c18d285 stay under 45 ps at global route (trial
-       top-route-13) and have not been routed in detail
-     - none at the ports
-   * - skew across the levels
-     - 132.8 ps at SS against 100 ps (77.8 ps at FF)
-     - the mean arrival above stands for registers spread over 133 ps
    * - flat setup across the levels
-     - -23.9 ps at SS on the link into lane 3
+     - -4.8 ps at SS on the link into lane 3 (top-eco-02)
      - none at the ports
-   * - IR drop in the top level
-     - 3.62% on VDD and 4.04% on VSS against 1.8%, worst at the lanes'
-       nodes (sign-off's power and IR checks alone on top-route-12, with
-       the corrected feed points)
-     - the drop inside the block is over twice its share until this is
-       closed
    * - views
      - no abstract or timing model of the whole block
      - the chip times the block from its netlists and SPEF
