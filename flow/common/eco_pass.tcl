@@ -18,6 +18,33 @@ source flow/common/net_names.tcl
 set renamed [rename_nets_like_instances $block]
 utl::info FLW 915 "ECO: $renamed nets renamed apart from the instances of their names"
 
+# Trunk nets
+# Their non-default rules come off before routing (below), so the first pass lists them for the passes
+# after it. Without the list the second pass took the trunk's buffers for leaf cells and moved them onto
+# rail feeds, and their rerouted wires cost up to 7 ps of clock skew and 4 ps of hold at FF (top-eco-03).
+set trunk_file $results/5_4_eco_trunk_nets.txt
+set ::trunk_nets {}
+if {$pass == 1} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      dict set ::trunk_nets [$net getName] 1
+    }
+  }
+  set channel [open $trunk_file w]
+  puts $channel [join [dict keys $::trunk_nets] "\n"]
+  close $channel
+} else {
+  set channel [open $trunk_file]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    dict set ::trunk_nets $name 1
+  }
+  close $channel
+}
+if {[dict size $::trunk_nets] == 0} {
+  error "ECO: no trunk nets in the database or in $trunk_file"
+}
+utl::info FLW 924 "ECO: [dict size $::trunk_nets] trunk nets"
+
 # Timing and electrical figures
 # The fanout count crashes unless report_check_types has run first.
 proc figures {} {
@@ -124,7 +151,7 @@ proc supply_rails {block} {
 }
 
 # Clock buffers, inverters, gates and dummy loads: a clock net in, and a clock net or nothing out.
-# Cells on the tree's trunk nets, which carry a non-default rule, stay where they are.
+# Cells on the tree's trunk nets stay where they are.
 proc clock_cells {block} {
   set cells {}
   foreach inst [$block getInsts] {
@@ -134,7 +161,7 @@ proc clock_cells {block} {
     foreach term [$inst getITerms] {
       set net [$term getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      if {[$net getNonDefaultRule] ne "NULL"} {
+      if {[dict exists $::trunk_nets [$net getName]]} {
         set other 1
       } elseif {[$term isInputSignal] && [$net getSigType] eq "CLOCK"} {
         set clocked 1
