@@ -12,9 +12,10 @@ those of the catalina-infl interface page, and the design behind them is in
 the specification.
 
 Unless a row names another run, every figure on this page comes from the
-sign-off of lane-eco-02 and top-route-12, the lane and top databases that
-the current views are written from. Neither level is signed off yet, and
-the items still open are listed at the end.
+sign-off of release 1.0 (commit 0b88312, runs lane-eco-06 and
+top-eco-03), the lane and top databases that its hand-off views are
+written from. Neither level is signed off, and the items still open are
+listed at the end.
 
 Outline and pins
 ----------------
@@ -225,7 +226,7 @@ The longest chain therefore takes 1,805 shift cycles, 18.1 us at 10 ns.
 The 11 synchronizer first stages and the 8 flip-flops of the reset
 synchronizers stay off the chains. The project's shift check
 (``scripts/scan_shift.py``) delivered its pattern through all 20 chains of
-top-route-12's placed database with each lane's final database inside,
+release 1.0's final top database with each lane's final database inside,
 holding both resets released and both clocks on one 10 ns clock.
 
 Power
@@ -282,9 +283,9 @@ blocks draw 474 mA and 592 mA on each rail.
 The specification allows the block a static drop of 3% per rail at 1.25
 times the virus power, and shares it as 0.6% in the lane and 1.8% in the
 top level at the virus power itself. At the virus power the lane drops
-0.289% on VDD and 0.262% on VSS (lane-eco-02), and the top level 0.92%
-(6.41 mV) on VDD and 1.14% (7.97 mV) on VSS with its sized grid (sign-off
-of top-eco-02). Sign-off takes the
+0.29% (2.02 mV) on VDD and 0.26% (1.84 mV) on VSS, and the top level
+0.92% (6.41 mV) on VDD and 1.14% (7.97 mV) on VSS with its sized grid.
+Sign-off takes the
 supply as ideal at five feed points along each bump's strap, so these
 figures leave out the bumps, the package and the chip's own grid.
 
@@ -320,10 +321,10 @@ Hand-off views
      - SDC of the function and shift modes
    * - activity
      - switching activity of the power virus and of the workload
-     -
+     - switching activity of the power virus
    * - IR drop
      - voltage file of each supply and its map
-     -
+     - voltage file of each supply and its map
    * - manifest
      - the run names, commits and checksums of every file
      -
@@ -331,18 +332,15 @@ Hand-off views
 The kit has one set of extraction rules, so the three corners' SPEF files
 carry the same parasitics. No abstract or timing model of the whole block
 is written, so the chip times a block from its netlists, SPEF and the
-lane's Liberty views, or flat. For top-route-12, ``build/handoff`` holds
-the GDS, the netlists, one SPEF per level, the constraints and the lane's
-LEF and Liberty. The corner SPEF files, the activity, the IR files and the
-manifest have not been written for that run. The IR voltage files and maps
-of the table come from the IR run on top-route-12 and from
-``scripts/ir_maps.py``.
+lane's Liberty views, or flat. For release 1.0, ``make handoff`` wrote
+35 files (474 MB) with the manifest, every view of the table. The manifest names commit 0b88312
+with ``runs/signoff.csv`` modified, since ``make signoff
+SIGNOFF_FLAGS=--record`` rewrites that file.
 
 Open items
 ----------
 
-These are the figures of lane-eco-02 and top-route-12 unless a row names
-another run.
+These are the figures of release 1.0 unless a row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -356,14 +354,16 @@ another run.
      - a block decodes the workload at about a fifth of the goal's rate
    * - top-level hold
      - 7 endpoints miss by up to 4.1 ps at FF (9.3 ps in all), in both
-       modes; setup is met (sign-off of top-eco-02, a run by hand)
+       modes; setup is met. With the clock trunk kept in place in the
+       ECO (080dadd, top-eco-04, by hand) hold is met and 2 token output
+       bits miss setup by up to 2.4 ps at SS
      - none at the ports
    * - lane setup and hold
      - 9 ``link_in_data`` ports miss setup by up to 10.2 ps at SS and one
        misses hold by 5.2 ps at SS, against the lane's own budgets
      - none at the ports
    * - flat setup across the levels
-     - -4.8 ps at SS on the link into lane 3 (top-eco-02)
+     - -4.8 ps at SS on the link into lane 3 (-4.0 ps on top-eco-04)
      - none at the ports
    * - views
      - no abstract or timing model of the whole block

@@ -1,19 +1,19 @@
 name,figure,value
 catalina_infl,bench_first_token_latency_cycles,8
 catalina_infl,bench_tokens_per_cycle,0.426
-catalina_infl,cell_area_um2,5702.54
+catalina_infl,cell_area_um2,5749.58
 catalina_infl,core_area_um2,82519.3
 catalina_infl,die_area_um2,85661.6
 catalina_infl,excepted_endpoints,4796
 catalina_infl,exceptions,14
-catalina_infl,hold_slack_ns,-0.014421
+catalina_infl,hold_slack_ns,-0.004082
 catalina_infl,max_delays_ns,1
 catalina_infl,period_ns,1
-catalina_infl,power_mw,165.87
-catalina_infl,setup_slack_ns,-0.004833
+catalina_infl,power_mw,165.932
+catalina_infl,setup_slack_ns,0.002373
 catalina_infl,synth_cells,32585
 catalina_infl,timed_endpoints,30846
-catalina_infl,wire_length_um,351151
+catalina_infl,wire_length_um,349620
 infl_lane,bench_first_token_latency_cycles,8
 infl_lane,bench_tokens_per_cycle,0.426
 infl_lane,cell_area_um2,3281.33

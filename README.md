@@ -11,47 +11,47 @@ literal or match tokens per beat on a credit-based port to its copy engine.
 At this candidate count (4, chosen from the accepted 4 to 8 to come nearest
 the cell estimate) the block holds 28 SRAM macros.
 
-![The routed top (top-eco-02): the top region at the west end with its four input buffers, then lanes 0 to 3 as hardened blocks](runs/pictures/top_eco02_final.png)
+![The routed top of release 1.0 (top-eco-03): the top region at the west end with its four input buffers, then lanes 0 to 3 as hardened blocks](runs/pictures/top_eco02_final.png)
 
-**Status: not signed off; release 1.0 is not signed off.** The last
-`make signoff` that reached a verdict at both levels is lane-eco-02 and
-top-route-12. The whole run at 4c4a00f rebuilt the lane with the same
-result (lane-eco-04: OPEN on slack, 9 `link_in_data` ports short of setup
-by up to 10.2 ps and one short of hold by 5.2 ps, and on the throughput
-goal; FAIL under `signoff run --release`) and routed the top with its
-sized grid (top-route-14). The top's ECO stage then stalled in routing;
-9f9601d routes each ECO pass in sessions of its own, and that stage, run by
-hand on top-route-14 with the finish and the top's sign-off after it
-(top-eco-02, see `runs/runs.rst`), meets setup, the clock slew limit, skew
-across the levels (91.6 ps at SS) and static IR drop (0.92% on VDD and
-1.14% on VSS against 1.8%). The top's slack stays OPEN on hold at FF,
--4.1 ps on 7 endpoints, and flat timing misses by 4.8 ps on the link into
-lane 3. These top figures come from that run by hand, not yet from a
-clean checkout. Open items stand in `signoff/pending`.
+**Status: release 1.0 is not signed off.** Release 1.0 is commit 0b88312.
+One `make signoff` from a clean checkout of it (lane-eco-06 and
+top-eco-03, see `runs/runs.rst`) ends OPEN at both levels, and `signoff
+run --release` fails at both. The lane misses setup by up to 10.2 ps on
+9 `link_in_data` ports and hold by 5.2 ps on one, at SS. The top meets
+setup, the clock slew limit, skew across the levels (91.6 ps at SS) and
+static IR drop (0.92% on VDD and 1.14% on VSS against 1.8%), and misses
+hold at FF by 4.1 ps on 7 endpoints. Flat timing misses by 4.8 ps on the
+link into lane 3, and the throughput goal stands at 0.426 tokens per
+cycle against 2.0. Every other check of `signoff` and of the project's own
+scripts passes. Later commits change the flow as well as the records:
+080dadd keeps the clock trunk in place in every ECO pass, and on
+release 1.0's databases by hand (top-eco-04) it meets hold at the top and
+leaves setup 2.4 ps short on 2 token outputs. No clean run has been made
+with it yet. Open items stand in `signoff/pending`.
 
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (open) | bench `test=workload`, whole sign-off of b41d39c |
-| first-token latency | at most 12 core cycles | 8 | bench `test=latency`, whole sign-off of b41d39c |
-| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | lane -10.2 ps on 9 `link_in_data` ports (open); top met; flat across the levels -4.8 ps on the link into lane 3 (open) | sign-off of lane-eco-04 (`make signoff` at 4c4a00f) and top-eco-02 (ECO of 9f9601d by hand); `scripts/flat_timing.py` on both |
-| hold at FF (sign-off checks SS too) | no negative slack | lane met at FF, -5.2 ps at SS on one input port (open); top -4.1 ps at FF on 7 endpoints, 9.3 ps in all (open) | sign-off of lane-eco-04 and top-eco-02 |
-| lane cells | about 22,000 (synthesis limit 66,000) | 25,097 at synthesis, 25,549 routed (taps and fill apart) | lane-eco-02 |
-| top cells, lanes apart | about 12,000 (synthesis limit 36,000) | 32,585 at synthesis, 37,886 routed (taps and fill apart) | top-route-12 |
-| SLVT share | at most 32% of cells | lane 19.6%, top 11.4% of 38,136 cells, routed | `scripts/vt_share.py` on lane-eco-02 and top-eco-02 |
-| lane utilization, routed | 53% (2 points either way), width 0.8 of height | 52.2%, 104.328 x 130.41 um, 0.800 | `scripts/lane_outline.py` on lane-eco-02 |
-| die | 4:1 strip | 585.36 x 146.34 um (85,662 um2) from the lane outline, 6.024 um channels and the strips | `flow/common/outline.py` |
-| RTL coverage | 90% of lines and branches | lane RTL 99.8% of lines, 97.5% of branches; whole design 98.8% and 96.7% | whole sign-off of b41d39c, both levels |
-| bench mutants | 26 of 30, and 14 of 20 in control | top draw 27 of 30 and 17 of 20; lane draw 27 of 30 and 19 of 20 | whole sign-off of b41d39c, both levels |
-| scan shift, every chain | each chain delivers its pattern | lane 4 of 4, top 20 of 20 (6,618 flops), final databases | `scripts/scan_shift.py` in the make of lane-eco-02; on top-eco-02 |
-| outputs known after reset (four-state) | no control output unknown | passed on the RTL and the top's synthesized netlist | `scripts/reset_sim.py` in the same make |
-| static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | lane VDD 0.289%, VSS 0.262%, fed at its M6 pins; top VDD 0.92% (6.41 mV), VSS 1.14% (7.97 mV) with the sized grid (met) | sign-off of lane-eco-02; sign-off of top-eco-02 (grid of 3a1bd50) |
-| clock skew | 80 ps in a lane, 100 ps across levels | lane 39.7 ps at SS, 37.3 ps at FF; across the levels 91.6 ps at SS and 62.8 ps at FF (met) | `scripts/clock_skew.py` on lane-eco-02; `clock_skew.py flat` on top-eco-02 and lane-eco-04 |
-| clock slew at register pins (sign-off, TT) | at most 60 ps | lane 55.7 ps; top met with the fetch FIFO's leaves split (c18d285) | sign-off of lane-eco-02 and top-eco-02 |
-| virus against workload, standard-cell power | at least 1.25 | 1.352 (42.87 against 31.70 mW, final netlists and SPEF) | `scripts/power_ratio.py` on top-route-12 and lane-eco-02 |
-| block power, virus at TT | (activity for IR) | 165.9 mW, of which 158.2 mW in the SRAMs and lanes as macros (estimates) | sign-off of top-route-12 |
-| DRC, LVS | clean | both levels pass DRC and LVS in sign-off; no router or antenna marker | sign-off of lane-eco-04 and top-eco-02 |
+| lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (open) | bench `test=workload` in sign-off of lane-eco-06 and top-eco-03, release 1.0 (0b88312) |
+| first-token latency | at most 12 core cycles | 8 | bench `test=latency`, the same runs |
+| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | lane -10.2 ps on 9 `link_in_data` ports (open); top +2.4 ps (met); flat across the levels -4.8 ps on the link into lane 3 (open) | sign-off of lane-eco-06 and top-eco-03, `scripts/flat_timing.py` on both, release 1.0 (0b88312) |
+| hold at FF (sign-off checks SS too) | no negative slack | lane +5.4 ps at FF, -5.2 ps at SS on one input port (open); top -4.1 ps at FF on 7 endpoints, 9.3 ps in all (open) | sign-off of lane-eco-06 and top-eco-03, release 1.0 (0b88312) |
+| lane cells | about 22,000 (synthesis limit 66,000) | 25,097 at synthesis, 25,549 routed (taps and fill apart) | sign-off of lane-eco-06, release 1.0 (0b88312) |
+| top cells, lanes apart | about 12,000 (synthesis limit 36,000) | 32,585 at synthesis, 38,136 routed (taps and fill apart), 5,750 um2 | sign-off of top-eco-03, release 1.0 (0b88312) |
+| SLVT share | at most 32% of cells | lane 19.6%, top 11.4%, routed | `scripts/vt_share.py`, release 1.0 (0b88312) |
+| lane utilization, routed | 53% (2 points either way), width 0.8 of height | 52.2%, 104.328 x 130.41 um, 0.800 | `scripts/lane_outline.py`, release 1.0 (0b88312) |
+| die | 4:1 strip | 585.36 x 146.34 um (85,662 um2) from the lane outline, 6.024 um channels and the strips | `flow/common/outline.py`; sign-off of top-eco-03 |
+| RTL coverage | 90% of lines and branches | lane RTL 99.8% of lines, 97.5% of branches; whole design 99.0% and 96.9% | sign-off of both levels, release 1.0 (0b88312) |
+| bench mutants | 26 of 30, and 14 of 20 in control | top draw 27 of 30 and 17 of 20; lane draw 27 of 30 and 19 of 20 | sign-off of both levels, release 1.0 (0b88312) |
+| scan shift, every chain | each chain delivers its pattern | lane 4 of 4 (2,249 flops), top 20 of 20 (6,618 flops), final databases | `scripts/scan_shift.py`, release 1.0 (0b88312) |
+| outputs known after reset (four-state) | no control output unknown | passed on the RTL and the top's synthesized netlist | `scripts/reset_sim.py`, release 1.0 (0b88312) |
+| static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | lane VDD 0.29% (2.02 mV), VSS 0.26% (1.84 mV), fed at its M6 pins; top VDD 0.92% (6.41 mV), VSS 1.14% (7.97 mV) (met) | sign-off of lane-eco-06 and top-eco-03, release 1.0 (0b88312) |
+| clock skew | 80 ps in a lane, 100 ps across levels | lane 39.7 ps at SS, 37.3 ps at FF; across the levels 91.6 ps at SS and 62.8 ps at FF (met) | `scripts/clock_skew.py lane` and `flat`, release 1.0 (0b88312) |
+| clock slew at register pins (sign-off, TT) | at most 60 ps | lane 55.7 ps, top 44.8 ps (met) | sign-off of lane-eco-06 and top-eco-03, release 1.0 (0b88312) |
+| virus against workload, standard-cell power | at least 1.25 | 1.353 (42.92 against 31.74 mW, final netlists and SPEF) | `scripts/power_ratio.py`, release 1.0 (0b88312) |
+| block power, virus at TT | (activity for IR) | 165.9 mW, of which 158.2 mW in the SRAMs and lanes as macros (estimates) | sign-off of top-eco-03, release 1.0 (0b88312) |
+| DRC, LVS | clean | both levels pass DRC and LVS in sign-off; no router or antenna marker | sign-off of lane-eco-06 and top-eco-03, release 1.0 (0b88312) |
 
 The throughput goal is missed by the round timing itself, not by the
 candidate placement: the reference model's bound, with every candidate at
@@ -98,11 +98,12 @@ make handoff                               # hand-off views and their manifest i
 Every flow stage keeps its database under `build/flow/LEVEL/` and reruns only
 when the content of its inputs changes. With `-j2` the lane's sign-off runs
 beside the top's flow. On the project machine with `NUM_CORES=14`, a
-`make signoff` from an empty `build/` took about 4.5 hours: the
-lane about an hour to its abstract (detailed routing 30 minutes), the top
-about 2.5 hours from synthesis to GDS (detailed routing 72 minutes, its ECO
-stage 26), the top's sign-off 29 minutes and the own checks about half an
-hour (lane-eco-02 and top-route-12). The bench builds in about a minute.
+`make signoff` from an empty `build/` took 3 hours 46 minutes (release
+1.0): the lane 62 minutes to its abstract (detailed routing 16 minutes,
+its ECO stage 34), the top 2 hours 6 minutes from synthesis to GDS
+(detailed routing 56 minutes, its ECO stage 39), the top's views and
+sign-off 25 minutes and the own checks 13 minutes. `make handoff` then
+took under 2 minutes. The bench builds in about a minute.
 
 ## Hand-off views
 
@@ -130,18 +131,19 @@ and replaces it only when every step has passed. `LANE_SIGNOFF` and
 
 The RTL is frozen at 6ac77e6, whose change puts the builder's
 literal/length rank table in groups that synthesis keeps whole. With it
-the top routes in detail with no violations (top-route-11 and
-top-route-12), and what its routed timing still misses after the ECO
-stage is physical: three token output bits after the lane's
-clock-to-output (4.8 ps), one scan hop's hold (14.4 ps at FF) and the
-clock slew of the fetch FIFO's leaves. A later RTL change needs a
+the top routes in detail with no violations (top-route-11 onwards), and
+what its routed timing still misses after the ECO stage is physical:
+hold at FF on 7 endpoints (4.1 ps, release 1.0), or with the trunk kept in
+place, setup on 2 token output bits after the lane's clock-to-output
+(2.4 ps, top-eco-04), and in the lane the link capture registers' window
+at SS. A later RTL change needs a
 reason from a report, a review or a failing test. Coverage runs in CI.
 
 | figure | value | run |
 |---|---|---|
-| lane outline | 104.328 x 130.41 um, width 0.800 of height | lane-eco-01, lane-eco-02 |
-| lane utilization, routed | 52.2% against 53% | lane-eco-02 (`scripts/lane_outline.py`) |
+| lane outline | 104.328 x 130.41 um, width 0.800 of height | lane-eco-06 (release 1.0) |
+| lane utilization, routed | 52.2% against 53% | lane-eco-06 (`scripts/lane_outline.py`, release 1.0) |
 | die | 585.36 x 146.34 um, 85,662 um2, 4.0:1 | `flow/common/outline.py` |
 | top region | 139.6 x 130.4 um at the west end, four 256x128 input buffers | `flow/common/outline.py` |
-| top standard cells, routed | 5,703 um2, 37,886 cells with 6,166 taps and the fill apart | top-route-12 (sign-off) |
-| top core utilization, routed | 79.9% with the lanes and input buffers counted as placed area | top-route-12 (sign-off) |
+| top standard cells, routed | 5,750 um2, 38,136 cells with the taps and the fill apart | top-eco-03 (sign-off, release 1.0) |
+| top core utilization, routed | 79.9% with the lanes and input buffers counted as placed area | top-eco-03 (sign-off, release 1.0) |
