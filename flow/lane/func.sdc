@@ -52,7 +52,12 @@ set_output_delay {*}$core -max 450 [get_ports stat_*]
 set_output_delay {*}$core -min 0 [get_ports stat_*]
 
 # Tokens to the copy engine, through the top's port buffers in the south strip
-set_output_delay {*}$core -max 480 [get_ports {tok_valid tok_count* tok_data*}]
+# The top's budget is 450 ps from its own mean clock arrival. At SS the lane's registers see the edge later
+# than the top's (the lane's clock pin at 228 ps in top-eco-04), and the top adds its reset gate and port
+# buffer (38 ps). Against 480 ps the lane kept 46.5 ps on tok_data[1] (release 1.0's lane, the flow's slow
+# corner), and the top missed by 2.4 ps on the same bit. 540 ps asks the lane for at least 13.5 ps more on
+# these paths, which leaves the top about 10 ps.
+set_output_delay {*}$core -max 540 [get_ports {tok_valid tok_count* tok_data*}]
 set_output_delay {*}$core -min 0 [get_ports {tok_valid tok_count* tok_data*}]
 set_input_delay {*}$core -max 480 [get_ports tok_credit]
 set_input_delay {*}$core -min 0 [get_ports tok_credit]

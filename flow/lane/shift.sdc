@@ -49,7 +49,7 @@ set_output_delay {*}$core -max 10 $link_outputs
 set_output_delay {*}$core -min 0 $link_outputs
 set_output_delay {*}$core -max 450 [get_ports stat_*]
 set_output_delay {*}$core -min 0 [get_ports stat_*]
-set_output_delay {*}$core -max 480 [get_ports {tok_valid tok_count* tok_data*}]
+set_output_delay {*}$core -max 540 [get_ports {tok_valid tok_count* tok_data*}]
 set_output_delay {*}$core -min 0 [get_ports {tok_valid tok_count* tok_data*}]
 set_input_delay {*}$core -max 480 [get_ports tok_credit]
 set_input_delay {*}$core -min 0 [get_ports tok_credit]
