@@ -607,7 +607,10 @@ if {$changed == 0} {
 }
 
 # Routing
-global_route -end_incremental -congestion_report_file $reports/${stem}_congestion.rpt
+# The changed nets' global routes may end with a little overflow beside the new cells: on the lane of
+# 9d3c695, pass 1 stopped here (GRT-0116) after 170 changed nets and 28 added cells. The detailed
+# router clears such overflow or leaves markers, and markers stop the pass below.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stem}_congestion.rpt
 
 # Detailed routing, in sessions of its own (flow/common/eco_route.tcl)
 # detailed_route can stop with DRT-1231 (a pin without access point) on a net that the ECO left
