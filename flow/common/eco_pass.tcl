@@ -472,9 +472,13 @@ foreach clock [all_clocks] {
   lassign [::clock_arrival::measure [get_name $clock]] name pins clock_means
   dict set means $name $clock_means
 }
+# A register gets a buffer in front of D only where it misses hold, not where it merely lies under the
+# margin. That buffer lengthens the setup path by more than the pass estimates, since the tap wire in
+# front of it is estimated from its global route: pass 1 on the lane of 3ac747c buffered three registers
+# at +1.2 to +2.6 ps of hold, estimated their setup at 5 ps or more, and they routed to -1.1 to -23.6 ps.
 set delayed {}
-foreach {min_max goal} {max setup min hold} {
-  set misses [port_misses $min_max $margin]
+foreach {min_max goal limit} [list max setup $margin min hold [sta::time_sta_ui 0]] {
+  set misses [port_misses $min_max $limit]
   dict for {pin slack} $misses {
     set term [sta::sta_to_db_pin $pin]
     if {$goal eq "setup"} {
