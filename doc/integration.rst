@@ -354,16 +354,21 @@ These are the figures of release 1.0 unless a row names another run.
      - a block decodes the workload at about a fifth of the goal's rate
    * - top-level hold
      - 7 endpoints miss by up to 4.1 ps at FF (9.3 ps in all), in both
-       modes; setup is met. With the clock trunk kept in place in the
-       ECO (080dadd, top-eco-04, by hand) hold is met and 2 token output
-       bits miss setup by up to 2.4 ps at SS
+       modes; setup is met. In the later whole run at 3ac747c
+       (top-eco-05, not a release) the top meets setup and hold at every
+       corner in both modes, the token outputs with 37.0 ps to spare at SS
      - none at the ports
    * - lane setup and hold
      - 9 ``link_in_data`` ports miss setup by up to 10.2 ps at SS and one
-       misses hold by 5.2 ps at SS, against the lane's own budgets
+       misses hold by 5.2 ps at SS, against the lane's own budgets. The
+       run at 3ac747c reads -24.3 ps setup with hold met, and its lane
+       also misses the clock slew limit (62.1 ps at TT on 3 pins); the
+       lane trial of dc5794f (lane-eco-08) reads -5.8 ps setup with hold
+       and clock slew met
      - none at the ports
    * - flat setup across the levels
-     - -4.8 ps at SS on the link into lane 3 (-4.0 ps on top-eco-04)
+     - -4.8 ps at SS on the link into lane 3 (-21.9 ps in the run at
+       3ac747c)
      - none at the ports
    * - views
      - no abstract or timing model of the whole block

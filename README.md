@@ -11,47 +11,52 @@ literal or match tokens per beat on a credit-based port to its copy engine.
 At this candidate count (4, chosen from the accepted 4 to 8 to come nearest
 the cell estimate) the block holds 28 SRAM macros.
 
-![The routed top of release 1.0 (top-eco-03): the top region at the west end with its four input buffers, then lanes 0 to 3 as hardened blocks](runs/pictures/top_eco02_final.png)
+![The routed top of the run at 3ac747c (top-eco-05): the top region at the west end with its four input buffers, then lanes 0 to 3 as hardened blocks](runs/pictures/top_eco05_final.png)
 
-**Status: release 1.0 is not signed off.** Release 1.0 is commit 0b88312.
-One `make signoff` from a clean checkout of it (lane-eco-06 and
-top-eco-03, see `runs/runs.rst`) ends OPEN at both levels, and `signoff
-run --release` fails at both. The lane misses setup by up to 10.2 ps on
-9 `link_in_data` ports and hold by 5.2 ps on one, at SS. The top meets
-setup, the clock slew limit, skew across the levels (91.6 ps at SS) and
-static IR drop (0.92% on VDD and 1.14% on VSS against 1.8%), and misses
-hold at FF by 4.1 ps on 7 endpoints. Flat timing misses by 4.8 ps on the
-link into lane 3, and the throughput goal stands at 0.426 tokens per
-cycle against 2.0. Every other check of `signoff` and of the project's own
-scripts passes. Later commits change the flow as well as the records:
-080dadd keeps the clock trunk in place in every ECO pass, and on
-release 1.0's databases by hand (top-eco-04) it meets hold at the top and
-leaves setup 2.4 ps short on 2 token outputs. No clean run has been made
-with it yet. Open items stand in `signoff/pending`.
+**Status: not signed off.** Release 1.0 (commit 0b88312, lane-eco-06 and
+top-eco-03) is the last release, and it ends OPEN at both levels. The
+latest whole `make signoff` ran from a clean checkout of 9d3c695, with
+3ac747c pulled in before the lane's ECO stage (lane-eco-07 and top-eco-05,
+see `runs/runs.rst`). In it the top meets its own timing at every corner
+in both modes: setup +4.7 ps at SS, the token outputs +37.0 ps, hold
++4.9 ps at FF. It also meets the clock slew limit, skew across the levels
+(88.1 ps at SS) and static IR drop (0.91% on VDD and 1.14% on VSS against
+1.8%). The top's sign-off reads FAIL on one item only, its slack row in
+`signoff/pending`, which nothing failed under any more, and the row has
+been taken out since. The lane of that run fails sign-off: clock slew
+62.1 ps at TT on 3 pins, and setup -24.3 ps at SS on its link ports. So
+the top's `levels` item is open, and flat timing misses setup by 21.9 ps
+into lane 3's link capture. dc5794f fixes both of the lane's causes. Each
+SRAM clock pin gets a buffer of its own, and the ECO buffers a port
+register's D only where it misses hold. Run by hand on the lane
+(lane-eco-08), that lane's sign-off is OPEN on two items only: link setup
+-5.8 ps at SS and the throughput goal. No whole run has been made with
+dc5794f yet. The throughput goal stands at 0.426 tokens per cycle against
+2.0. Open items stand in `signoff/pending`.
 
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (open) | bench `test=workload` in sign-off of lane-eco-06 and top-eco-03, release 1.0 (0b88312) |
+| lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (open) | bench `test=workload` in sign-off of lane-eco-07 and top-eco-05 (3ac747c) |
 | first-token latency | at most 12 core cycles | 8 | bench `test=latency`, the same runs |
-| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | lane -10.2 ps on 9 `link_in_data` ports (open); top +2.4 ps (met); flat across the levels -4.8 ps on the link into lane 3 (open) | sign-off of lane-eco-06 and top-eco-03, `scripts/flat_timing.py` on both, release 1.0 (0b88312) |
-| hold at FF (sign-off checks SS too) | no negative slack | lane +5.4 ps at FF, -5.2 ps at SS on one input port (open); top -4.1 ps at FF on 7 endpoints, 9.3 ps in all (open) | sign-off of lane-eco-06 and top-eco-03, release 1.0 (0b88312) |
-| lane cells | about 22,000 (synthesis limit 66,000) | 25,097 at synthesis, 25,549 routed (taps and fill apart) | sign-off of lane-eco-06, release 1.0 (0b88312) |
-| top cells, lanes apart | about 12,000 (synthesis limit 36,000) | 32,585 at synthesis, 38,136 routed (taps and fill apart), 5,750 um2 | sign-off of top-eco-03, release 1.0 (0b88312) |
-| SLVT share | at most 32% of cells | lane 19.6%, top 11.4%, routed | `scripts/vt_share.py`, release 1.0 (0b88312) |
-| lane utilization, routed | 53% (2 points either way), width 0.8 of height | 52.2%, 104.328 x 130.41 um, 0.800 | `scripts/lane_outline.py`, release 1.0 (0b88312) |
-| die | 4:1 strip | 585.36 x 146.34 um (85,662 um2) from the lane outline, 6.024 um channels and the strips | `flow/common/outline.py`; sign-off of top-eco-03 |
-| RTL coverage | 90% of lines and branches | lane RTL 99.8% of lines, 97.5% of branches; whole design 99.0% and 96.9% | sign-off of both levels, release 1.0 (0b88312) |
-| bench mutants | 26 of 30, and 14 of 20 in control | top draw 27 of 30 and 17 of 20; lane draw 27 of 30 and 19 of 20 | sign-off of both levels, release 1.0 (0b88312) |
-| scan shift, every chain | each chain delivers its pattern | lane 4 of 4 (2,249 flops), top 20 of 20 (6,618 flops), final databases | `scripts/scan_shift.py`, release 1.0 (0b88312) |
-| outputs known after reset (four-state) | no control output unknown | passed on the RTL and the top's synthesized netlist | `scripts/reset_sim.py`, release 1.0 (0b88312) |
-| static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | lane VDD 0.29% (2.02 mV), VSS 0.26% (1.84 mV), fed at its M6 pins; top VDD 0.92% (6.41 mV), VSS 1.14% (7.97 mV) (met) | sign-off of lane-eco-06 and top-eco-03, release 1.0 (0b88312) |
-| clock skew | 80 ps in a lane, 100 ps across levels | lane 39.7 ps at SS, 37.3 ps at FF; across the levels 91.6 ps at SS and 62.8 ps at FF (met) | `scripts/clock_skew.py lane` and `flat`, release 1.0 (0b88312) |
-| clock slew at register pins (sign-off, TT) | at most 60 ps | lane 55.7 ps, top 44.8 ps (met) | sign-off of lane-eco-06 and top-eco-03, release 1.0 (0b88312) |
-| virus against workload, standard-cell power | at least 1.25 | 1.353 (42.92 against 31.74 mW, final netlists and SPEF) | `scripts/power_ratio.py`, release 1.0 (0b88312) |
-| block power, virus at TT | (activity for IR) | 165.9 mW, of which 158.2 mW in the SRAMs and lanes as macros (estimates) | sign-off of top-eco-03, release 1.0 (0b88312) |
-| DRC, LVS | clean | both levels pass DRC and LVS in sign-off; no router or antenna marker | sign-off of lane-eco-06 and top-eco-03, release 1.0 (0b88312) |
+| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | top +4.7 ps, token outputs +37.0 ps (met); lane -5.8 ps on 3 feed-through outputs and 6 link capture registers (open; -24.3 ps in lane-eco-07); flat across the levels -21.9 ps into lane 3's link capture (open) | sign-off of top-eco-05 and lane-eco-07, `scripts/flat_timing.py` on both (3ac747c); sign-off of lane-eco-08 (trial, dc5794f) |
+| hold at FF (sign-off checks SS too) | no negative slack | top +4.9 ps at FF, +17.6 ps at SS (met); lane +9.6 ps at FF, +0.5 ps at SS (met); flat +1.5 ps at FF (met) | sign-off of top-eco-05, `scripts/flat_timing.py` (3ac747c); sign-off of lane-eco-08 (trial, dc5794f) |
+| lane cells | about 22,000 (synthesis limit 66,000) | 25,097 at synthesis, 25,549 routed (taps and fill apart; 25,494 in lane-eco-08) | sign-off of lane-eco-07 (3ac747c) |
+| top cells, lanes apart | about 12,000 (synthesis limit 36,000) | 32,585 at synthesis, 38,105 routed (taps and fill apart), 5,692 um2 | sign-off of top-eco-05 (3ac747c) |
+| SLVT share | at most 32% of cells | lane 20.3%, top 10.0%, routed | `scripts/vt_share.py` (3ac747c) |
+| lane utilization, routed | 53% (2 points either way), width 0.8 of height | 52.2%, 104.328 x 130.41 um, 0.800 | `scripts/lane_outline.py` (3ac747c) |
+| die | 4:1 strip | 585.36 x 146.34 um (85,662 um2) from the lane outline, 6.024 um channels and the strips | `flow/common/outline.py`; sign-off of top-eco-05 |
+| RTL coverage | 90% of lines and branches | lane RTL 99.8% of lines, 97.5% of branches; whole design 99.0% and 96.9% | sign-off of both levels (3ac747c) |
+| bench mutants | 26 of 30, and 14 of 20 in control | top draw 27 of 30 and 17 of 20; lane draw 27 of 30 and 19 of 20 | sign-off of both levels (3ac747c) |
+| scan shift, every chain | each chain delivers its pattern | lane 4 of 4 (2,249 flops), top 20 of 20 (6,618 flops), final databases | `scripts/scan_shift.py` (3ac747c) |
+| outputs known after reset (four-state) | no control output unknown | passed on the RTL and the top's synthesized netlist | `scripts/reset_sim.py` (3ac747c) |
+| static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | lane VDD 0.27% (1.87 mV), VSS 0.30% (2.11 mV), fed at its M6 pins; top VDD 0.91% (6.40 mV), VSS 1.14% (7.96 mV) (met) | sign-off of lane-eco-07 and top-eco-05, `scripts/ir_maps.py` (3ac747c) |
+| clock skew | 80 ps in a lane, 100 ps across levels | lane 47.3 ps at SS, 41.6 ps at FF; across the levels 88.1 ps at SS and 60.3 ps at FF (met) | `scripts/clock_skew.py lane` and `flat` (3ac747c) |
+| clock slew at register pins (sign-off, TT) | at most 60 ps | top 40.2 ps (met); lane 62.1 ps on 3 pins (fail, lane-eco-07), 54.0 ps in lane-eco-08 | sign-off of top-eco-05 and lane-eco-07 (3ac747c); sign-off of lane-eco-08 (trial, dc5794f) |
+| virus against workload, standard-cell power | at least 1.25 | 1.353 (42.33 against 31.29 mW, final netlists and SPEF) | `scripts/power_ratio.py` (3ac747c) |
+| block power, virus at TT | (activity for IR) | 165.6 mW, of which 158.1 mW in the SRAMs and lanes as macros (estimates) | sign-off of top-eco-05 (3ac747c) |
+| DRC, LVS | clean | both levels pass DRC and LVS in sign-off; no router or antenna marker | sign-off of lane-eco-07, top-eco-05 (3ac747c) and lane-eco-08 |
 
 The throughput goal is missed by the round timing itself, not by the
 candidate placement: the reference model's bound, with every candidate at
@@ -132,18 +137,16 @@ and replaces it only when every step has passed. `LANE_SIGNOFF` and
 The RTL is frozen at 6ac77e6, whose change puts the builder's
 literal/length rank table in groups that synthesis keeps whole. With it
 the top routes in detail with no violations (top-route-11 onwards), and
-what its routed timing still misses after the ECO stage is physical:
-hold at FF on 7 endpoints (4.1 ps, release 1.0), or with the trunk kept in
-place, setup on 2 token output bits after the lane's clock-to-output
-(2.4 ps, top-eco-04), and in the lane the link capture registers' window
-at SS. A later RTL change needs a
+what its routed timing still missed after the ECO stage was physical.
+At 3ac747c the top's own timing is met (top-eco-05), and what remains is
+the lane's link capture registers' window at SS. A later RTL change needs a
 reason from a report, a review or a failing test. Coverage runs in CI.
 
 | figure | value | run |
 |---|---|---|
-| lane outline | 104.328 x 130.41 um, width 0.800 of height | lane-eco-06 (release 1.0) |
-| lane utilization, routed | 52.2% against 53% | lane-eco-06 (`scripts/lane_outline.py`, release 1.0) |
+| lane outline | 104.328 x 130.41 um, width 0.800 of height | lane-eco-07 (3ac747c) |
+| lane utilization, routed | 52.2% against 53% | lane-eco-07 (`scripts/lane_outline.py`, 3ac747c) |
 | die | 585.36 x 146.34 um, 85,662 um2, 4.0:1 | `flow/common/outline.py` |
 | top region | 139.6 x 130.4 um at the west end, four 256x128 input buffers | `flow/common/outline.py` |
-| top standard cells, routed | 5,750 um2, 38,136 cells with the taps and the fill apart | top-eco-03 (sign-off, release 1.0) |
-| top core utilization, routed | 79.9% with the lanes and input buffers counted as placed area | top-eco-03 (sign-off, release 1.0) |
+| top standard cells, routed | 5,692 um2, 38,105 cells with the taps and the fill apart | top-eco-05 (sign-off, 3ac747c) |
+| top core utilization, routed | 79.9% with the lanes and input buffers counted as placed area | top-eco-05 (sign-off, 3ac747c) |
