@@ -30,8 +30,10 @@ into lane 3's link capture. dc5794f fixes both of the lane's causes. Each
 SRAM clock pin gets a buffer of its own, and the ECO buffers a port
 register's D only where it misses hold. Run by hand on the lane
 (lane-eco-08), that lane's sign-off is OPEN on two items only: link setup
--5.8 ps at SS and the throughput goal. No whole run has been made with
-dc5794f yet. The throughput goal stands at 0.426 tokens per cycle against
+-5.8 ps at SS and the throughput goal. Flat timing with that lane has not
+been shown to improve: a probe with it inside the run's top, which is not
+a consistent build, read -47.8 ps into lane 3. No whole run has been made
+with dc5794f yet. The throughput goal stands at 0.426 tokens per cycle against
 2.0. Open items stand in `signoff/pending`.
 
 ## Targets and measured results
