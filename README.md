@@ -26,7 +26,7 @@ in both modes: setup +4.7 ps at SS, the token outputs +37.0 ps, hold
 been taken out since. The lane of that run fails sign-off: clock slew
 62.1 ps at TT on 3 pins, and setup -24.3 ps at SS on its link ports. So
 the top's `levels` item is open, and flat timing misses setup by 21.9 ps
-into lane 3's link capture. dc5794f fixes both of the lane's causes. Each
+into lane 3's link capture. dc5794f addresses both of the lane's causes. Each
 SRAM clock pin gets a buffer of its own, and the ECO buffers a port
 register's D only where it misses hold. Run by hand on the lane
 (lane-eco-08), that lane's sign-off is OPEN on two items only: link setup
