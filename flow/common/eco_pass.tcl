@@ -347,53 +347,6 @@ set margin [sta::time_sta_ui 5e-12]
 repair_design -slew_margin $::env(SLEW_MARGIN) {*}$wire_args -verbose
 repair_timing -setup -setup_margin $margin {*}$setup_args -verbose
 
-# Port paths to the fast flavour
-# Every cell on a port path under the setup margin goes to its SLVT flavour, the capture register too.
-# The flavours share one layout, so no wire changes and the estimate is the extracted figure. Repair
-# leaves these paths alone: the scan registers are outside its cell list, and on the lane of dc5794f
-# it left a BUFx6f of the LVT flavour at 47 ps in a 110 ps feed-through. There, on the routed pass 1
-# of lane-eco-08, the swap of 8 cells (3 feed-through buffers and 5 link capture registers) took the
-# worst port slack at SS from -5.8 ps to +0.3 ps, with hold unchanged. A swap that takes a hold slack
-# through the cell below the margin, where it was above, goes back.
-proc hold_through {inst} {
-  set worst 1e9
-  foreach pin [get_pins -of_objects $inst] {
-    set slack [get_property $pin slack_min]
-    if {$slack ne "" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-set fast_cells {}
-foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
-  if {![[get_property $end startpoint] is_top_level_port]} continue
-  foreach point [get_property $end points] {
-    set pin [get_property $point pin]
-    if {[$pin is_top_level_port]} continue
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[dict exists $fast_cells [$inst getName]]} continue
-    if {![regexp {^(.*)_(L|R)$} [[$inst getMaster] getName] -> layout flavour]} continue
-    set fast [[ord::get_db] findMaster ${layout}_SL]
-    if {$fast eq "NULL"} continue
-    dict set fast_cells [$inst getName] [list $inst [$pin instance] [$inst getMaster] $fast]
-  }
-}
-set swapped 0
-dict for {name entry} $fast_cells {
-  lassign $entry inst sta_inst old fast
-  set hold_before [hold_through $sta_inst]
-  $inst swapMaster $fast
-  set hold_after [hold_through $sta_inst]
-  if {$hold_after < $margin && $hold_after < $hold_before} {
-    $inst swapMaster $old
-    utl::info FLW 926 [format "ECO: %s stays %s: hold through it would go from %.1f to %.1f" $name [$old getName] $hold_before $hold_after]
-  } else {
-    incr swapped
-  }
-}
-utl::info FLW 927 "ECO: $swapped of [dict size $fast_cells] cells on port paths under the margin went to the SLVT flavour"
-
 # Input paths
 # An input buffer at the west edge drives up to 100 um of feed-through wire to its output buffer, and
 # the capture register hangs on that wire with a slow slew at D. Repair finds nothing left to size on
@@ -552,6 +505,55 @@ dict for {name entry} $delayed {
 
 repair_timing -setup -setup_margin $margin {*}$setup_args -verbose
 repair_timing -hold -setup_margin $margin -hold_margin $margin {*}$setup_args -verbose
+
+# Port paths to the fast flavour
+# Every cell on a port path under the setup margin goes to its SLVT flavour, the capture register too.
+# The flavours share one layout, so no wire changes and the estimate is the extracted figure. Repair
+# leaves these paths alone: the scan registers are outside its cell list, and on the lane of dc5794f
+# it left a BUFx6f of the LVT flavour at 47 ps in a 110 ps feed-through. There, on the routed pass 1
+# of lane-eco-08, the swap of 8 cells (3 feed-through buffers and 5 link capture registers) took the
+# worst port slack at SS from -5.8 ps to +0.3 ps, with hold unchanged. The step comes after the last
+# repair, which makes such buffers. A swap that takes a hold slack through the cell below the margin,
+# where it was above, goes back: an SLVT register needs D held longer, and on the same lane before its
+# ECO, five link capture registers would have gone from +21 to +30 ps of hold to between -8 and +1 ps.
+proc hold_through {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set fast_cells {}
+foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+  if {![[get_property $end startpoint] is_top_level_port]} continue
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[dict exists $fast_cells [$inst getName]]} continue
+    if {![regexp {^(.*)_(L|R)$} [[$inst getMaster] getName] -> layout flavour]} continue
+    set fast [[ord::get_db] findMaster ${layout}_SL]
+    if {$fast eq "NULL"} continue
+    dict set fast_cells [$inst getName] [list $inst [$pin instance] [$inst getMaster] $fast]
+  }
+}
+set swapped 0
+dict for {name entry} $fast_cells {
+  lassign $entry inst sta_inst old fast
+  set hold_before [hold_through $sta_inst]
+  $inst swapMaster $fast
+  set hold_after [hold_through $sta_inst]
+  if {$hold_after < $margin && $hold_after < $hold_before} {
+    $inst swapMaster $old
+    utl::info FLW 926 [format "ECO: %s stays %s: hold through it would go from %.1f to %.1f" $name [$old getName] $hold_before $hold_after]
+  } else {
+    incr swapped
+  }
+}
+utl::info FLW 927 "ECO: $swapped of [dict size $fast_cells] cells on port paths under the margin went to the SLVT flavour"
 set estimated [figures]
 puts "ECO estimated: $estimated"
 
