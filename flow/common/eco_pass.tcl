@@ -540,14 +540,22 @@ foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_
     dict set fast_cells [$inst getName] [list $inst [$pin instance] [$inst getMaster] $fast]
   }
 }
+# After a register's swap the incremental update kept a stale worst slack: on lane-eco-08's pass 1 the
+# worst setup slack read -1,221 ps where the paths read -5.8 ps, and it stayed so after the swap back.
+# So each swap retimes the whole design.
+proc swap_and_retime {inst master} {
+  $inst swapMaster $master
+  sta::delays_invalid
+  sta::arrivals_invalid
+}
 set swapped 0
 dict for {name entry} $fast_cells {
   lassign $entry inst sta_inst old fast
   set hold_before [hold_through $sta_inst]
-  $inst swapMaster $fast
+  swap_and_retime $inst $fast
   set hold_after [hold_through $sta_inst]
   if {$hold_after < $margin && $hold_after < $hold_before} {
-    $inst swapMaster $old
+    swap_and_retime $inst $old
     utl::info FLW 926 [format "ECO: %s stays %s: hold through it would go from %.1f to %.1f" $name [$old getName] $hold_before $hold_after]
   } else {
     incr swapped
