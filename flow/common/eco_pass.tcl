@@ -288,6 +288,73 @@ if {[clean $before] && [dict size $rail_ends] == 0 && [llength $early_leaves] ==
   pass_unchanged $reports $stem $before "no violations, no early clock leaf and no clock cell on a rail end"
 }
 
+# Port paths to the fast flavour
+# Every cell on a port path under the setup margin goes to its SLVT flavour, the capture register too.
+# The flavours share one layout, so no wire changes, and on extracted wires the figure after the swap is
+# the routed one. Repair leaves these paths alone: the scan registers are outside its cell list, and on
+# the lane of dc5794f it left a BUFx6f of the LVT flavour at 47 ps in a 110 ps feed-through. There, on
+# the routed pass 1 of lane-eco-08, the swap of 8 cells (3 feed-through buffers and 5 link capture
+# registers) took the worst port slack at SS from -5.8 ps to +0.3 ps, with hold unchanged. The step runs
+# twice: on the extracted wires before any repair, where it needs no estimate and leaves repair less to
+# do, and after the last repair, which makes such buffers. A swap that takes a hold slack through the
+# cell below the margin, where it was above, goes back: an SLVT register needs D held longer, and on the
+# same lane before its ECO, three link capture registers would have gone from +20 to +27 ps of hold to
+# between -3 and +2 ps.
+proc hold_through {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# After a register's swap the incremental update kept a stale worst slack: on lane-eco-08's pass 1 the
+# worst setup slack read -1,221 ps where the paths read -5.8 ps, and it stayed so after the swap back.
+# So each swap retimes the whole design.
+proc swap_and_retime {inst master} {
+  $inst swapMaster $master
+  sta::delays_invalid
+  sta::arrivals_invalid
+}
+
+proc fast_port_paths {margin when} {
+  set candidates {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    if {![[get_property $end startpoint] is_top_level_port]} continue
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} continue
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[dict exists $candidates [$inst getName]]} continue
+      if {![regexp {^(.*)_(L|R)$} [[$inst getMaster] getName] -> layout flavour]} continue
+      set fast [[ord::get_db] findMaster ${layout}_SL]
+      if {$fast eq "NULL"} continue
+      dict set candidates [$inst getName] [list $inst [$pin instance] [$inst getMaster] $fast]
+    }
+  }
+  set swapped 0
+  dict for {name entry} $candidates {
+    lassign $entry inst sta_inst old fast
+    set hold_before [hold_through $sta_inst]
+    swap_and_retime $inst $fast
+    set hold_after [hold_through $sta_inst]
+    if {$hold_after < $margin && $hold_after < $hold_before} {
+      swap_and_retime $inst $old
+      utl::info FLW 926 [format "ECO: %s stays %s: hold through it would go from %.1f to %.1f" $name [$old getName] $hold_before $hold_after]
+    } else {
+      incr swapped
+    }
+  }
+  utl::info FLW 927 "ECO, $when: $swapped of [dict size $candidates] cells on port paths under the margin went to the SLVT flavour"
+  return [list $swapped [dict size $candidates]]
+}
+
+set margin [sta::time_sta_ui 5e-12]
+set fast_before [fast_port_paths $margin "on the routed wires"]
+
 remove_fillers
 set old_pins [net_pins $block]
 set old_masters {}
@@ -505,63 +572,9 @@ dict for {name entry} $delayed {
 
 repair_timing -setup -setup_margin $margin {*}$setup_args -verbose
 repair_timing -hold -setup_margin $margin -hold_margin $margin {*}$setup_args -verbose
+set fast_after [fast_port_paths $margin "after repair"]
+set swapped [expr {[lindex $fast_before 0] + [lindex $fast_after 0]}]
 
-# Port paths to the fast flavour
-# Every cell on a port path under the setup margin goes to its SLVT flavour, the capture register too.
-# The flavours share one layout, so no wire changes and the estimate is the extracted figure. Repair
-# leaves these paths alone: the scan registers are outside its cell list, and on the lane of dc5794f
-# it left a BUFx6f of the LVT flavour at 47 ps in a 110 ps feed-through. There, on the routed pass 1
-# of lane-eco-08, the swap of 8 cells (3 feed-through buffers and 5 link capture registers) took the
-# worst port slack at SS from -5.8 ps to +0.3 ps, with hold unchanged. The step comes after the last
-# repair, which makes such buffers. A swap that takes a hold slack through the cell below the margin,
-# where it was above, goes back: an SLVT register needs D held longer, and on the same lane before its
-# ECO, five link capture registers would have gone from +21 to +30 ps of hold to between -8 and +1 ps.
-proc hold_through {inst} {
-  set worst 1e9
-  foreach pin [get_pins -of_objects $inst] {
-    set slack [get_property $pin slack_min]
-    if {$slack ne "" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-set fast_cells {}
-foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
-  if {![[get_property $end startpoint] is_top_level_port]} continue
-  foreach point [get_property $end points] {
-    set pin [get_property $point pin]
-    if {[$pin is_top_level_port]} continue
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[dict exists $fast_cells [$inst getName]]} continue
-    if {![regexp {^(.*)_(L|R)$} [[$inst getMaster] getName] -> layout flavour]} continue
-    set fast [[ord::get_db] findMaster ${layout}_SL]
-    if {$fast eq "NULL"} continue
-    dict set fast_cells [$inst getName] [list $inst [$pin instance] [$inst getMaster] $fast]
-  }
-}
-# After a register's swap the incremental update kept a stale worst slack: on lane-eco-08's pass 1 the
-# worst setup slack read -1,221 ps where the paths read -5.8 ps, and it stayed so after the swap back.
-# So each swap retimes the whole design.
-proc swap_and_retime {inst master} {
-  $inst swapMaster $master
-  sta::delays_invalid
-  sta::arrivals_invalid
-}
-set swapped 0
-dict for {name entry} $fast_cells {
-  lassign $entry inst sta_inst old fast
-  set hold_before [hold_through $sta_inst]
-  swap_and_retime $inst $fast
-  set hold_after [hold_through $sta_inst]
-  if {$hold_after < $margin && $hold_after < $hold_before} {
-    swap_and_retime $inst $old
-    utl::info FLW 926 [format "ECO: %s stays %s: hold through it would go from %.1f to %.1f" $name [$old getName] $hold_before $hold_after]
-  } else {
-    incr swapped
-  }
-}
-utl::info FLW 927 "ECO: $swapped of [dict size $fast_cells] cells on port paths under the margin went to the SLVT flavour"
 set estimated [figures]
 puts "ECO estimated: $estimated"
 
@@ -728,7 +741,7 @@ write_report $reports/$stem.rpt $before $after [list \
   "estimated before routing: $estimated" \
   "clock cells moved off rail ends: [dict size $moved], left there: [dict size $left]" \
   "early clock leaves delayed: [llength $early_leaves] with $leaf_buffers buffers" \
-  "port path cells to the SLVT flavour: $swapped of [dict size $fast_cells]" \
+  "port path cells to the SLVT flavour: [lindex $fast_before 0] of [lindex $fast_before 1] on the routed wires, [lindex $fast_after 0] of [lindex $fast_after 1] after repair" \
   "port registers buffered: [dict size $delayed] ($delayed)" \
   "nets changed: $changed, cells added: $added" \
   "router runs: $attempt, DRC markers: $markers, antenna violations: $antennas" \
