@@ -54,20 +54,23 @@ write_timing_model -library_name ${design}_$corner $folder/${design}_$corner.lib
 # The view's arcs are scalars or tables of the output load only: the input slew changes nothing in them,
 # so no repair step at the top sees the cost of a slow edge at a lane's pin. Flat timing of the run at
 # 3ac747c read lane 0's link feed-through 17.4 ps slower than the view, with 119 ps of slew at its pin
-# from the top's link multiplexer, and lanes 1 to 3 1.7 ps slower at 17 ps. With 30 ps at most, the
-# view stays within about 4 ps of the flat delay in each feed-through. The clock pin keeps none; the
-# top's tree sets its slew.
+# from the top's link multiplexer, and lanes 1 to 3 1.7 ps slower at 17 ps: about 0.15 ps more for each
+# ps of slew. The limit sits above what a lane's own outputs give the next lane across a channel, up to
+# 41 ps on the fill bus at SS, which no repair at the top may change (flow/top/strips.tcl): a limit of
+# 30 ps at 52f391f left those nets over it. At 60 ps, and the 54 ps that repair aims at, the view stays
+# within about 7.5 ps of the flat delay in a feed-through. The clock pin keeps none; the top's tree sets
+# its slew.
 set channel [open $folder/${design}_$corner.lib]
 set text [read $channel]
 close $channel
-set limited [regsub -all {(\n(\s+)direction : input;)(?!\n\s+clock : true;)} $text "\\1\n\\2max_transition : 30;" text]
+set limited [regsub -all {(\n(\s+)direction : input;)(?!\n\s+clock : true;)} $text "\\1\n\\2max_transition : 60;" text]
 if {$limited == 0} {
   error "no data input in the view of $design to give a slew limit"
 }
 set channel [open $folder/${design}_$corner.lib w]
 puts -nonewline $channel $text
 close $channel
-utl::info FLW 928 "$design $corner view: $limited data inputs limited to 30 ps of slew"
+utl::info FLW 928 "$design $corner view: $limited data inputs limited to 60 ps of slew"
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $folder/$design.lef

@@ -21,14 +21,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 # arcs ignore the input slew. Flat timing of the run at 3ac747c (the lanes' netlists and parasitics in
 # place of the view) read 37.9 ps less setup slack than the view into lane 3's link capture at SS
 # (u_lane3/link_in_data[110]: +16.0 ps on the view, -21.9 ps flat). Of that, 17.4 ps lay in lane 0's
-# feed-through, driven with 119 ps of slew, which the view's 30 ps slew limit on the lane's inputs now
-# bounds to about 4 ps; 1.7 ps in each of the next two feed-throughs; and 17.4 ps in lane 3's capture
+# feed-through, driven with 119 ps of slew, which the view's 60 ps slew limit on the lane's inputs now
+# bounds to about 7.5 ps; 1.7 ps in each of the next two feed-throughs; and 17.4 ps in lane 3's capture
 # itself, where the view misses the early derate on the lane's own clock tree (226.6 to 269.5 ps at SS,
-# 5% of which is 11 to 13 ps). So checks at a lane's clock pin take 25 ps more setup uncertainty, which
-# covers 17.4 ps in the capture and 3.7 to 7.7 ps in the feed-throughs before it. The hold constraint
+# 5% of which is 11 to 13 ps). So checks at a lane's clock pin take 30 ps more setup uncertainty, which
+# covers 17.4 ps in the capture and up to 10.9 ps in the feed-throughs before it. The hold constraint
 # misses the late derate on the same tree (132.7 to 172.8 ps at FF, 5% of which is up to 8.6 ps), so hold
 # takes 10 ps more. The view itself is written by the lane's abstract stage.
-set_clock_uncertainty -setup 55 [get_pins u_lane*/core_clk]
+set_clock_uncertainty -setup 60 [get_pins u_lane*/core_clk]
 set_clock_uncertainty -hold 20 [get_pins u_lane*/core_clk]
 
 # Test controls

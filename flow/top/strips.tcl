@@ -158,6 +158,34 @@ foreach net [$block getNets] {
   }
 }
 
+# Nets from lane to lane
+# A lane's output buffer drives the next lane's input buffer across a channel of 6 um, and no cell of the
+# top belongs on that net. With a 30 ps slew limit in the lane's view, the placement step's repair put
+# buffers on these nets at the run of 52f391f: one between lanes 0 and 1 landed 120 um west of lane 0's
+# east edge, in the top region, and its wire to lane 1 had 469 ps of slew and 156 ps of delay (-128.9
+# ps at global route into lane 3's link capture). So they are left alone.
+set lane_nets 0
+foreach net [$block getNets] {
+  if {[llength [$net getBTerms]] > 0} continue
+  set terms [$net getITerms]
+  if {[llength $terms] < 2} continue
+  set between 1
+  foreach iterm $terms {
+    if {![[[$iterm getInst] getMaster] isBlock] || [[[$iterm getInst] getMaster] getName] ne "infl_lane"} {
+      set between 0
+      break
+    }
+  }
+  if {$between} {
+    $net setDoNotTouch 1
+    incr lane_nets
+  }
+}
+if {$lane_nets == 0} {
+  error "Strips: no net runs from lane to lane"
+}
+utl::info FLW 929 "Strips: $lane_nets nets from lane to lane are left alone by repair."
+
 # Blockages east of the region: both strips and the channels between the lanes
 proc block_box {x0 y0 x1 y1} {
   set dbu [[ord::get_db_block] getDefUnits]
