@@ -149,7 +149,11 @@ output to drive 10 fF, so the chip must buffer each output close to its
 pin. Sign-off times both modes at SS (0.63 V, 100 C), TT (0.70 V, 25 C)
 and FF (0.77 V, 0 C), with 30 ps of setup and 10 ps of hold uncertainty, 5%
 on-chip variation on cells and nets and 10% on the SRAMs' typical-only
-views. Setup binds at SS and hold at FF.
+views. Setup binds at SS and hold at FF. Checks at a lane's clock pin take
+60 ps of setup and 20 ps of hold uncertainty instead: the lane's Liberty
+view gives its inputs scalar constraints without the 5% derate on the
+lane's own clock tree, and flat timing at 3ac747c read 37.9 ps less setup
+slack into lane 3 than the view did.
 
 Two paths from a reset pin to an output pin have no clock. ``fabric_rst_n``
 drops ``fetch_ready`` through a gate on the port, and ``core_rst_n`` gates
@@ -332,7 +336,10 @@ Hand-off views
 The kit has one set of extraction rules, so the three corners' SPEF files
 carry the same parasitics. No abstract or timing model of the whole block
 is written, so the chip times a block from its netlists, SPEF and the
-lane's Liberty views, or flat. For release 1.0, ``make handoff`` wrote
+lane's Liberty views, or flat. The lane's views ignore the slew at an
+input, and carry a 60 ps slew limit on every data input so that the
+repair of whoever times the block by them holds its pins under it. For
+release 1.0, ``make handoff`` wrote
 35 files (474 MB) with the manifest, every view of the table. The manifest names commit 0b88312
 with ``runs/signoff.csv`` modified, since ``make signoff
 SIGNOFF_FLAGS=--record`` rewrites that file.
@@ -354,21 +361,19 @@ These are the figures of release 1.0 unless a row names another run.
      - a block decodes the workload at about a fifth of the goal's rate
    * - top-level hold
      - 7 endpoints miss by up to 4.1 ps at FF (9.3 ps in all), in both
-       modes; setup is met. In the later whole run at 3ac747c
-       (top-eco-05, not a release) the top meets setup and hold at every
-       corner in both modes, the token outputs with 37.0 ps to spare at SS
+       modes; setup is met. In the later whole run at 1f615d3
+       (top-eco-06, not a release) the top meets setup (+1.5 ps at SS)
+       and hold (+2.3 ps at FF) at every corner in both modes
      - none at the ports
    * - lane setup and hold
      - 9 ``link_in_data`` ports miss setup by up to 10.2 ps at SS and one
        misses hold by 5.2 ps at SS, against the lane's own budgets. The
-       run at 3ac747c reads -24.3 ps setup with hold met, and its lane
-       also misses the clock slew limit (62.1 ps at TT on 3 pins); the
-       lane trial of dc5794f (lane-eco-08) reads -5.8 ps setup with hold
-       and clock slew met
+       run at 1f615d3 (lane-eco-09) meets both: setup +2.7 ps and hold
+       +0.6 ps at SS, with the clock slew limit met (55.0 ps at TT)
      - none at the ports
    * - flat setup across the levels
-     - -4.8 ps at SS on the link into lane 3 (-21.9 ps in the run at
-       3ac747c)
+     - -4.8 ps at SS on the link into lane 3. The run at 1f615d3 meets
+       setup (+4.6 ps at SS) and hold (+2.3 ps at FF) flat
      - none at the ports
    * - views
      - no abstract or timing model of the whole block

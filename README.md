@@ -11,54 +11,47 @@ literal or match tokens per beat on a credit-based port to its copy engine.
 At this candidate count (4, chosen from the accepted 4 to 8 to come nearest
 the cell estimate) the block holds 28 SRAM macros.
 
-![The routed top of the run at 3ac747c (top-eco-05): the top region at the west end with its four input buffers, then lanes 0 to 3 as hardened blocks](runs/pictures/top_eco05_final.png)
+![The routed top of the run at 1f615d3 (top-eco-06): the top region at the west end with its four input buffers, then lanes 0 to 3 as hardened blocks](runs/pictures/top_eco06_final.png)
 
-**Status: not signed off.** Release 1.0 (commit 0b88312, lane-eco-06 and
-top-eco-03) is the last release, and it ends OPEN at both levels. The
-latest whole `make signoff` ran from a clean checkout of 9d3c695, with
-3ac747c pulled in before the lane's ECO stage (lane-eco-07 and top-eco-05,
-see `runs/runs.rst`). In it the top meets its own timing at every corner
-in both modes: setup +4.7 ps at SS, the token outputs +37.0 ps, hold
-+4.9 ps at FF. It also meets the clock slew limit, skew across the levels
-(88.1 ps at SS) and static IR drop (0.91% on VDD and 1.14% on VSS against
-1.8%). The top's sign-off reads FAIL on one item only, its slack row in
-`signoff/pending`, which nothing failed under any more, and the row has
-been taken out since. The lane of that run fails sign-off: clock slew
-62.1 ps at TT on 3 pins, and setup -24.3 ps at SS on its link ports. So
-the top's `levels` item is open, and flat timing misses setup by 21.9 ps
-into lane 3's link capture. dc5794f addresses both of the lane's causes. Each
-SRAM clock pin gets a buffer of its own, and the ECO buffers a port
-register's D only where it misses hold. Run by hand on the lane
-(lane-eco-08), that lane's sign-off is OPEN on two items only: link setup
--5.8 ps at SS and the throughput goal. Flat timing with that lane has not
-been shown to improve: a probe with it inside the run's top, which is not
-a consistent build, read -47.8 ps into lane 3. No whole run has been made
-with dc5794f yet. The throughput goal stands at 0.426 tokens per cycle against
-2.0. Open items stand in `signoff/pending`.
+**Status: not signed off.** The latest whole `make signoff` ran from a
+clean checkout of d7e9a23, with the flow brought up to 52f391f before the
+lane's ECO and to 1f615d3 before the top was rebuilt (lane-eco-09 and
+top-eco-06, see `runs/runs.rst`). It ends OPEN at both levels, and every
+item but the throughput goal passes: the lane meets setup (+2.7 ps at SS)
+and hold (+0.6 ps at SS, +9.5 ps at FF), the top meets setup (+1.5 ps at
+SS) and hold (+2.3 ps at FF) in both modes, and static IR drop is 0.34%
+in the lane and 1.14% at the top. The top's `levels` item is open only
+because the lane's report is OPEN on that goal. The project's own checks
+all pass, flat timing across the levels among them (setup +4.6 ps at SS,
+hold +2.3 ps at FF). The throughput goal stands at 0.426 tokens per cycle
+against 2.0; its cause is the lane's round timing (see below). Release 1.0
+(commit 0b88312) is the last release; `make handoff` and `signoff run
+--release` have not been run on this run. Open items stand in
+`signoff/pending`.
 
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (open) | bench `test=workload` in sign-off of lane-eco-07 and top-eco-05 (3ac747c) |
+| lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (open) | bench `test=workload` in sign-off of lane-eco-09 and top-eco-06 (1f615d3) |
 | first-token latency | at most 12 core cycles | 8 | bench `test=latency`, the same runs |
-| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | top +4.7 ps, token outputs +37.0 ps (met); lane -5.8 ps on 3 feed-through outputs and 6 link capture registers (open; -24.3 ps in lane-eco-07); flat across the levels -21.9 ps into lane 3's link capture (open) | sign-off of top-eco-05 and lane-eco-07, `scripts/flat_timing.py` on both (3ac747c); sign-off of lane-eco-08 (trial, dc5794f) |
-| hold at FF (sign-off checks SS too) | no negative slack | top +4.9 ps at FF, +17.6 ps at SS (met); lane +9.6 ps at FF, +0.5 ps at SS (met); flat +1.5 ps at FF (met) | sign-off of top-eco-05, `scripts/flat_timing.py` (3ac747c); sign-off of lane-eco-08 (trial, dc5794f) |
-| lane cells | about 22,000 (synthesis limit 66,000) | 25,097 at synthesis, 25,549 routed (taps and fill apart; 25,494 in lane-eco-08) | sign-off of lane-eco-07 (3ac747c) |
-| top cells, lanes apart | about 12,000 (synthesis limit 36,000) | 32,585 at synthesis, 38,105 routed (taps and fill apart), 5,692 um2 | sign-off of top-eco-05 (3ac747c) |
-| SLVT share | at most 32% of cells | lane 20.3%, top 10.0%, routed | `scripts/vt_share.py` (3ac747c) |
-| lane utilization, routed | 53% (2 points either way), width 0.8 of height | 52.2%, 104.328 x 130.41 um, 0.800 | `scripts/lane_outline.py` (3ac747c) |
-| die | 4:1 strip | 585.36 x 146.34 um (85,662 um2) from the lane outline, 6.024 um channels and the strips | `flow/common/outline.py`; sign-off of top-eco-05 |
-| RTL coverage | 90% of lines and branches | lane RTL 99.8% of lines, 97.5% of branches; whole design 99.0% and 96.9% | sign-off of both levels (3ac747c) |
-| bench mutants | 26 of 30, and 14 of 20 in control | top draw 27 of 30 and 17 of 20; lane draw 27 of 30 and 19 of 20 | sign-off of both levels (3ac747c) |
-| scan shift, every chain | each chain delivers its pattern | lane 4 of 4 (2,249 flops), top 20 of 20 (6,618 flops), final databases | `scripts/scan_shift.py` (3ac747c) |
-| outputs known after reset (four-state) | no control output unknown | passed on the RTL and the top's synthesized netlist | `scripts/reset_sim.py` (3ac747c) |
-| static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | lane VDD 0.27% (1.87 mV), VSS 0.30% (2.11 mV), fed at its M6 pins; top VDD 0.91% (6.40 mV), VSS 1.14% (7.96 mV) (met) | sign-off of lane-eco-07 and top-eco-05, `scripts/ir_maps.py` (3ac747c) |
-| clock skew | 80 ps in a lane, 100 ps across levels | lane 47.3 ps at SS, 41.6 ps at FF; across the levels 88.1 ps at SS and 60.3 ps at FF (met) | `scripts/clock_skew.py lane` and `flat` (3ac747c) |
-| clock slew at register pins (sign-off, TT) | at most 60 ps | top 40.2 ps (met); lane 62.1 ps on 3 pins (fail, lane-eco-07), 54.0 ps in lane-eco-08 | sign-off of top-eco-05 and lane-eco-07 (3ac747c); sign-off of lane-eco-08 (trial, dc5794f) |
-| virus against workload, standard-cell power | at least 1.25 | 1.353 (42.33 against 31.29 mW, final netlists and SPEF) | `scripts/power_ratio.py` (3ac747c) |
-| block power, virus at TT | (activity for IR) | 165.6 mW, of which 158.1 mW in the SRAMs and lanes as macros (estimates) | sign-off of top-eco-05 (3ac747c) |
-| DRC, LVS | clean | both levels pass DRC and LVS in sign-off; no router or antenna marker | sign-off of lane-eco-07, top-eco-05 (3ac747c) and lane-eco-08 |
+| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | top +1.5 ps, shift mode +117.4 ps (met); lane +2.7 ps (met); flat across the levels +4.6 ps (met) | sign-off of top-eco-06 and lane-eco-09, `scripts/flat_timing.py` on both (1f615d3) |
+| hold at FF (sign-off checks SS too) | no negative slack | top +2.3 ps at FF, +17.5 ps at SS (met); lane +9.5 ps at FF, +0.6 ps at SS (met); flat +2.3 ps at FF, +17.5 ps at SS (met) | sign-off of top-eco-06 and lane-eco-09, `scripts/flat_timing.py` (1f615d3) |
+| lane cells | about 22,000 (synthesis limit 66,000) | 25,097 at synthesis, 25,487 routed (taps and fill apart) | sign-off of lane-eco-09 (1f615d3) |
+| top cells, lanes apart | about 12,000 (synthesis limit 36,000) | 32,585 at synthesis, 38,046 routed (taps and fill apart), 5,693 um2 | sign-off of top-eco-06 (1f615d3) |
+| SLVT share | at most 32% of cells | lane 19.8%, top 10.5%, routed | `scripts/vt_share.py` (1f615d3) |
+| lane utilization, routed | 53% (2 points either way), width 0.8 of height | 52.1%, 104.328 x 130.41 um, 0.800 | `scripts/lane_outline.py` (1f615d3) |
+| die | 4:1 strip | 585.36 x 146.34 um (85,662 um2) from the lane outline, 6.024 um channels and the strips | `flow/common/outline.py`; sign-off of top-eco-06 |
+| RTL coverage | 90% of lines and branches | lane RTL 99.8% of lines, 97.5% of branches; whole design 99.0% and 96.9% | sign-off of both levels (1f615d3) |
+| bench mutants | 26 of 30, and 14 of 20 in control | top draw 27 of 30 and 17 of 20; lane draw 27 of 30 and 19 of 20 | sign-off of both levels (1f615d3) |
+| scan shift, every chain | each chain delivers its pattern | lane 4 of 4 (2,249 flops), top 20 of 20 (6,618 flops), final databases | `scripts/scan_shift.py` (1f615d3) |
+| outputs known after reset (four-state) | no control output unknown | passed on the RTL and the top's synthesized netlist | `scripts/reset_sim.py` (1f615d3) |
+| static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | lane VDD 0.23% (1.61 mV), VSS 0.34% (2.35 mV), fed at its M6 pins; top VDD 0.91% (6.40 mV), VSS 1.14% (7.96 mV) (met) | sign-off of lane-eco-09 and top-eco-06, `scripts/ir_maps.py` (1f615d3) |
+| clock skew | 80 ps in a lane, 100 ps across levels | lane 51.7 ps at SS, 49.4 ps at FF; across the levels 88.3 ps at SS and 65.4 ps at FF (met) | `scripts/clock_skew.py lane` and `flat` (1f615d3) |
+| clock slew at register pins (sign-off, TT) | at most 60 ps | top 45.9 ps, lane 55.0 ps (met) | sign-off of top-eco-06 and lane-eco-09 (1f615d3) |
+| virus against workload, standard-cell power | at least 1.25 | 1.349 (42.23 against 31.30 mW, final netlists and SPEF) | `scripts/power_ratio.py` (1f615d3) |
+| block power, virus at TT | (activity for IR) | 165.6 mW, of which 158.1 mW in the SRAMs and lanes as macros (estimates) | sign-off of top-eco-06 (1f615d3) |
+| DRC, LVS | clean | both levels pass DRC and LVS in sign-off; no router or antenna marker | sign-off of lane-eco-09 and top-eco-06 (1f615d3) |
 
 The throughput goal is missed by the round timing itself, not by the
 candidate placement: the reference model's bound, with every candidate at
@@ -140,15 +133,16 @@ The RTL is frozen at 6ac77e6, whose change puts the builder's
 literal/length rank table in groups that synthesis keeps whole. With it
 the top routes in detail with no violations (top-route-11 onwards), and
 what its routed timing still missed after the ECO stage was physical.
-At 3ac747c the top's own timing is met (top-eco-05), and what remains is
-the lane's link capture registers' window at SS. A later RTL change needs a
+At 1f615d3 both levels and flat timing meet setup and hold (lane-eco-09,
+top-eco-06), and what remains is the throughput goal, which lies in the
+lane's round timing. A later RTL change needs a
 reason from a report, a review or a failing test. Coverage runs in CI.
 
 | figure | value | run |
 |---|---|---|
-| lane outline | 104.328 x 130.41 um, width 0.800 of height | lane-eco-07 (3ac747c) |
-| lane utilization, routed | 52.2% against 53% | lane-eco-07 (`scripts/lane_outline.py`, 3ac747c) |
+| lane outline | 104.328 x 130.41 um, width 0.800 of height | lane-eco-09 (1f615d3) |
+| lane utilization, routed | 52.1% against 53% | lane-eco-09 (`scripts/lane_outline.py`, 1f615d3) |
 | die | 585.36 x 146.34 um, 85,662 um2, 4.0:1 | `flow/common/outline.py` |
 | top region | 139.6 x 130.4 um at the west end, four 256x128 input buffers | `flow/common/outline.py` |
-| top standard cells, routed | 5,692 um2, 38,105 cells with the taps and the fill apart | top-eco-05 (sign-off, 3ac747c) |
-| top core utilization, routed | 79.9% with the lanes and input buffers counted as placed area | top-eco-05 (sign-off, 3ac747c) |
+| top standard cells, routed | 5,693 um2, 38,046 cells with the taps and the fill apart | top-eco-06 (sign-off, 1f615d3) |
+| top core utilization, routed | 79.9% with the lanes and input buffers counted as placed area | top-eco-06 (sign-off, 1f615d3) |
