@@ -25,9 +25,9 @@ because the lane's report is OPEN on that goal. The project's own checks
 all pass, flat timing across the levels among them (setup +4.6 ps at SS,
 hold +2.3 ps at FF). The throughput goal stands at 0.426 tokens per cycle
 against 2.0; its cause is the lane's round timing (see below). Release 1.0
-(commit 0b88312) is the last release; `make handoff` and `signoff run
---release` have not been run on this run. Open items stand in
-`signoff/pending`.
+(commit 0b88312) is the last release. `make handoff` has been run on
+this run (35 files, 472 MB, manifest at b17de7d); `signoff run --release`
+has not. Open items stand in `signoff/pending`.
 
 ## Targets and measured results
 
