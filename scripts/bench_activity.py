@@ -5,6 +5,7 @@ bench_activity.py [--out FOLDER] [--tests virus workload]
 """
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -58,18 +59,30 @@ def build(out):
     wrapper = out / "power_trace.sv"
     wrapper.write_text(WRAPPER)
     binary = out / "obj/Vpower_trace"
-    newest = max(path.stat().st_mtime for path in sources + [wrapper])
-    if binary.exists() and binary.stat().st_mtime > newest:
-        return binary
     # With tracing on, Verilator 5.046 stops with an internal error in V3Localize on the bench's clock generator
     # unless its gate optimization is off.
     command = ["verilator", "--binary", "--timing", "--trace-saif", "-fno-gate", "-j", "4", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--timescale", "1ns/1ps", "--top-module", "power_trace", "-Mdir", str(out / "obj"),
                *map(str, sources), str(wrapper)]
+    # The build is reused only when the sources' content, the wrapper and the command are unchanged: a key of
+    # their hashes, written after a build that succeeded. File dates decide nothing.
+    digest = hashlib.sha256()
+    digest.update(subprocess.run(["verilator", "--version"], capture_output=True, text=True).stdout.encode())
+    digest.update("\0".join(command).encode())
+    for path in sources + [wrapper]:
+        digest.update(str(path.relative_to(ROOT) if path.is_relative_to(ROOT) else path).encode())
+        digest.update(hashlib.sha256(path.read_bytes()).digest())
+    key = out / "obj/build.key"
+    if binary.exists() and key.exists() and key.read_text() == digest.hexdigest():
+        return binary
+    key.unlink(missing_ok=True)
     log = out / "build.log"
     with log.open("w") as stream:
         result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT)
-    return binary if result.returncode == 0 and binary.exists() else None
+    if result.returncode != 0 or not binary.exists():
+        return None
+    key.write_text(digest.hexdigest())
+    return binary
 
 
 def run(binary, out, test):
