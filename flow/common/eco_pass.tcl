@@ -45,22 +45,7 @@ if {[dict size $::trunk_nets] == 0} {
 }
 utl::info FLW 924 "ECO: [dict size $::trunk_nets] trunk nets"
 
-# Timing and electrical figures
-# The fanout count crashes unless report_check_types has run first.
-proc figures {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  sta::redirect_string_end
-  set figures [dict create electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-                                             + [sta::max_fanout_violation_count]}]]
-  foreach corner $::env(CORNERS) {
-    foreach {check min_max} {setup -max hold -min} {
-      dict set figures $corner $check [list [sta::worst_slack -scene $corner $min_max] \
-                                             [sta::total_negative_slack -scene $corner $min_max]]
-    }
-  }
-  return $figures
-}
+source flow/common/eco_figures.tcl
 
 proc clean {figures} {
   if {[dict get $figures electrical] > 0} {
@@ -74,14 +59,6 @@ proc clean {figures} {
     }
   }
   return 1
-}
-
-# The kit has one set of extraction rules, so both corners read the same SPEF, each by its own
-# read_spef: read once, the fast corner's hold came out 6 ps off sign-off's.
-proc read_parasitics {spef} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
 }
 
 # Nets by their pins, with each cell's place and master. VT flavours share one layout in this kit,
@@ -726,14 +703,27 @@ lassign [read $channel] markers antennas
 close $channel
 file delete $::env(ECO_ROUTE_INPUT)
 
-# Figures after, from a fresh extraction of the written database
-# The routed database is in this session only as its netlist, which routing and fill leave as it was.
+# Figures after, from a fresh extraction of the written database, in a session of its own
+# The port budgets count from the register nearest the mean clock arrival when the SDC is read, and this
+# session read it before its repairs. Delay buffers on early clock leaves move the mean: top-eco-06's
+# first pass moved it 7.2 ps at SS, and its figures here read hold at SS 6.8 ps worse than a fresh
+# session on the same database and parasitics, as sign-off reads it (-8.50 against -1.66 ps at
+# scan_in[18]). The choice of the pass to keep rests on these figures, so they are read as sign-off
+# reads them: the written database, its parasitics, then the SDC.
 set ::env(ECO_DATABASE) $::env(ECO_OUTPUT)
 set ::env(ECO_SPEF) $::env(OBJECTS_DIR)/${stem}_after.spef
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) flow/common/eco_extract.tcl \
   >& $::env(LOG_DIR)/${stem}_extract_after.log
-read_parasitics $::env(ECO_SPEF)
-set after [figures]
+set ::env(ECO_FIGURES) $::env(OBJECTS_DIR)/${stem}_after.figures
+file delete $::env(ECO_FIGURES)
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) flow/common/eco_measure.tcl \
+  >& $::env(LOG_DIR)/${stem}_measure_after.log
+set channel [open $::env(ECO_FIGURES)]
+set after [string trim [read $channel]]
+close $channel
+if {![dict exists $after electrical]} {
+  error "ECO: no figures in $::env(ECO_FIGURES)"
+}
 puts "ECO after: $after"
 
 set seconds [expr {[clock seconds] - $start}]
