@@ -8,6 +8,7 @@ files, the make settings given on the command line and the key of the stage befo
 anywhere upstream reruns everything after it. File dates play no part.
 """
 
+import fcntl
 import hashlib
 import json
 import os
@@ -88,11 +89,29 @@ def make(level, targets, settings, threads):
     subprocess.run(command, check=True, env=environment)
 
 
+def lock(level):
+    """Holds the level's lock until this process ends.
+
+    Two stage targets of one level can start side by side under make -j (lane-finish and lane-abstract
+    in own-checks): each would find the same stage out of date and run it into the same folders. In the
+    make at 7df39d4 two lane ECOs ran at once so, and one of them failed. The second waits here and then
+    finds the stage up to date."""
+    work(level).mkdir(parents=True, exist_ok=True)
+    handle = open(work(level) / "stage.lock", "w")
+    try:
+        fcntl.flock(handle, fcntl.LOCK_EX | fcntl.LOCK_NB)
+    except BlockingIOError:
+        print(f"{level}: waiting for another stage run of this level", flush=True)
+        fcntl.flock(handle, fcntl.LOCK_EX)
+    return handle
+
+
 def run(level, goal, settings):
     threads = os.environ.get("NUM_CORES", "8")
     names = [stage[0] for stage in STAGES]
     if goal not in names:
         sys.exit(f"unknown stage {goal}; stages are {', '.join(names)}")
+    held = lock(level)
     stamps = work(level) / "stamps"
     stamps.mkdir(parents=True, exist_ok=True)
 
