@@ -361,20 +361,33 @@ These are the figures of release 1.0 unless a row names another run.
      - a block decodes the workload at about a fifth of the goal's rate
    * - top-level hold
      - 7 endpoints miss by up to 4.1 ps at FF (9.3 ps in all), in both
-       modes; setup is met. In the later whole run at 1f615d3
-       (top-eco-06, not a release) the top meets setup (+1.5 ps at SS)
-       and hold (+2.3 ps at FF) at every corner in both modes
+       modes; setup is met. In the later whole runs at 1f615d3
+       (top-eco-06) and 0fa9959 (top-eco-07, the same final DEF), neither
+       a release, the top meets setup (+1.5 ps at SS) and hold (+2.3 ps
+       at FF) at every corner in both modes
      - none at the ports
    * - lane setup and hold
      - 9 ``link_in_data`` ports miss setup by up to 10.2 ps at SS and one
        misses hold by 5.2 ps at SS, against the lane's own budgets. The
-       run at 1f615d3 (lane-eco-09) meets both: setup +2.7 ps and hold
-       +0.6 ps at SS, with the clock slew limit met (55.0 ps at TT)
+       runs at 1f615d3 (lane-eco-09) and 0fa9959 (lane-eco-10, the same
+       final DEF) meet both: setup +2.7 ps and hold +0.6 ps at SS, with
+       the clock slew limit met (55.0 ps at TT)
      - none at the ports
    * - flat setup across the levels
-     - -4.8 ps at SS on the link into lane 3. The run at 1f615d3 meets
-       setup (+4.6 ps at SS) and hold (+2.3 ps at FF) flat
+     - -4.8 ps at SS on the link into lane 3. The runs at 1f615d3 and
+       0fa9959 meet setup (+4.6 ps at SS) and hold (+2.3 ps at FF) flat
      - none at the ports
+   * - the lane view's feed-through arcs
+     - the arcs ignore the input slew. Measured on lane-eco-10 at SS, a
+       feed-through costs 0.22 to 0.27 ps more for each ps of slew from
+       10 to 60 ps, so at the 60 ps limit it is 11 to 13 ps slower than
+       the view says. The top's 30 ps of extra setup uncertainty at a
+       lane's clock pin counts 10.9 ps for the feed-throughs into lane 3,
+       where this curve gives up to about 23 ps at the slews of the final
+       top (50.5 ps at lane 0, 37.3 ps at lanes 1 to 3)
+     - time the lanes' link paths flat, from the netlists and SPEF, as
+       the block's own flat timing check does (+4.6 ps at SS); the view
+       alone can read them up to about 12 ps too fast
    * - views
      - no abstract or timing model of the whole block
      - the chip times the block from its netlists and SPEF
