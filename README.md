@@ -32,9 +32,10 @@ those of the run before (lane-eco-09 and top-eco-06, 1f615d3): the flow
 repeats exactly at a fixed thread count. The
 throughput goal stands at 0.426 tokens per cycle against 2.0; its cause
 is the lane's round timing (see below). Release 1.0 (commit 0b88312) is
-the last release. `make handoff` has not been run on this run yet, and
-`signoff run --release` has not been run:
-with the goal open, nothing may be open under its bars. Open items stand
+the last release. `make handoff` ran on this run in its clone at 2fb1dec
+(35 files, 472 MB, 82 s; the manifest names 2fb1dec with a clean
+checkout). `signoff run --release` has not been run: with the goal open,
+nothing may be open under its bars. Open items stand
 in `signoff/pending`.
 
 ## Targets and measured results
