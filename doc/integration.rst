@@ -362,20 +362,21 @@ These are the figures of release 1.0 unless a row names another run.
    * - top-level hold
      - 7 endpoints miss by up to 4.1 ps at FF (9.3 ps in all), in both
        modes; setup is met. In the later whole runs at 1f615d3
-       (top-eco-06) and 0fa9959 (top-eco-07, the same final DEF), neither
-       a release, the top meets setup (+1.5 ps at SS) and hold (+2.3 ps
+       (top-eco-06), 0fa9959 (top-eco-07) and 9ee281e (top-eco-08, one
+       uninterrupted make from a clean checkout), all three with the same
+       final DEF and none a release, the top meets setup (+1.5 ps at SS) and hold (+2.3 ps
        at FF) at every corner in both modes
      - none at the ports
    * - lane setup and hold
      - 9 ``link_in_data`` ports miss setup by up to 10.2 ps at SS and one
        misses hold by 5.2 ps at SS, against the lane's own budgets. The
-       runs at 1f615d3 (lane-eco-09) and 0fa9959 (lane-eco-10, the same
-       final DEF) meet both: setup +2.7 ps and hold +0.6 ps at SS, with
+       runs at 1f615d3 (lane-eco-09), 0fa9959 (lane-eco-10) and 9ee281e
+       (lane-eco-11), all three with the same final DEF, meet both: setup +2.7 ps and hold +0.6 ps at SS, with
        the clock slew limit met (55.0 ps at TT)
      - none at the ports
    * - flat setup across the levels
-     - -4.8 ps at SS on the link into lane 3. The runs at 1f615d3 and
-       0fa9959 meet setup (+4.6 ps at SS) and hold (+2.3 ps at FF) flat
+     - -4.8 ps at SS on the link into lane 3. The runs at 1f615d3,
+       0fa9959 and 9ee281e meet setup (+4.6 ps at SS) and hold (+2.3 ps at FF) flat
      - none at the ports
    * - the lane view's feed-through arcs
      - the arcs ignore the input slew. Measured on lane-eco-10 at SS, a
