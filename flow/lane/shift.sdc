@@ -16,8 +16,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # Test controls
-# Shifting holds scan enable and scan mode high for the whole mode.
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# Scan mode reaches no logic and stays high. Scan enable is timed as an input, below.
+set_case_analysis 1 [get_ports scan_mode]
 
 # Drivers and loads
 # The timing views are written without drivers, which write_timing_model would count into every arc.

@@ -230,8 +230,10 @@ module infl_lane_output
         byte_count <= (bytes_after > {1'b0, WINDOW_BYTES}) ? WINDOW_BYTES : bytes_after[15:0];
       end
 
+      // A beat resolved behind the match can still wait here for credit when FINISH arrives, so only
+      // the next START clears the drop.
       halt <= move && !resolved_end && !discard && any_too_far;
-      if (start || finish) begin
+      if (start) begin
         discard <= 1'b0;
       end else if (move && !resolved_end && any_too_far) begin
         discard <= 1'b1;
