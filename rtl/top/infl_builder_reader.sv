@@ -145,11 +145,8 @@ module infl_builder_reader (
   end
 
   // Fill pointer and window state. The fill pointer also moves over the zero
-  // chunks past the last word, so the bit position follows from it.
-  logic start_past;
-
-  assign start_past = last_valid && start_word == last_word + 8'd1;
-
+  // chunks past the last word, so the bit position follows from it. A request
+  // never starts past the last word, because the stream ends first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
@@ -164,7 +161,7 @@ module infl_builder_reader (
       word_valid <= 1'b0;
       fill_word <= start_word;
       fill_chunk <= start_offset[6:4];
-      fill_past <= start_past;
+      fill_past <= 1'b0;
       held <= '0;
       chunk_offset <= start_offset[3:0];
     end else begin
@@ -198,8 +195,10 @@ module infl_builder_reader (
   logic       past;
   logic [7:0] remaining;
 
+  // With all 256 buffer words in the stream, the word after the last one has the
+  // address of the oldest, so only the fill flag tells them apart.
   assign at_last = last_valid && position_word == last_word;
-  assign past = last_valid && position_word == last_word + 8'd1;
+  assign past = fill_past && last_valid && position_word == last_word + 8'd1;
   assign remaining = 8'd128 - {1'b0, position_offset};
 
   always_comb begin

@@ -16,6 +16,7 @@ module infl_reset_control (
 );
 
   logic core_request_n;
+  logic core_request_level_n;
   logic core_fabric_n;
   logic fabric_core_n;
   logic fabric_fabric_n;
@@ -34,10 +35,21 @@ module infl_reset_control (
     .sync_rst_n(core_request_n)
   );
 
-  infl_reset_sync u_core_fabric (
+  // The core domain takes both resets as data, so its copies assert on a clock edge too. The fabric
+  // side clears its write pointer two fabric edges after its reset, and that change needs two more core
+  // edges to cross, so the core side stops reading before it sees the jump.
+  infl_sync u_core_request (
     .clk(core_clk),
-    .raw_rst_n(fabric_rst_n),
-    .sync_rst_n(core_fabric_n)
+    .rst_n(1'b1),
+    .async_in(core_rst_n),
+    .sync_out(core_request_level_n)
+  );
+
+  infl_sync u_core_fabric (
+    .clk(core_clk),
+    .rst_n(1'b1),
+    .async_in(fabric_rst_n),
+    .sync_out(core_fabric_n)
   );
 
   infl_reset_sync u_fabric_core (
@@ -52,7 +64,7 @@ module infl_reset_control (
     .sync_rst_n(fabric_fabric_n)
   );
 
-  assign core_clear = core_request_n & core_fabric_n;
+  assign core_clear = core_request_level_n & core_fabric_n;
   assign fabric_clear = fabric_core_n & fabric_fabric_n;
   assign core_fabric_rst_n = core_fabric_n;
   assign fabric_accept = fabric_clear;

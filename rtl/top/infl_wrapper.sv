@@ -164,7 +164,8 @@ module infl_wrapper (
   assign end_wrap = end_position[4];
 
   // Buffer reads
-  assign read_valid = phase == PHASE_RUN && active[current] && word_available[current] && step_field != FIELD_COUNT;
+  // word_available also counts the next stream's words, so the stream's own end comes first
+  assign read_valid = phase == PHASE_RUN && active[current] && !at_end[current] && word_available[current] && step_field != FIELD_COUNT;
   assign read_stream = current;
   assign read_address = retire_address[current];
 
@@ -194,12 +195,11 @@ module infl_wrapper (
       PHASE_RUN: begin
         if (!active[current]) begin
           phase_next = PHASE_IDLE;
+        end else if (at_end[current]) begin
+          step_error = 1'b1;
+          step_status = STATUS_TRUNCATED;
         end else if (!word_available[current]) begin
           phase_next = PHASE_IDLE;
-          if (at_end[current]) begin
-            step_error = 1'b1;
-            step_status = STATUS_TRUNCATED;
-          end
         end else if (step_field == FIELD_COUNT) begin
           step = 1'b1;
           if ({1'b0, step_count} > {12'd0, word_left}) begin
