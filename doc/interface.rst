@@ -99,7 +99,9 @@ Top-level ports
 A transfer on the fetch port happens at a rising ``fabric_clk`` edge where
 ``fetch_valid`` and ``fetch_ready`` are both high. ``fetch_ready`` does not
 depend on ``fetch_valid`` combinationally. The fetch unit must hold a word
-stable until it is taken.
+stable until it is taken. Once it has risen after the resets,
+``fetch_ready`` is low only while the fetch register holds a word and the
+crossing FIFO is full.
 
 Scan chains 0 to 15 belong to the lanes (chains 4N to 4N+3 run through
 lane N), chains 16 to 18 are the top's core-domain chains and chain 19 is
@@ -172,7 +174,8 @@ A configuration word waits at the head of the crossing FIFO (and
 ``fetch_ready`` may fall) only while the same ID holds an earlier
 configuration for a different, later stream that has not taken effect yet.
 It takes effect when the decoding of the stream before its target ends, so
-the wait never depends on words behind it.
+the wait never depends on words behind it. That decoding ends when its end
+token has left, which waits for credit like any beat.
 
 Stream decoding
 ---------------
@@ -198,21 +201,27 @@ flags are set. Header fields of any length are skipped, and the words that
 the skip passes are freed from the input buffer as it goes. A header that
 is still arriving holds no shared resource while it waits.
 
-Huffman codes follow RFC 1951 and zlib's ``inflate``. A literal/length code
-must be complete, except that a code with a single symbol of length 1 is
-accepted. A distance code may have no symbols at all (every length zero,
-for a block of literals only) or a single symbol of length 1. The unused
-codewords of such an incomplete code are invalid, and only their use is an
-error. The code-length code must be complete. HLIT above 286 and HDIST
-above 30 are errors, as are a repeat code 16 with no previous length, a
-repeat past HLIT + HDIST lengths and a literal/length code without symbol
-256. In a fixed-code block, literal/length symbols 286 and 287 and distance
-symbols 30 and 31 are invalid.
+Huffman codes follow RFC 1951 and zlib's ``inflate``. Length symbol 284
+with extra bits 31 is a match of length 258, as in zlib's ``inflate``. A
+literal/length code must be complete, except that a code with a single
+symbol of length 1 is accepted. A distance code may have no symbols at all
+(every length zero, for a block of literals only) or a single symbol of
+length 1. The unused codewords of such an incomplete code are invalid, and
+only their use is an error. The code-length code must be complete. HLIT
+above 286 and HDIST above 30 are errors, as are a repeat code 16 with no
+previous length, a repeat past HLIT + HDIST lengths and a literal/length
+code without symbol 256. In a fixed-code block, literal/length symbols 286
+and 287 and distance symbols 30 and 31 are invalid.
 
 Bits past the end of a stream's last word read as zero. A header field,
 code or extra-bits field that ends past the end of the last word ends the
 stream with status ``TRUNCATED``. An invalid codeword gives ``BAD_SYMBOL``
-even when part of it lies past the end.
+even when part of it lies past the end. A stored block whose bytes run past
+the end sends the bytes that lie in the last word, then ends with
+``TRUNCATED``. Where a rule is broken and a field also ends past the end,
+the status is that of the first field, in stream order, that breaks a rule
+or ends past the end. A rule on a value with extra bits (a repeat run, a
+match distance) is judged at those bits.
 
 Tokens
 ------
@@ -324,7 +333,9 @@ both domains have seen both resets end.
        the crossing FIFO are lost. In the core domain every stream that is
        open (one being decoded, or with words in its input buffer, or one
        that has received some of its words) is ended: its decoding stops,
-       its input buffer is emptied and it gets one end token with status
+       the tokens it still sends before its ``FABRIC_RESET`` token are its
+       next tokens in order, and how many is free while a block runs, its
+       input buffer is emptied and it gets one end token with status
        ``FABRIC_RESET``. Configuration registers, including configuration
        that has not taken effect yet, are kept. The next data word on each
        ID starts a new stream.
@@ -344,9 +355,10 @@ Bounds of the handshakes above: ``fetch_ready`` falls within 3
 leave for up to 12 ``core_clk`` edges after it, until the internal reset
 acts. A fabric reset loses at most the words in the fetch register and the
 8-entry FIFO. A stream that has already sent its end token and is still
-discarding its words gets no second token. Where a fabric reset cuts a
-disabled stream, or a stream whose only words were still in the crossing
-FIFO, the outcome is free: no token or one ``FABRIC_RESET`` token.
+discarding its words gets no second token. A disabled stream gets no
+token, also when a fabric reset cuts it. Where a fabric reset cuts a stream
+whose only words were still in the crossing FIFO, the outcome is free: no
+token or one ``FABRIC_RESET`` token.
 
 ``core_rst_n`` must stay low for at least 16 ``core_clk`` cycles and 8
 ``fabric_clk`` cycles, and ``fabric_rst_n`` for at least 8 ``fabric_clk``
@@ -362,8 +374,9 @@ With tables loaded and no other stream contending, a word leaves the input
 buffer onto the lane's data link in the core cycle after it has been
 written into the buffer, when the lane is waiting for it. The first token
 that needs that word then appears at ``tokN_valid`` at most 12 core cycles
-after the word leaves the buffer: 8 for a short first code and at most 11
-when its code is 11 bits or more.
+after the word leaves the buffer: 8 for a short first code, 2 more when its
+literal/length code is 11 bits or more, and 2 more when it is a match whose
+distance code is over 8 bits.
 
 A lane starts decoding at a bit position only once the 48 bits from it
 are in its word FIFO, or the stream's last word is, because no token is
@@ -674,9 +687,10 @@ the runs check that every word and beat still arrives intact.
      - Every token of the Deflate data has left, and the end token carries
        ``FABRIC_RESET`` in place of ``OK``.
      - ``collisions``
-   * - ``fabric_rst_n`` while the end token of an error is still to leave
-     - The stream sends one end token, with the error's status or with
-       ``FABRIC_RESET``. Which one is free.
+   * - ``fabric_rst_n`` after the trailer or an error, while the stream's
+       end token is still to leave
+     - The stream sends one end token, with its own status (``OK`` or the
+       error) or with ``FABRIC_RESET``. Which one is free.
      - ``collisions``
    * - ``core_rst_n`` during a discard
      - The stream is dropped with the rest of the core domain and sends

@@ -152,7 +152,9 @@ full buffer.
 Each input buffer keeps the end pointers of at most four complete streams.
 The first word of a fifth stream on the same ID waits at the head of the
 crossing FIFO, and so does a word for a full buffer, which holds up the
-other IDs behind it until the buffer drains.
+other IDs behind it until the buffer drains. The block has no ready per ID.
+A fetch unit that needs the lanes to run independently must pace each ID,
+for example by the tokens that its copy engine has received.
 
 The zlib and gzip wrapper headers are parsed per stream by a resumable
 wrapper unit, which retires the words it passes and holds nothing shared
@@ -475,9 +477,11 @@ without contention.
    * - short first code, total
      - 8
    * - long-code unit, code of 11 bits or more
-     - up to 3 more
+     - 2 more
+   * - first match with a distance code over 8 bits
+     - 2 more
    * - worst case (limit 12)
-     - 11
+     - 12
 
 The link and the fill bus are feed-throughs, so lane 3 is no further from
 the buffer than lane 0, and only the taking lane registers a beat.

@@ -254,10 +254,13 @@ more cycles, then sends ``w``. The point must lie where its block already
 runs with its tables loaded. If the tokens before it never come out, the run
 fails and says so.
 
-The word leaves the buffer at the fifth core edge after the first core edge
-that follows its handshake, and the latency is the number of core edges from
-there to the edge at which the copy engine samples the token's beat. It must
-be at most 8 for a short first code, 11 for a long one, and 12 in any case.
+The word leaves the buffer at the 4th or 5th core edge after the first core
+edge that follows its handshake, depending on the phase of the two clocks,
+and the latency is the number of core edges from the 4th to the edge at
+which the copy engine samples the token's beat. It must be at most 8 for a
+short first code, 10 for a literal/length code of 11 bits or more or for a
+first match whose distance code is over 8 bits, and 12 for a length code of
+11 bits or more whose distance code is over 8 bits.
 A core reset ends the stream after each measurement, which keeps the run
 short.
 
@@ -505,7 +508,7 @@ had taken words:
    * - its first word among the last 16 words taken
      - also nothing at all, since its words may all have been in the FIFO
    * - disabled
-     - nothing, or ``FABRIC_RESET`` alone
+     - nothing
 
 The scenario narrows these where the specification is definite. The stream
 that got two words ahead of the waiting configuration word must end with
