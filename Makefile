@@ -94,7 +94,7 @@ signoff: signoff-lane signoff-top
 	exit $$status
 
 # The project's own checks, for what the signoff command does not measure
-own-checks: scan-shift-lane scan-shift-top reset-sim physical-checks
+own-checks: check-lane-floorplan check-top-floorplan scan-shift-lane scan-shift-top reset-sim physical-checks
 
 # Scan shift through every chain, in a four-state gate-level simulation of the final databases
 scan-shift-lane: lane-finish

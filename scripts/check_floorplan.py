@@ -431,6 +431,21 @@ def check_top(report, layout, plan, outline, config):
                    or not box[0] <= (layout.pin(name)[0][0] + layout.pin(name)[0][2]) / 2 <= box[2]]
         report.expect(names and not outside, f"pins tok{index}_*", f"{len(outside)} not under lane {index}")
 
+    # Token port cells in the south strip, under their lane
+    for index, box in enumerate(boxes):
+        drivers = []
+        for name in layout.ports(rf"tok{index}_(valid|count.*|data.*)"):
+            net = layout.block.findBTerm(name).getNet()
+            drivers += [iterm.getInst() for iterm in (net.getITerms() if net else []) if iterm.isOutputSignal()]
+        astray = []
+        for inst in drivers:
+            cell = layout.box(inst)
+            middle = (cell[0] + cell[2]) / 2
+            if cell[1] < south[1] - 0.01 or cell[3] > south[3] + 0.01 or not box[0] <= middle <= box[2]:
+                astray.append(inst.getName())
+        report.expect(drivers and not astray, f"token port cells of lane {index}",
+                      f"{len(astray)} of {len(drivers)} outside the south strip under the lane, first {astray[:3]}")
+
     # Layers
     report.expect(config.get("MAX_ROUTING_LAYER") == plan["top_layer"], "routing layers",
                   f"MAX_ROUTING_LAYER is {config.get('MAX_ROUTING_LAYER')}, the plan says {plan['top_layer']}")

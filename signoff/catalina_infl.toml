@@ -62,12 +62,19 @@ reason = "the core reset is asserted asynchronously and released through a synch
 [[crossing]]
 scheme = "reset"
 from = ["fabric_rst_n"]
-to = ["u_reset.u_core_fabric.stage1", "u_reset.u_core_fabric.sync_rst_n", "u_reset.u_fabric_fabric.stage1", "u_reset.u_fabric_fabric.sync_rst_n"]
-reason = "the fabric reset is asserted asynchronously and released through a synchronizer in each domain"
+to = ["u_reset.u_fabric_fabric.stage1", "u_reset.u_fabric_fabric.sync_rst_n"]
+reason = "the fabric reset is asserted asynchronously and released through a synchronizer in the fabric domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "fabric_rst_n"]
+to = ["u_reset.u_core_request.stage1", "u_reset.u_core_fabric.stage1"]
+reason = "the core domain takes both resets as data (the stream cut and the clear of the release handshake) only through plain two-flop synchronizers, so they change on a core edge"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_reset.acknowledge", "u_reset.u_core_core.sync_rst_n", "u_reset.u_core_fabric.sync_rst_n", "u_reset.u_fabric_core.sync_rst_n", "u_reset.u_fabric_fabric.sync_rst_n"]
+from = ["u_reset.acknowledge", "u_reset.u_core_core.sync_rst_n", "u_reset.u_fabric_core.sync_rst_n", "u_reset.u_fabric_fabric.sync_rst_n"]
+to = ["u_reset.u_fabric_seen.stage1", "u_reset.u_core_seen.stage1", "u_reset.u_acknowledge.stage1"]
 reason = "the release handshake: each domain's synchronized resets and the fabric side's acknowledge enter the other domain only through two-flop synchronizers"
 
 [[crossing]]
@@ -105,6 +112,14 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Scan enable changes with a core edge in shift mode
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

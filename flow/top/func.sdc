@@ -36,13 +36,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # Sign-off holds scan off in this mode. The flow leaves both controls free so that repair sees the shift paths too.
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 } else {
-  # With the controls free, the flow would time them as function inputs: into the fabric domain under
-  # the crossing bound below, and into the core domain in one period. A net that reaches every
-  # flip-flop and clock gate meets neither (scan_en to the rank tables' gates was 153 ps over at global
-  # route in top-route-06), setup repair stalled on them, and no sign-off mode times them so: function
-  # mode holds both at 0, and shift mode times them at its own period. They are left out of setup
-  # repair here.
-  set_false_path -setup -from [get_ports {scan_en scan_mode}]
+  # With the controls free, the flow would time them into the core domain in one period. A net that
+  # reaches every flip-flop and clock gate misses that (scan_en to the rank tables' gates was 153 ps
+  # over at global route in top-route-06), setup repair stalled on it, and no sign-off mode times them
+  # so: function mode holds both at 0, and shift mode gives the core domain its own period. Only those
+  # paths are left out of setup repair here. Into the fabric domain they keep the crossing bound below,
+  # which shift mode applies as well.
+  set_false_path -setup -from [get_ports {scan_en scan_mode}] -to [get_clocks core_clk]
 }
 
 # Drivers and loads

@@ -32,8 +32,8 @@ set_clock_uncertainty -setup 60 [get_pins u_lane*/core_clk]
 set_clock_uncertainty -hold 20 [get_pins u_lane*/core_clk]
 
 # Test controls
-# Shifting holds scan enable and scan mode high for the whole mode.
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# Scan mode reaches no logic and stays high. Scan enable is timed as an input, below.
+set_case_analysis 1 [get_ports scan_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -61,9 +61,11 @@ set_input_delay {*}$core -max 450 [get_ports tok*_credit]
 set_input_delay {*}$core -min 0 [get_ports tok*_credit]
 
 # Scan ports, on the clock of their chain: chains 0 to 18 are core, chain 19 is fabric.
-# Shifting is slow, so the chains get a fifth of the period to and from the pins.
+# Scan enable changes with a core edge and has the shift period to reach the core domain. Into the
+# fabric domain it crosses under the one-period bound below, like every other core signal.
 set_input_delay {*}$core -max 0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
+# Shifting is slow, so the chains get a fifth of the period to and from the pins.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 19} {incr chain} {
