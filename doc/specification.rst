@@ -110,11 +110,19 @@ Resets
 ------
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low and asserted
-asynchronously. Each is synchronized into both domains and released
-through a reset synchronizer, which is the only place with asynchronous
-flip-flops. Every other flip-flop has a synchronous reset, because no ASAP7
-scan flop has an asynchronous one. The lanes take the synchronized core
-reset on their own ``core_rst_n`` port as a synchronous reset.
+asynchronously. Each is synchronized into both domains. Three reset
+synchronizers, which assert with their reset and release two edges after
+it, hold the only asynchronous flip-flops: both resets in the fabric
+domain and the core reset's request in the core domain. Every other
+flip-flop has a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. Where the core domain uses a reset as data (the cut of
+the open streams and the clear of the FIFO's release handshake), it takes
+it through a plain two-flop synchronizer, so that it changes only on a
+core edge. The fabric side clears its FIFO pointers two fabric edges after
+its reset and the change needs two more core edges to cross, so the core
+side has stopped reading before it sees them. The lanes take the
+synchronized core reset on their own ``core_rst_n`` port as a synchronous
+reset.
 
 While either reset is in effect, both sides of the crossing FIFO, their
 synchronizer stages and the fetch register are cleared and ``fetch_ready``
