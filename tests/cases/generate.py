@@ -881,6 +881,171 @@ def error_cases():
     return cases
 
 
+# gzip header fields that run past the end of the stream's last word. The bench queues a good
+# stream right behind each of them, so the skip must stop at the stream's own end. That stream has
+# no zero byte in its first word, so a search for the end of FNAME or FCOMMENT that runs on into
+# it does not stop there.
+def header_end_cases():
+    rng = random.Random(71)
+    cases = []
+
+    text = text_like(300, 76)
+    header = bytes([0x1F, 0x8B, 8, 0x08]) + struct.pack("<I", 0x5F3E2D1C) + bytes([2, 3])
+    header += b"catalina-infl-notes.txt\0"
+    stream = header + deflate_raw(text) + struct.pack("<II", zlib.crc32(text), len(text))
+    assert 0 not in stream[:16]
+    cases.append(Case("small_gzip_nonzero", GZIP, stream, text, OK,
+                      "short gzip stream with MTIME, XFL and FNAME, no zero byte in its first word"))
+
+    def add(name, stream, description):
+        assert len(stream) % 16 == 0
+        cases.append(Case(name, GZIP, stream, None, TRUNCATED, description))
+
+    def start(flags):
+        return bytes([0x1F, 0x8B, 8, flags, 1, 2, 3, 4, 0, 3])
+
+    def filler(count):
+        return bytes(rng.randint(1, 255) for _ in range(count))
+
+    add("err_trunc_extra", start(0x04) + struct.pack("<H", 128) + filler(4),
+        "gzip FEXTRA of 128 bytes, 4 of them in the one word")
+    add("err_trunc_extra_words", start(0x04) + struct.pack("<H", 5000) + filler(36),
+        "gzip FEXTRA of 5000 bytes, 36 of them in three words")
+    add("err_trunc_extra_comment", bytes.fromhex("1f8b08149226f5e5b2fdcd649c290c89"),
+        "gzip FEXTRA of 25805 bytes and FCOMMENT, one word")
+    add("err_trunc_name", start(0x08) + filler(6),
+        "gzip FNAME with no zero byte before the end of its one word")
+    add("err_trunc_comment", start(0x10) + filler(6),
+        "gzip FCOMMENT with no zero byte before the end of its one word")
+    add("err_trunc_comment_words", start(0x10) + filler(38),
+        "gzip FCOMMENT with no zero byte before the end of three words")
+    return cases
+
+
+# A match that reaches too far, followed by literals in the same block. Every literal/length code
+# is 2 bits, so beats of three literals come out quickly and the beat behind the match is decoded
+# while the one before it waits for credit. The lane takes three literals a beat here, so the match
+# lies in slot 1 or 2 of its beat.
+FAR_BEFORE = [7, 8, 10, 11]
+FAR_EXCESS = [1, 20]
+
+
+def far_match_cases():
+    cases = []
+    litlen = with_lengths([(b"ab", 2), ([END_OF_BLOCK, 257], 2)], 286)
+    dist = [4] * 16
+    for before in FAR_BEFORE:
+        for excess in FAR_EXCESS:
+            tokens = [literal_token(b"ab"[index % 2]) for index in range(before)]
+            tokens.append(match_token(3, before + excess))
+            tokens += [literal_token(b"ba"[index % 2]) for index in range(8)]
+            writer = BitWriter()
+            write_dynamic_block(writer, tokens, litlen, dist, final=True)
+            cases.append(Case("err_far_%d_by_%d" % (before, excess), RAW, writer.bytes(), None,
+                              DISTANCE_TOO_FAR,
+                              "%d literals, a match whose distance is %d over the bytes before it, "
+                              "8 literals (2-bit codes)" % (before, excess)))
+
+    # Token 23 reaches one byte too far and shares its beat with the literal before it
+    rng = random.Random(72)
+    text = b"People have"
+    tokens = [literal_token(byte) for byte in text]
+    produced = len(text)
+    for length in [18, 29, 33, 20, 37, 7, 37, 29, 35, 23, 23]:
+        tokens.append(match_token(length, rng.randint(1, produced)))
+        produced += length
+    tokens.append(literal_token(60))
+    produced += 1
+    assert len(tokens) == 23 and produced == 303
+    tokens += [match_token(246, 304), literal_token(59), match_token(54, 11)]
+    tokens += [literal_token(byte) for byte in text]
+    writer = BitWriter()
+    write_dynamic_block(writer, tokens, final=True)
+    cases.append(Case("err_far_zlib", ZLIB, zlib_wrap(writer.bytes(), b""), None,
+                      DISTANCE_TOO_FAR, "match 246 at distance 304 after 303 bytes, as token 23"))
+    return cases
+
+
+# Streams whose input buffer holds exactly 256 words, the stream's last word among them, when a
+# block header in the oldest of them is read. Junk words follow the final block up to the length.
+# In full_first_* the first block starts at bit 0 of word 0, or right after a long gzip header,
+# and the bench holds the lane until the port has taken every word. In full_last_* 40-token
+# dynamic blocks fill the first 12 words, and the final block's header follows in word N - 256 of
+# N words, or one word to either side.
+FULL_PREFIX_WORDS = 12
+
+
+def with_junk(rng, stream, words):
+    assert len(stream) <= 16 * words
+    return stream + bytes(rng.randrange(256) for _ in range(16 * words - len(stream)))
+
+
+def full_buffer_cases():
+    rng = random.Random(81)
+    cases = []
+
+    tokens = zlib_tokens(text_like(300, 74))[:30]
+    writer = BitWriter()
+    write_fixed_block(writer, tokens, final=True)
+    for words in (255, 256, 257):
+        cases.append(Case("full_first_%d" % words, RAW, with_junk(rng, writer.bytes(), words),
+                          tokens_to_bytes(tokens), OK,
+                          "fixed final block of 30 tokens at bit 0, junk to %d words" % words))
+    writer = BitWriter()
+    writer.bits(1, 1)
+    writer.bits(3, 2)
+    cases.append(Case("full_first_type", RAW, with_junk(rng, writer.bytes(), 256), None,
+                      BAD_BLOCK_TYPE, "BTYPE 3 at bit 0, junk to 256 words"))
+
+    tokens = zlib_tokens(text_like(40000, 75))
+    plan = [
+        ("dynamic", 256, "dynamic", OK),
+        ("stored", 256, "stored", OK),
+        ("fixed", 256, "empty fixed", OK),
+        ("type", 256, "BTYPE 3", BAD_BLOCK_TYPE),
+        ("before", 257, "dynamic", OK),
+        ("after", 255, "dynamic", OK),
+    ]
+    for name, distance, kind, status in plan:
+        writer = BitWriter()
+        used = 0
+        while writer.count < 128 * FULL_PREFIX_WORDS:
+            write_dynamic_block(writer, tokens[used:used + 40])
+            used += 40
+        header_word = writer.count // 128
+        data = tokens_to_bytes(tokens[:used])
+        if kind == "dynamic":
+            write_dynamic_block(writer, tokens[used:used + 200], final=True)
+            data = tokens_to_bytes(tokens[:used + 200])
+        elif kind == "stored":
+            write_stored_block(writer, b"stored final block", final=True)
+            data += b"stored final block"
+        elif kind == "empty fixed":
+            write_fixed_block(writer, [], final=True)
+        else:
+            writer.bits(1, 1)
+            writer.bits(3, 2)
+        words = header_word + distance
+        cases.append(Case("full_last_%s" % name, RAW, with_junk(rng, writer.bytes(), words),
+                          data if status == OK else None, status,
+                          "40-token blocks, then a final %s block whose header lies in word "
+                          "N - %d of N = %d" % (kind, distance, words)))
+
+    # The gzip header's FNAME ends with the last byte of word 7, so the first block header lies in
+    # word 8 of 264, and the lane reaches it while the wrapper's reads keep the buffer full
+    tokens = zlib_tokens(text_like(300, 74))[:30]
+    data = tokens_to_bytes(tokens)
+    header = bytes([0x1F, 0x8B, 8, 0x08, 1, 2, 3, 4, 0, 3])
+    header += bytes(rng.randint(1, 255) for _ in range(16 * 8 - 11)) + b"\0"
+    writer = BitWriter()
+    write_fixed_block(writer, tokens, final=True)
+    stream = header + writer.bytes() + struct.pack("<II", zlib.crc32(data), len(data))
+    cases.append(Case("full_first_gzip", GZIP, with_junk(rng, stream, 264), data, OK,
+                      "gzip FNAME to the end of word 7, then a fixed final block of 30 tokens, "
+                      "junk to 264 words"))
+    return cases
+
+
 # Small streams
 def small_cases():
     cases = []
@@ -972,7 +1137,8 @@ def write_cycles(directory, name):
 
 def all_cases():
     return (workload_cases() + virus_cases() + power_cases() + format_cases() + long_code_cases()
-            + round_cases() + error_cases() + small_cases())
+            + round_cases() + error_cases() + header_end_cases() + far_match_cases()
+            + full_buffer_cases() + small_cases())
 
 
 def write_all(directory):
