@@ -174,8 +174,8 @@ at least a tenth of a core period away from every core edge.
        their words is sent, and the port must have stalled on the full
        buffer. Then buffer 1 holds four complete streams, the first stopped
        at its credit limit, and the first word of a fifth must hold up a
-       stream on ID 2 behind it. Last, the end-pointer sweep on ID 3
-       (below).
+       stream on ID 2 behind it. Then the end-pointer sweep on ID 3, and
+       last the streams that fill buffer 3 exactly (below).
      - Stream decoding, Data flow
      - DR-07
    * - ``fill_overlap``
@@ -197,7 +197,10 @@ at least a tenth of a core period away from every core edge.
        2,000-word stream with an invalid code in word 100, while the other
        IDs run. Lane 1 also takes an invalid code at the first candidate of
        a round with valid codes after it (``err_symbol_fixed_next``), and
-       the distance that reaches too far.
+       the distance that reaches too far. Then gzip header fields that run
+       past the end of their stream with the next stream already buffered,
+       and matches that reach too far while the output waits for credit
+       (below).
      - Stream decoding, Tokens
      -
    * - ``formats``
@@ -231,6 +234,44 @@ match's distance code is exactly that code's 5 bits and the end code's 7.
 ``err_symbol_after_match`` (in ``errors``) has an invalid code where a
 match at the start of a round ends, which must end the stream with
 ``BAD_SYMBOL``.
+
+Stream ends and full buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ``err_trunc_*`` gzip stream in ``errors`` has an FEXTRA, FNAME or
+FCOMMENT field that runs past the end of its one or three words. Lane 2 is
+held on ``small_stored`` at credit limit 1 until that stream and a good gzip
+stream behind it (``small_gzip_nonzero``) are both in the buffer. The field
+must end its stream with a single ``TRUNCATED`` token, and the good stream
+must then decode whole. The good stream has no zero byte in its first word,
+so a search for the end of FNAME or FCOMMENT that ran on into it would not
+stop there.
+
+Each ``err_far_*`` stream in ``errors`` has a match that reaches before the
+stream's first byte, with literals behind it in the same block. The streams
+run at credit limit 1 with every credit returned 10 cycles after its beat,
+so the beat decoded behind the match is still waiting for the output
+register when the stream's ``FINISH`` arrives. Only the tokens before the
+match and the end token may leave. The match lies in slot 1 or 2 of its
+beat, and in ``err_far_zlib`` it is token 23, with a literal and a match
+behind it. ``err_far_7_by_1`` runs once more with credits returned at once
+and once at limit 3.
+
+In ``admission``, ``full_first_256`` and ``full_first_type`` have their only
+block header at bit 0 of the first of 256 words. Lane 3 is held on
+``small_single_end`` until the port has taken every word, so the buffer
+holds the whole stream when the header is read. ``full_first_gzip`` is held
+the same way, and its first block header follows an FNAME that ends with
+the last byte of word 7 of 264. The wrapper reads the FNAME a word at a
+time and each word it frees is refilled, so the buffer holds words 8 to 263
+when that header is read. ``full_first_255`` and ``full_first_257`` are the
+same as ``full_first_256`` with one word less and one word more. The
+``full_last_*`` streams start with 40-token dynamic blocks, which keep the
+lane behind the port so that its buffer fills, and then have a final
+dynamic, stored, empty fixed or BTYPE 3 block whose header lies in word
+N - 256 of N words. Two more have that header one word earlier and one word
+later. A ``full_last_*`` stream fails the run as a bench error if the port
+never stalled while it was sent.
 
 Credit limit checks
 ~~~~~~~~~~~~~~~~~~~

@@ -1131,6 +1131,8 @@ module catalina_infl_tb;
     drain("the admission streams");
     queue_limit();
     end_sweep();
+    drain("the end sweep");
+    full_buffer();
   endtask
 
   // A buffer keeps four complete streams. Here the first of them is stopped at its credit limit, so the first word of a
@@ -1193,6 +1195,45 @@ module catalina_infl_tb;
       wait_finished(last);
       $display("end sweep round %0d: %s ended at cycle %0d, the last word of %s was taken at cycle %0d", round, first.label(),
                first.end_cycle, last.label(), last.last_taken_cycle);
+    end
+  endtask
+
+  // An input buffer that holds exactly 256 words, the stream's last word among them, when a block header in the oldest
+  // of them is read
+  task automatic full_buffer();
+    string first_names [$] = '{"full_first_256", "full_first_type", "full_first_gzip", "full_first_255", "full_first_257"};
+    string last_names [$] = '{"full_last_dynamic", "full_last_stored", "full_last_fixed", "full_last_type",
+                              "full_last_before", "full_last_after"};
+    stream_record held;
+    stream_record full;
+    longint stalled;
+
+    // Lane 3 is held on a short stream until the port has taken every word, so the buffer is full when the first block
+    // header is read. Words past the 256th wait in the crossing FIFO.
+    set_driver(POLICY_ORDERED, 0, 0);
+    foreach (first_names[index]) begin
+      set_engine(3, 0, 0);
+      engines[3].hold = 1'b1;
+      configure_for(3, "small_single_end", 1);
+      held = send_stream(3, "small_single_end");
+      configure_for(3, first_names[index], 1);
+      full = send_stream(3, first_names[index]);
+      wait_driver_idle(20000);
+      wait_cycles(200);
+      if (held.finished || full.position > 0)
+        fail($sformatf("bench error: %s was not held while %s filled the buffer", held.label(), full.label()));
+      set_engine(3, 0, 0);
+      wait_finished(full);
+    end
+
+    // Dynamic blocks keep the lane behind the port, so the buffer is full when it reaches the final block's header
+    foreach (last_names[index]) begin
+      stalled = stalled_edges;
+      configure_for(3, last_names[index], 15);
+      full = send_stream(3, last_names[index]);
+      wait_finished(full);
+      if (stalled_edges == stalled)
+        fail($sformatf("bench error: the port never stalled on %s, so its buffer did not fill", full.label()));
     end
   endtask
 
@@ -1356,6 +1397,62 @@ module catalina_infl_tb;
     void'(send_stream(1, "err_distance_far"));
     configure_for(1, "small_fixed", random_range(1, 15));
     void'(send_stream(1, "small_fixed"));
+    drain("the error streams");
+
+    header_past_end();
+    far_while_waiting();
+  endtask
+
+  // A gzip header field that runs past the end of its stream, with a good stream queued right behind it. Lane 2 is
+  // held on a short stream until both have arrived, so the next stream's words are in the buffer when the skip
+  // reaches the end.
+  task automatic header_past_end();
+    string names [$] = '{"err_trunc_extra", "err_trunc_extra_words", "err_trunc_extra_comment", "err_trunc_name",
+                         "err_trunc_comment", "err_trunc_comment_words"};
+    stream_record held;
+    stream_record truncated;
+    stream_record next_stream;
+
+    set_driver(POLICY_ORDERED, 0, 0);
+    foreach (names[index]) begin
+      set_engine(2, 0, 0);
+      engines[2].hold = 1'b1;
+      configure_for(2, "small_stored", 1);
+      held = send_stream(2, "small_stored");
+      configure_for(2, names[index], 4);
+      truncated = send_stream(2, names[index]);
+      next_stream = send_stream(2, "small_gzip_nonzero");
+      wait_driver_idle();
+      wait_cycles(100);
+      if (held.finished || truncated.position > 0)
+        fail($sformatf("bench error: %s was not held while %s and %s arrived", held.label(), truncated.label(),
+                       next_stream.label()));
+      set_engine(2, 0, 2);
+      wait_finished(next_stream, 20000);
+    end
+  endtask
+
+  // A match that reaches too far while the output waits for credit. At limit 1 with each credit back 10 cycles after
+  // its beat, the beat decoded behind the match is still waiting when the stream's FINISH arrives.
+  task automatic far_while_waiting();
+    string names [$] = '{"err_far_7_by_1", "err_far_7_by_20", "err_far_8_by_1", "err_far_8_by_20", "err_far_10_by_1",
+                         "err_far_10_by_20", "err_far_11_by_1", "err_far_11_by_20", "err_far_zlib"};
+
+    set_driver(POLICY_ORDERED, 0, 0);
+    for (int lane = 0; lane < LANES; lane++)
+      set_engine(lane, 10, 10);
+    foreach (names[index]) begin
+      configure_for(index % LANES, names[index], 1);
+      void'(send_stream(index % LANES, names[index]));
+    end
+    drain("the too-far matches at limit 1");
+
+    // Credits back at once, or a limit of 3
+    set_engine(0, 0, 0);
+    configure_for(0, "err_far_7_by_1", 1);
+    void'(send_stream(0, "err_far_7_by_1"));
+    configure_for(1, "err_far_7_by_1", 3);
+    void'(send_stream(1, "err_far_7_by_1"));
   endtask
 
   // Formats, long codes and short streams on every lane
