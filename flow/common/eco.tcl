@@ -39,8 +39,20 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   set log $::env(LOG_DIR)/5_4_eco_pass$pass.log
   puts "ECO pass $pass from [file tail $input], log $log"
   # A later pass that fails leaves the best result before it, and the report says so
-  if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-                flow/common/eco_pass.tcl >& $log} message]} {
+  set failed [catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+                       flow/common/eco_pass.tcl >& $log} message]
+  # The resizer's buffering move builds its trees from the stored global routes even when a later pass
+  # estimates from placement, and stopped with RSZ-0074 on a net that the pass before had changed (lane,
+  # second pass, at 64281df). Such a pass runs once more with sizing, swaps and cloning only.
+  if {$failed && $pass > 1 && ![catch {exec grep -q RSZ-0074 $log}]} {
+    file rename -force $log [file rootname $log]_rsz0074.log
+    puts "ECO pass $pass stopped with RSZ-0074; again without buffering, log $log"
+    set ::env(ECO_SKIP_BUFFERING) 1
+    set failed [catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+                         flow/common/eco_pass.tcl >& $log} message]
+    unset ::env(ECO_SKIP_BUFFERING)
+  }
+  if {$failed} {
     if {$pass == 1} {
       error "ECO pass 1 failed: $message (see $log)"
     }

@@ -360,6 +360,11 @@ if {$pass == 1} {
   # Buffer removal crashed in its slew estimate on such nets (signal 11 in stitchTrees, lane, second pass)
   lappend setup_args -skip_buffer_removal
 }
+# Setup repair only: hold repair works by inserting delay buffers
+set buffering_args {}
+if {[info exists ::env(ECO_SKIP_BUFFERING)]} {
+  set buffering_args -skip_buffering
+}
 
 # Clock cells onto the feeds of their rails
 # The legalizer puts each on the nearest free sites to its new place.
@@ -389,7 +394,7 @@ if {[llength $early_leaves] > 0} {
 # The 5 ps margins cover the few ps between this session's slack and sign-off's.
 set margin [sta::time_sta_ui 5e-12]
 repair_design -slew_margin $::env(SLEW_MARGIN) {*}$wire_args -verbose
-repair_timing -setup -setup_margin $margin {*}$setup_args -verbose
+repair_timing -setup -setup_margin $margin {*}$setup_args {*}$buffering_args -verbose
 
 # Input paths
 # An input buffer at the west edge drives up to 100 um of feed-through wire to its output buffer, and
@@ -547,7 +552,7 @@ dict for {name entry} $delayed {
   utl::info FLW 915 "ECO: $name $entry"
 }
 
-repair_timing -setup -setup_margin $margin {*}$setup_args -verbose
+repair_timing -setup -setup_margin $margin {*}$setup_args {*}$buffering_args -verbose
 repair_timing -hold -setup_margin $margin -hold_margin $margin {*}$setup_args -verbose
 set fast_after [fast_port_paths $margin "after repair"]
 set swapped [expr {[lindex $fast_before 0] + [lindex $fast_after 0]}]
