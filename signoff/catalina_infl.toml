@@ -73,9 +73,15 @@ reason = "the core domain takes both resets as data (the stream cut and the clea
 
 [[crossing]]
 scheme = "reset"
-from = ["u_reset.acknowledge", "u_reset.u_core_core.sync_rst_n", "u_reset.u_fabric_core.sync_rst_n", "u_reset.u_fabric_fabric.sync_rst_n"]
+from = ["u_reset.acknowledge", "u_reset.u_core_request.sync_out", "u_reset.u_core_fabric.sync_out", "u_reset.u_fabric_core.sync_rst_n", "u_reset.u_fabric_fabric.sync_rst_n"]
 to = ["u_reset.u_fabric_seen.stage1", "u_reset.u_core_seen.stage1", "u_reset.u_acknowledge.stage1"]
 reason = "the release handshake: each domain's synchronized resets and the fabric side's acknowledge enter the other domain only through two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["scan_en"]
+reason = "scan enable changes at a core edge and reaches the fabric domain's scan flops and clock gates under the one-period crossing bound of the shift constraints, and the test controller switches it at least 1,000 ps before the fabric edge that must see it (integration notes, Scan)"
 
 [[crossing]]
 scheme = "other"
