@@ -11,7 +11,7 @@ TOP_STAGES = synth floorplan place cts grt route eco finish
 
 .PHONY: all lane top $(addprefix lane-,$(LANE_STAGES)) $(addprefix top-,$(TOP_STAGES))
 .PHONY: top-netlist lane-placed-odb top-synth-netlist check-lane-floorplan check-top-floorplan handoff signoff signoff-lane signoff-top
-.PHONY: own-checks scan-shift-lane scan-shift-top reset-sim
+.PHONY: own-checks scan-shift-lane scan-shift-top reset-sim cut-sim
 .PHONY: physical-checks vt-share lane-outline clock-skew flat-timing bench-activity power-ratio ir-maps
 
 all: top-finish
@@ -94,7 +94,7 @@ signoff: signoff-lane signoff-top
 	exit $$status
 
 # The project's own checks, for what the signoff command does not measure
-own-checks: check-lane-floorplan check-top-floorplan scan-shift-lane scan-shift-top reset-sim physical-checks
+own-checks: check-lane-floorplan check-top-floorplan scan-shift-lane scan-shift-top reset-sim cut-sim physical-checks
 
 # Scan shift through every chain, in a four-state gate-level simulation of the final databases
 scan-shift-lane: lane-finish
@@ -106,6 +106,10 @@ scan-shift-top: top-finish
 # Power-up reset of the RTL and of the top's synthesized netlist
 reset-sim: top-synth
 	python3 scripts/reset_sim.py
+
+# A fabric reset that reaches a stream's registers one core edge apart, on the RTL
+cut-sim:
+	python3 scripts/cut_sim.py
 
 # Physical targets that the signoff command does not measure
 physical-checks: vt-share lane-outline clock-skew flat-timing power-ratio ir-maps
