@@ -193,8 +193,9 @@ each domain.
    * - ``fabric_rst_n``
      - 8 ``fabric_clk`` cycles and 16 ``core_clk`` cycles
      - ``fetch_ready`` falls at once. The words in the fetch register and
-       the 8-entry crossing FIFO are lost, and every open stream ends with
-       one ``FABRIC_RESET`` end token. Configuration is kept.
+       the 8-entry crossing FIFO are lost, and every open stream of an
+       enabled ID ends with one ``FABRIC_RESET`` end token. Configuration
+       is kept.
 
 No order is required between the two, because the crossing FIFO is
 released only after both domains have seen both resets end. After the

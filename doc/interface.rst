@@ -343,8 +343,8 @@ both domains have seen both resets end.
      - Before the core domain enters reset, the fabric domain drops
        ``fetch_ready`` from a register and acknowledges, so no word is taken
        once the reset has begun to act. The internal core reset is
-       asserted when that acknowledgement returns, or at once while the
-       fabric reset is asserted. Everything in the core domain returns to
+       asserted when that acknowledgement returns or, while the fabric reset
+       is asserted, by the 4th core edge after that one fell. Everything in the core domain returns to
        its reset value: configuration, input buffers, streams, lanes and
        credit counts. Token outputs are low from the first core edge of the
        internal reset until it ends. Words taken
