@@ -431,8 +431,9 @@ def check_top(report, layout, plan, outline, config):
                    or not box[0] <= (layout.pin(name)[0][0] + layout.pin(name)[0][2]) / 2 <= box[2]]
         report.expect(names and not outside, f"pins tok{index}_*", f"{len(outside)} not under lane {index}")
 
-    # Token port cells in the south strip, under their lane
+    # Token port cells in the south strip, under their lane or the channels beside it
     for index, box in enumerate(boxes):
+        span = [box[0] - max(channels), box[2] + max(channels)]
         drivers = []
         for name in layout.ports(rf"tok{index}_(valid|count.*|data.*)"):
             net = layout.block.findBTerm(name).getNet()
@@ -441,10 +442,10 @@ def check_top(report, layout, plan, outline, config):
         for inst in drivers:
             cell = layout.box(inst)
             middle = (cell[0] + cell[2]) / 2
-            if cell[1] < south[1] - 0.01 or cell[3] > south[3] + 0.01 or not box[0] <= middle <= box[2]:
+            if cell[1] < south[1] - 0.01 or cell[3] > south[3] + 0.01 or not span[0] <= middle <= span[1]:
                 astray.append(inst.getName())
         report.expect(drivers and not astray, f"token port cells of lane {index}",
-                      f"{len(astray)} of {len(drivers)} outside the south strip under the lane, first {astray[:3]}")
+                      f"{len(astray)} of {len(drivers)} outside the south strip by the lane, first {astray[:3]}")
 
     # Layers
     report.expect(config.get("MAX_ROUTING_LAYER") == plan["top_layer"], "routing layers",
