@@ -138,9 +138,9 @@ before it. Both modes keep the function budgets on the function ports.
    * - ``scan_en``
      - ``core_clk``
      - low, not timed
-     - input 0: changes only at a ``core_clk`` edge, and settles within
-       1,000 at every fabric-domain scan flop and clock gate and within
-       the 10,000 period in the core domain
+     - input 100: changes within 100 after a ``core_clk`` edge, and
+       settles within 1,000 of that edge at every fabric-domain scan flop
+       and clock gate and within the 10,000 period in the core domain
    * - ``scan_mode``
      - none
      - low
@@ -213,9 +213,9 @@ Scan
 Each block has 20 scan chains, each in one clock domain, with its inputs
 and outputs on the west edge. In shift mode ``scan_mode`` is high,
 ``scan_en`` is high while the chains shift, and both clocks run at 10 ns.
-The test controller switches ``scan_en`` at a ``core_clk`` edge, a shift
-period before the core edge and at least 1,000 ps before the fabric edge
-that must see it. ``scan_en`` is also the test
+The test controller switches ``scan_en`` within 100 ps after a
+``core_clk`` edge, a shift period before the core edge and at least
+1,000 ps before the fabric edge that must see it. ``scan_en`` is also the test
 enable of every clock gate. ``scan_mode`` reaches no logic and stands at
 the port for the chip's test controller. In function mode both are held
 low and ``scan_out`` carries no meaning.

@@ -81,7 +81,7 @@ reason = "the release handshake: each domain's synchronized resets and the fabri
 scheme = "other"
 modes = ["shift"]
 from = ["scan_en"]
-reason = "scan enable changes at a core edge and reaches the fabric domain's scan flops and clock gates under the one-period crossing bound of the shift constraints, and the test controller switches it at least 1,000 ps before the fabric edge that must see it (integration notes, Scan)"
+reason = "scan enable changes within 100 ps after a core edge and reaches the fabric domain's scan flops and clock gates under the one-period crossing bound of the shift constraints, and the test controller switches it at least 1,000 ps before the fabric edge that must see it (integration notes, Scan)"
 
 [[crossing]]
 scheme = "other"
@@ -121,11 +121,11 @@ output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Scan enable changes with a core edge in shift mode
+# Scan enable changes just after a core edge in shift mode
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -61,9 +61,9 @@ set_input_delay {*}$core -max 450 [get_ports tok*_credit]
 set_input_delay {*}$core -min 0 [get_ports tok*_credit]
 
 # Scan ports, on the clock of their chain: chains 0 to 18 are core, chain 19 is fabric.
-# Scan enable changes with a core edge and has the shift period to reach the core domain. Into the
-# fabric domain it crosses under the one-period bound below, like every other core signal.
-set_input_delay {*}$core -max 0 [get_ports {scan_en scan_mode}]
+# Scan enable changes just after a core edge and has the shift period to reach the core domain. Into
+# the fabric domain it crosses under the one-period bound below, like every other core signal.
+set_input_delay {*}$core -max 100 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
 # Shifting is slow, so the chains get a fifth of the period to and from the pins.
 set core_scan_in {}
