@@ -79,12 +79,6 @@ reason = "the release handshake: each domain's synchronized resets and the fabri
 
 [[crossing]]
 scheme = "other"
-modes = ["shift"]
-from = ["scan_en"]
-reason = "scan enable changes within 100 ps after a core edge and reaches the fabric domain's scan flops and clock gates under the one-period crossing bound of the shift constraints, and the test controller switches it at least 1,000 ps before the fabric edge that must see it (integration notes, Scan)"
-
-[[crossing]]
-scheme = "other"
 from = ["fabric_rst_n"]
 to = ["u_fifo.fetch_held", "u_fifo.ready", "u_fifo.u_fetch_gate.u_icg.ENA"]
 reason = "the raw fabric reset drops fetch_ready as it is asserted (interface, Resets); a register that this disturbs is cleared by the synchronized reset two fabric cycles later, and at release ready is still held low by that reset, so no fetch is taken"
