@@ -90,9 +90,10 @@ their records in ``runs/``.
        buffer, which sign-off's electrical check requires.
      - high
      - A south strip of eight top-level rows inside the core.
-     - ``scripts/check_floorplan.py top`` on the placed top (run
-       top-place-01, passed), and the top-level electrical check (passed
-       in the sign-off of top-route-12)
+     - ``scripts/check_floorplan.py top`` on the placed top, which also
+       holds every token port cell to the strip (own checks of top-eco-09,
+       passed), and the top-level electrical check (passed in the
+       sign-off of top-eco-09)
    * - DR-11
      - A chain built link after link in the table-read cycle was about 1.0
        ns, 400 ps over.

@@ -231,16 +231,16 @@ low and ``scan_out`` carries no meaning.
      - 562, and 563 in chains 4N+3
    * - 16 to 18, top level
      - ``core_clk``
-     - 1,805
+     - 1,805, and 1,806 in chains 17 and 18
    * - 19, top level
      - ``fabric_clk``
      - 1,203
 
-The longest chain therefore takes 1,805 shift cycles, 18.1 us at 10 ns.
-The 11 synchronizer first stages and the 8 flip-flops of the reset
+The longest chain therefore takes 1,806 shift cycles, 18.1 us at 10 ns.
+The 13 synchronizer first stages and the 6 flip-flops of the reset
 synchronizers stay off the chains. The project's shift check
 (``scripts/scan_shift.py``) delivered its pattern through all 20 chains of
-release 1.0's final top database with each lane's final database inside,
+top-eco-09's final top database with lane-eco-12's final database inside,
 holding both resets released and both clocks on one 10 ns clock.
 
 Power
@@ -371,22 +371,21 @@ These are the figures of release 1.0 unless a row names another run.
      - a block decodes the workload at about a fifth of the goal's rate
    * - top-level hold
      - 7 endpoints miss by up to 4.1 ps at FF (9.3 ps in all), in both
-       modes; setup is met. In the later whole runs at 1f615d3
-       (top-eco-06), 0fa9959 (top-eco-07) and 9ee281e (top-eco-08, one
-       uninterrupted make from a clean checkout), all three with the same
-       final DEF and none a release, the top meets setup (+1.5 ps at SS) and hold (+2.3 ps
-       at FF) at every corner in both modes
+       modes; setup is met. The latest layout, top-eco-09 (not a
+       release), meets setup (+6.5 ps at SS) and hold (+4.9 ps at FF) at
+       every corner in both modes
      - none at the ports
    * - lane setup and hold
      - 9 ``link_in_data`` ports miss setup by up to 10.2 ps at SS and one
        misses hold by 5.2 ps at SS, against the lane's own budgets. The
-       runs at 1f615d3 (lane-eco-09), 0fa9959 (lane-eco-10) and 9ee281e
-       (lane-eco-11), all three with the same final DEF, meet both: setup +2.7 ps and hold +0.6 ps at SS, with
-       the clock slew limit met (55.0 ps at TT)
-     - none at the ports
+       latest layout, lane-eco-12, misses setup by 1.4 ps at SS inside the
+       lane (the table-read path into a distance copy's address) and hold
+       by 2.7 ps at SS on 8 ``link_in_data`` port registers
+     - none at the ports; the inside path limits the lane at SS
    * - flat setup across the levels
-     - -4.8 ps at SS on the link into lane 3. The runs at 1f615d3,
-       0fa9959 and 9ee281e meet setup (+4.6 ps at SS) and hold (+2.3 ps at FF) flat
+     - -4.8 ps at SS on the link into lane 3. In lane-eco-12 and
+       top-eco-09 every path across the levels meets setup and hold
+       (+4.7 ps at FF); flat setup is -1.4 ps, on the lane's own path
      - none at the ports
    * - the lane view's feed-through arcs
      - the arcs ignore the input slew. Measured on lane-eco-10 at SS, a
@@ -397,7 +396,7 @@ These are the figures of release 1.0 unless a row names another run.
        where this curve gives up to about 23 ps at the slews of the final
        top (50.5 ps at lane 0, 37.3 ps at lanes 1 to 3)
      - time the lanes' link paths flat, from the netlists and SPEF, as
-       the block's own flat timing check does (+4.6 ps at SS); the view
+       the block's own flat timing check does; the view
        alone can read them up to about 12 ps too fast
    * - views
      - no abstract or timing model of the whole block

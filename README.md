@@ -11,55 +11,52 @@ literal or match tokens per beat on a credit-based port to its copy engine.
 At this candidate count (4, chosen from the accepted 4 to 8 to come nearest
 the cell estimate) the block holds 28 SRAM macros.
 
-![The routed top of top-eco-06 at 1f615d3, whose final DEF top-eco-07 at 0fa9959 and top-eco-08 at 9ee281e repeat byte for byte: the top region at the west end with its four input buffers, then lanes 0 to 3 as hardened blocks](runs/pictures/top_eco06_final.png)
+![The routed top of top-eco-09: the top region at the west end with its four input buffers, then lanes 0 to 3 as hardened blocks](runs/pictures/top_eco09_final.png)
 
-**Status: not signed off.** The latest whole run is one uninterrupted
-`make -j2 signoff NUM_CORES=14 SIGNOFF_FLAGS=--record` from a fresh clone
-of 9ee281e with an empty `build/` (lane-eco-11 and top-eco-08, see
-`runs/runs.rst`); it ended with exit status 0 after 4 hours 5 minutes.
-Both levels are OPEN, and every item but the throughput goal passes: the
-lane meets setup (+2.7 ps at SS) and hold (+0.6 ps at SS, +9.5 ps at FF),
-the top meets setup (+1.5 ps at SS) and hold (+2.3 ps at FF) in both
-modes, and static IR drop is 0.34% in the lane and 1.14% at the top. The
-top's `levels` item is open only because the lane's report is OPEN on
-that goal. The project's own checks all pass, flat timing across the
-levels among them (setup +4.6 ps at SS, hold +2.3 ps at FF). The final
-DEF and netlists of both levels and the lane's views are byte for byte
-those of the two runs before (lane-eco-09 and top-eco-06 at 1f615d3;
-lane-eco-10 and top-eco-07 at 0fa9959): the flow repeats exactly at a
-fixed thread count. The commits after 9ee281e change records only, no
-input of the flow or of sign-off. The
-throughput goal stands at 0.426 tokens per cycle against 2.0; its cause
-is the lane's round timing (see below). Release 1.0 (commit 0b88312) is
-the last release. `make handoff` ran on this run in its clone at 476d9ba,
-the records commit (35 files, 472 MB, 104 s; the manifest names 476d9ba
-with a clean checkout). `signoff run --release` has not
-been run: with the goal open, nothing may be open under its bars. Open items stand
-in `signoff/pending`.
+**Status: not signed off.** The latest layout is lane-eco-12 and top-eco-09
+(see `runs/runs.rst`), laid out from synthesis after four RTL bugs were
+mended (see RTL freeze). The top is OPEN on the throughput goal and on its
+`levels` item, and meets setup (+6.5 ps at SS, +19.8 ps in shift mode,
+which now times `scan_en`), hold (+4.9 ps at FF) and IR drop (1.14%). The
+lane is OPEN on the throughput goal and on its slack: setup -1.4 ps at SS
+on its table-read path and hold -2.7 ps at SS on eight link data port
+registers, both in `signoff/pending`; the last layout of the previous RTL
+met both by +2.7 and +0.6 ps. Flat timing across the levels fails on the
+same lane path and passes every other check; every other own check
+passes. The throughput goal stands at 0.426 tokens per cycle against
+2.0; its cause is the lane's round timing (see below).
+
+The layout was made with the flow inputs of 56ff5a8. Since 426e019 the
+top's shift-mode SDC gives `scan_en` a 100 ps input delay; no flow stage
+reads that file, but the stage keys hash it, so `make` on this checkout
+reruns the top from synthesis. The top's sign-off and own checks ran at
+7e8e02c with `make -o` on every flow stage. Release 1.0 (commit 0b88312)
+is the last release; `make handoff` and `signoff run --release` have not
+been run on this layout. Open items stand in `signoff/pending`.
 
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (open) | bench `test=workload` in sign-off of lane-eco-11 and top-eco-08 (9ee281e) |
+| lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (open) | bench `test=workload` in sign-off of lane-eco-12 and top-eco-09 |
 | first-token latency | at most 12 core cycles | 8 | bench `test=latency`, the same runs |
-| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | top +1.5 ps, shift mode +117.4 ps (met); lane +2.7 ps (met); flat across the levels +4.6 ps (met) | sign-off of top-eco-08 and lane-eco-11, `scripts/flat_timing.py` on both (9ee281e) |
-| hold at FF (sign-off checks SS too) | no negative slack | top +2.3 ps at FF, +17.5 ps at SS (met); lane +9.5 ps at FF, +0.6 ps at SS (met); flat +2.3 ps at FF, +17.5 ps at SS (met) | sign-off of top-eco-08 and lane-eco-11, `scripts/flat_timing.py` (9ee281e) |
-| lane cells | about 22,000 (synthesis limit 66,000) | 25,097 at synthesis, 25,487 routed (taps and fill apart) | sign-off of lane-eco-11 (9ee281e) |
-| top cells, lanes apart | about 12,000 (synthesis limit 36,000) | 32,585 at synthesis, 38,046 routed (taps and fill apart), 5,693 um2 | sign-off of top-eco-08 (9ee281e) |
-| SLVT share | at most 32% of cells | lane 19.8%, top 10.5%, routed | `scripts/vt_share.py` (9ee281e) |
-| lane utilization, routed | 53% (2 points either way), width 0.8 of height | 52.1%, 104.328 x 130.41 um, 0.800 | `scripts/lane_outline.py` (9ee281e) |
-| die | 4:1 strip | 585.36 x 146.34 um (85,662 um2) from the lane outline, 6.024 um channels and the strips | `flow/common/outline.py`; sign-off of top-eco-08 |
-| RTL coverage | 90% of lines and branches | lane RTL 99.8% of lines, 97.5% of branches; whole design 99.0% and 96.9% | sign-off of both levels (9ee281e) |
-| bench mutants | 26 of 30, and 14 of 20 in control | top draw 27 of 30 and 17 of 20; lane draw 27 of 30 and 19 of 20 | sign-off of both levels (9ee281e) |
-| scan shift, every chain | each chain delivers its pattern | lane 4 of 4 (2,249 flops), top 20 of 20 (6,618 flops), final databases | `scripts/scan_shift.py` (9ee281e) |
-| outputs known after reset (four-state) | no control output unknown | passed on the RTL and the top's synthesized netlist | `scripts/reset_sim.py` (9ee281e) |
-| static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | lane VDD 0.23% (1.61 mV), VSS 0.34% (2.35 mV), fed at its M6 pins; top VDD 0.91% (6.40 mV), VSS 1.14% (7.96 mV) (met) | sign-off of lane-eco-11 and top-eco-08, `scripts/ir_maps.py` (9ee281e) |
-| clock skew | 80 ps in a lane, 100 ps across levels | lane 51.7 ps at SS, 49.4 ps at FF; across the levels 88.3 ps at SS and 65.4 ps at FF (met) | `scripts/clock_skew.py lane` and `flat` (9ee281e) |
-| clock slew at register pins (sign-off, TT) | at most 60 ps | top 45.9 ps, lane 55.0 ps (met) | sign-off of top-eco-08 and lane-eco-11 (9ee281e) |
-| virus against workload, standard-cell power | at least 1.25 | 1.349 (42.23 against 31.30 mW, final netlists and SPEF) | `scripts/power_ratio.py` (9ee281e) |
-| block power, virus at TT | (activity for IR) | 165.6 mW, of which 158.1 mW in the SRAMs and lanes as macros (estimates) | sign-off of top-eco-08 (9ee281e) |
-| DRC, LVS | clean | both levels pass DRC and LVS in sign-off; no router or antenna marker | sign-off of lane-eco-11 and top-eco-08 (9ee281e) |
+| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | top +6.5 ps, shift mode +19.8 ps (met); lane -1.4 ps (open); flat across the levels -1.4 ps, on the lane's path (open) | sign-off of top-eco-09 and lane-eco-12, `scripts/flat_timing.py` on both |
+| hold at FF (sign-off checks SS too) | no negative slack | top +4.9 ps at FF, +18.4 ps at SS (met); lane +3.4 ps at FF, -2.7 ps at SS (open); flat +4.7 ps at FF, +18.4 ps at SS (met) | sign-off of top-eco-09 and lane-eco-12, `scripts/flat_timing.py` |
+| lane cells | about 22,000 (synthesis limit 66,000) | 24,859 at synthesis, 25,736 routed (taps and fill apart) | sign-off of lane-eco-12 |
+| top cells, lanes apart | about 12,000 (synthesis limit 36,000) | 32,702 at synthesis, 37,426 routed (taps and fill apart), 5,630 um2 | sign-off of top-eco-09 |
+| SLVT share | at most 32% of cells | lane 17.1%, top 10.2%, routed | `scripts/vt_share.py` |
+| lane utilization, routed | 53% (2 points either way), width 0.8 of height | 52.0%, 104.328 x 130.41 um, 0.800 | `scripts/lane_outline.py` |
+| die | 4:1 strip | 585.36 x 146.34 um (85,662 um2) from the lane outline, 6.024 um channels and the strips | `flow/common/outline.py`; sign-off of top-eco-09 |
+| RTL coverage | 90% of lines and branches | lane RTL 99.8% of lines, 97.5% of branches; whole design 99.0% and 96.9% | sign-off of both levels |
+| bench mutants | 26 of 30, and 14 of 20 in control | top draw 27 of 30 and 17 of 20; lane draw 27 of 30 and 19 of 20 | sign-off of both levels |
+| scan shift, every chain | each chain delivers its pattern | lane 4 of 4 (2,249 flops), top 20 of 20 (6,620 flops), final databases | `scripts/scan_shift.py` |
+| outputs known after reset (four-state) | no control output unknown | passed on the RTL and the top's synthesized netlist | `scripts/reset_sim.py` |
+| static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | lane VDD 0.31% (2.14 mV), VSS 0.27% (1.86 mV), fed at its M6 pins; top VDD 0.92% (6.41 mV), VSS 1.14% (7.97 mV) (met) | sign-off of lane-eco-12 and top-eco-09, `scripts/ir_maps.py` |
+| clock skew | 80 ps in a lane, 100 ps across levels | lane 58.7 ps at SS, 45.8 ps at FF; across the levels 92.4 ps at SS and 62.3 ps at FF (met) | `scripts/clock_skew.py lane` and `flat` |
+| clock slew at register pins (sign-off, TT) | at most 60 ps | top 51.0 ps, lane 47.4 ps (met) | sign-off of top-eco-09 and lane-eco-12 |
+| virus against workload, standard-cell power | at least 1.25 | 1.338 (43.43 against 32.46 mW, final netlists and SPEF) | `scripts/power_ratio.py` |
+| block power, virus at TT | (activity for IR) | 165.8 mW, of which 158.3 mW in the SRAMs and lanes as macros (estimates) | sign-off of top-eco-09 |
+| DRC, LVS | clean | both levels pass DRC and LVS in sign-off; no router or antenna marker | sign-off of lane-eco-12 and top-eco-09 |
 
 The throughput goal is missed by the round timing itself, not by the
 candidate placement: the reference model's bound, with every candidate at
@@ -105,13 +102,12 @@ make handoff                               # hand-off views and their manifest i
 
 Every flow stage keeps its database under `build/flow/LEVEL/` and reruns only
 when the content of its inputs changes. With `-j2` the lane's sign-off runs
-beside the top's flow. On the project machine with `NUM_CORES=14`, the
-stages of the latest whole run (lane-eco-11 and top-eco-08) took: the lane
-68 minutes to its abstract (detailed routing 21 minutes, its ECO stage 32),
-the top 2 hours 23 minutes from synthesis to GDS (detailed routing 61
-minutes, its ECO stage 50), and the whole `make -j2 signoff` 4 hours 5
-minutes; the run before (lane-eco-10 and top-eco-07), with the same
-results, took 52 minutes and 1 hour 47 minutes for the same stages.
+beside the top's flow. On the project machine, the stages of the latest
+layout took: the lane 64 minutes to its abstract on 12 threads (detailed
+routing 18 minutes, its ECO stage 29), and the top 2 hours 13 minutes from
+synthesis to GDS on 11 threads (detailed routing 53 minutes, its ECO
+stage 56). The last whole `make -j2 signoff NUM_CORES=14` from an empty
+`build/` (lane-eco-11 and top-eco-08, at 9ee281e) took 4 hours 5 minutes.
 Release 1.0's whole `make signoff` from an empty `build/` took 3 hours 46
 minutes. `make handoff` takes under 2 minutes. The bench builds in about
 a minute.
@@ -140,20 +136,28 @@ and replaces it only when every step has passed. `LANE_SIGNOFF` and
 
 ## RTL freeze
 
-The RTL is frozen at 6ac77e6, whose change puts the builder's
-literal/length rank table in groups that synthesis keeps whole. With it
-the top routes in detail with no violations (top-route-11 onwards), and
-what its routed timing still missed after the ECO stage was physical.
-At 1f615d3, at 0fa9959 and at 9ee281e both levels and flat timing meet setup
-and hold (lane-eco-09 and top-eco-06; lane-eco-10 and top-eco-07; lane-eco-11 and top-eco-08), and what remains is the throughput goal, which lies in the
-lane's round timing. A later RTL change needs a
-reason from a report, a review or a failing test. Coverage runs in CI.
+The RTL was frozen at 6ac77e6, whose change puts the builder's
+literal/length rank table in groups that synthesis keeps whole; from it
+to 9ee281e both levels and flat timing met setup and hold (lane-eco-09 to
+lane-eco-11, top-eco-06 to top-eco-08). Four bugs, each found by a test
+that fails on the RTL before it, were then mended: at 4c2906b the lane's
+output stage no longer sends a beat decoded behind a too-far match while
+the output waits for credit (bench `errors`); at 567fcbb a gzip header
+field that runs past its stream's end ends that stream TRUNCATED instead
+of running into the next stream's words (`errors`), a block header in the
+oldest word of an exactly full input buffer is no longer taken as lying
+past the end (`admission`), and the core domain takes both resets as data
+only through plain two-flop synchronizers (`scripts/cut_sim.py`, which
+makes the fabric reset reach a stream's registers one edge apart). These
+RTL changes took the layout from synthesis again (lane-eco-12 and
+top-eco-09). A later RTL change needs a reason from a report, a review or
+a failing test. Coverage runs in CI.
 
 | figure | value | run |
 |---|---|---|
-| lane outline | 104.328 x 130.41 um, width 0.800 of height | lane-eco-11 (9ee281e) |
-| lane utilization, routed | 52.1% against 53% | lane-eco-11 (`scripts/lane_outline.py`, 9ee281e) |
+| lane outline | 104.328 x 130.41 um, width 0.800 of height | lane-eco-12 |
+| lane utilization, routed | 52.0% against 53% | lane-eco-12 (`scripts/lane_outline.py`) |
 | die | 585.36 x 146.34 um, 85,662 um2, 4.0:1 | `flow/common/outline.py` |
 | top region | 139.6 x 130.4 um at the west end, four 256x128 input buffers | `flow/common/outline.py` |
-| top standard cells, routed | 5,693 um2, 38,046 cells with the taps and the fill apart | top-eco-08 (sign-off, 9ee281e) |
-| top core utilization, routed | 79.9% with the lanes and input buffers counted as placed area | top-eco-08 (sign-off, 9ee281e) |
+| top standard cells, routed | 5,630 um2, 37,426 cells with the taps and the fill apart | top-eco-09 (sign-off) |
+| top core utilization, routed | 79.8% with the lanes and input buffers counted as placed area | top-eco-09 (sign-off) |
