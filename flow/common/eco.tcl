@@ -2,7 +2,9 @@
 # Each pass judges the routed database on its own extracted parasitics, repairs, routes the changed nets
 # and extracts again (flow/common/eco_pass.tcl). A pass estimates its repairs before routing them, and
 # routing moved a fetch FIFO scan hop from +5.0 ps hold to -14.4 ps (top-route-12), so passes repeat on
-# the routed result until its own figures hold, up to ECO_PASSES (3). The best routed result goes on to finish.
+# the routed result until its own figures hold, up to ECO_PASSES (3). An open pass also gets a flavour trim
+# (flow/common/eco_trim.tcl) beside the chain, and a clean trim ends the passes. The best routed result,
+# trimmed or not, goes on to finish.
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -18,6 +20,13 @@ proc shortfall {figures} {
     }
   }
   return [list [dict get $figures electrical] $total]
+}
+
+# Whether a shortfall is no worse than the best so far
+proc better {candidate best best_shortfall} {
+  return [expr {$best eq "" || [lindex $candidate 0] < [lindex $best_shortfall 0]
+                || ([lindex $candidate 0] == [lindex $best_shortfall 0]
+                    && [lindex $candidate 1] <= [lindex $best_shortfall 1])}]
 }
 
 foreach old [glob -nocomplain $results/5_4_eco_pass*.odb* $reports/5_4_eco_pass*] {
@@ -74,13 +83,43 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   puts "ECO pass $pass: $result, shortfall $pass_shortfall"
   lappend summary "pass $pass: $result, slew/cap/fanout violations and negative slack (ps) $pass_shortfall"
 
-  if {$best eq "" || [lindex $pass_shortfall 0] < [lindex $best_shortfall 0]
-      || ([lindex $pass_shortfall 0] == [lindex $best_shortfall 0]
-          && [lindex $pass_shortfall 1] <= [lindex $best_shortfall 1])} {
+  if {[better $pass_shortfall $best $best_shortfall]} {
     set best $output
     set best_shortfall $pass_shortfall
   }
   if {$result ne "open"} break
+
+  # Flavour trim of the open pass, beside the chain: the next pass starts from the untrimmed result
+  set trimmed $results/5_4_eco_pass${pass}_trim.odb
+  set ::env(ECO_DATABASE) $output
+  set ::env(ECO_SPEF) $::env(OBJECTS_DIR)/5_4_eco_pass${pass}_after.spef
+  set ::env(ECO_OUTPUT) $trimmed
+  set log $::env(LOG_DIR)/5_4_eco_pass${pass}_trim.log
+  puts "ECO pass $pass: flavour trim, log $log"
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) flow/common/eco_trim.tcl >& $log
+  set ::env(ECO_DATABASE) $trimmed
+  set ::env(ECO_FIGURES) $::env(OBJECTS_DIR)/5_4_eco_pass${pass}_trim.figures
+  file delete $::env(ECO_FIGURES)
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) flow/common/eco_measure.tcl \
+    >& $::env(LOG_DIR)/5_4_eco_pass${pass}_trim_measure.log
+  set channel [open $::env(ECO_FIGURES)]
+  set figures [string trim [read $channel]]
+  close $channel
+  if {![dict exists $figures electrical]} {
+    error "ECO pass $pass: no figures after the flavour trim in $::env(ECO_FIGURES)"
+  }
+  set channel [open $trimmed.trim]
+  set swaps [lindex [split [read $channel] "\n"] 0]
+  close $channel
+  set trim_shortfall [shortfall $figures]
+  set trim_clean [expr {[lindex $trim_shortfall 0] == 0 && [lindex $trim_shortfall 1] == 0.0}]
+  puts "ECO pass $pass trimmed: shortfall $trim_shortfall"
+  lappend summary "pass $pass trimmed: [dict get $swaps swaps] flavour swaps, figures $figures, slew/cap/fanout violations and negative slack (ps) $trim_shortfall"
+  if {[better $trim_shortfall $best $best_shortfall]} {
+    set best $trimmed
+    set best_shortfall $trim_shortfall
+  }
+  if {$trim_clean} break
   set input $output
 }
 

@@ -42,7 +42,7 @@ STAGES = [
     # ORFS's generic run target gives the ECO script the flow's whole environment.
     ("eco", ["RUN_SCRIPT=flow/common/eco.tcl", "RUN_LOG_NAME_STEM=5_4_eco", "run"], "5_4_eco.odb",
      ["flow/common/eco.tcl", "flow/common/eco_pass.tcl", "flow/common/eco_route.tcl", "flow/common/eco_extract.tcl", "flow/common/eco_figures.tcl",
-      "flow/common/eco_measure.tcl", "flow/common/net_names.tcl",
+      "flow/common/eco_measure.tcl", "flow/common/eco_trim.tcl", "flow/common/net_names.tcl",
       "flow/LEVEL/eco_clock.tcl", "flow/LEVEL/clock_leaves.tcl"]),
     ("finish", ["do-finish", "do-gds"], "6_final.gds", []),
     ("abstract", [], "infl_lane.lef", ["flow/common/write_views.tcl"]),
