@@ -221,7 +221,10 @@ the end sends the bytes that lie in the last word, then ends with
 ``TRUNCATED``. Where a rule is broken and a field also ends past the end,
 the status is that of the first field, in stream order, that breaks a rule
 or ends past the end. A rule on a value with extra bits (a repeat run, a
-match distance) is judged at those bits.
+match distance) is judged at those bits. An extra-bits field that ends past
+the end gives ``TRUNCATED``, even where the run or distance that it
+completes breaks a rule. A repeat code 16 with no previous length breaks its
+rule at the code itself.
 
 Tokens
 ------

@@ -136,9 +136,9 @@ at least a tenth of a core period away from every core edge.
      - Tokens
      -
    * - ``latency``
-     - Lane 3 with a short and a long first code, and lane 0 with the short
-       one (below). Prints ``FIGURE first_token_latency_cycles``, the worst
-       of the three.
+     - Seven points, at least one of each kind of first token, on lanes 0
+       to 3 (below). Prints the worst of each kind and
+       ``FIGURE first_token_latency_cycles``, the worst of all.
      - Latency
      - DR-04
    * - ``collisions``
@@ -288,8 +288,12 @@ Latency
 ~~~~~~~
 
 The info file of a case names a word ``w`` and the token that first needs
-it, for a short and for a long first code, and the run takes both from
-``workload0``. It sends the words before ``w`` on one ID with no other
+it, for each of four kinds of first token: a code of 8 bits or less; a
+literal/length code of 11 bits or more with no distance code over 8 bits; a
+match with a literal/length code of 8 bits or less and a distance code over
+8 bits; and a literal/length code of 11 bits or more with a distance code
+over 8 bits. The run measures the first three kinds in ``workload0`` and
+the last three in ``long_pair``. It sends the words before ``w`` on one ID with no other
 traffic, waits until every token before the measured one has left and 100
 more cycles, then sends ``w``. The point must lie where its block already
 runs with its tables loaded. If the tokens before it never come out, the run
@@ -298,10 +302,11 @@ fails and says so.
 The word leaves the buffer at the 4th or 5th core edge after the first core
 edge that follows its handshake, depending on the phase of the two clocks,
 and the latency is the number of core edges from the 4th to the edge at
-which the copy engine samples the token's beat. It must be at most 8 for a
-short first code, 10 for a literal/length code of 11 bits or more or for a
-first match whose distance code is over 8 bits, and 12 for a length code of
-11 bits or more whose distance code is over 8 bits.
+which the token's beat appears at ``tokN_valid``, one before the copy engine
+samples it. It must be at most 8 for a short first code, 10 for a
+literal/length code of 11 bits or more or for a first match whose distance
+code is over 8 bits, and 12 for a length code of 11 bits or more whose
+distance code is over 8 bits.
 A core reset ends the stream after each measurement, which keeps the run
 short.
 

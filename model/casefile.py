@@ -42,21 +42,32 @@ def measured_blocks(blocks):
 ADMISSION_WORDS = 21
 
 
-def latency_word(blocks, word_count, short):
-    """First word w whose first waiting token suits the latency check.
+# Latency points: (longest literal/length code, shortest literal/length code, shortest distance code,
+# longest distance code) that the first waiting token's codes must meet. A literal has no distance code,
+# counted as 0.
+LATENCY_KINDS = {
+    "short": (8, 1, 0, 8),       # a code of 8 bits or less, limit 8
+    "long": (15, 11, 0, 8),      # a literal/length code of 11 bits or more, no distance code over 8 bits, limit 10
+    "far": (8, 1, 9, 15),        # a match with a short code and a distance code over 8 bits, limit 10
+    "both": (15, 11, 9, 15),     # a literal/length code of 11 bits or more and a distance code over 8 bits, limit 12
+}
+
+
+def latency_word(blocks, word_count, kind):
+    """First word w whose first waiting token suits the latency check of KIND.
 
     The lane starts a token only once the 48 bits from its start are in its
     word FIFO, so with words up to w - 1 sent it stops at the first token
-    that starts at or after bit 128 w - 48, and that token is the first to
-    leave once word w arrives. It must have a literal/length code of 8 bits
-    or less (short) or of 11 bits or more, and must not be the first token
+    that starts after bit 128 w - 48, and that token is the first to
+    leave once word w arrives. Its codes must suit KIND (LATENCY_KINDS), and
+    it must not be the first token
     of its block, so that no header lies between. Word w lies at least 21
     words past the block's first word, so that the builder has taken the
     header from the words before it. Stored bytes have no code and never
     qualify.
     """
     for word in range(1, word_count):
-        begin = WORD_BITS * word - 48
+        begin = WORD_BITS * word - 47
         for block in blocks:
             starts = [start for start, _ in block["spans"]]
             position = bisect.bisect_left(starts, begin)
@@ -66,8 +77,10 @@ def latency_word(blocks, word_count, short):
                 continue
             if word < block["start"] // WORD_BITS + ADMISSION_WORDS:
                 continue
+            longest, shortest, dist_shortest, dist_longest = LATENCY_KINDS[kind]
             code_length = block["code_lengths"][position]
-            if not (1 <= code_length <= 8 if short else code_length >= 11):
+            dist_code_length = block["dist_code_lengths"][position]
+            if not (shortest <= code_length <= longest and dist_shortest <= dist_code_length <= dist_longest):
                 break
             return word, block["first"] + position
     return NONE, NONE
@@ -80,8 +93,8 @@ def case_info(data, fmt, tokens, status, blocks):
     info.append(len(pairs))
     for index in range(MEASURED_MAX):
         info.extend(pairs[index] if index < len(pairs) else (0, 0))
-    info.extend(latency_word(blocks, word_count, True))
-    info.extend(latency_word(blocks, word_count, False))
+    for kind in ("short", "long", "far", "both"):
+        info.extend(latency_word(blocks, word_count, kind))
     info.extend([0] * (INFO_LINES - len(info)))
     return info
 

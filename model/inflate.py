@@ -132,16 +132,17 @@ class Inflater:
         block = {
             "type": kind, "final": final, "start": start, "data_start": None,
             "end": None, "first": len(self.tokens), "last": len(self.tokens) - 1,
-            "spans": [], "code_lengths": [], "litlen_lengths": None,
+            "spans": [], "code_lengths": [], "dist_code_lengths": [], "litlen_lengths": None,
             "dist_lengths": None, "stored_length": None, "status": OK,
         }
         self.blocks.append(block)
         return block
 
-    def emit(self, block, token, start, code_length):
+    def emit(self, block, token, start, code_length, dist_code_length=0):
         self.tokens.append(token)
         block["spans"].append((start, self.pos))
         block["code_lengths"].append(code_length)
+        block["dist_code_lengths"].append(dist_code_length)
         block["last"] = len(self.tokens) - 1
 
     def stored_block(self, block):
@@ -230,7 +231,7 @@ class Inflater:
             if distance > self.produced:
                 raise StreamEnd(DISTANCE_TOO_FAR)
             self.produced += length
-            self.emit(block, match_token(length, distance), start, code_length)
+            self.emit(block, match_token(length, distance), start, code_length, dist_length)
 
     def deflate_blocks(self):
         while True:

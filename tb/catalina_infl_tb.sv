@@ -783,13 +783,27 @@ module catalina_infl_tb;
 
   // Latency: words up to the measured one, then the cycles from the word leaving the buffer to its first token
 
-  task automatic measure_latency(int id, string name, bit long_code, output int latency);
+  // Kinds of latency point, each with the verification plan's limit:
+  //   short: a first code of 8 bits or less, 8
+  //   long:  a literal/length code of 11 bits or more, no distance code over 8 bits, 10
+  //   far:   a match with a short literal/length code and a distance code over 8 bits, 10
+  //   both:  a literal/length code of 11 bits or more and a distance code over 8 bits, 12
+  typedef enum {LATENCY_SHORT, LATENCY_LONG, LATENCY_FAR, LATENCY_BOTH} latency_kind_t;
+
+  task automatic measure_latency(int id, string name, latency_kind_t point, output int latency);
     stream_record stream;
     int index = find_case(name);
-    int word = long_code ? cases[index].long_word : cases[index].short_word;
-    int token = long_code ? cases[index].long_token : cases[index].short_token;
-    int bound = long_code ? 11 : 8;
-    string kind = long_code ? "long" : "short";
+    int word;
+    int token;
+    int bound;
+    string kind;
+
+    case (point)
+      LATENCY_SHORT: begin word = cases[index].short_word; token = cases[index].short_token; bound = 8; kind = "short"; end
+      LATENCY_LONG: begin word = cases[index].long_word; token = cases[index].long_token; bound = 10; kind = "long"; end
+      LATENCY_FAR: begin word = cases[index].far_word; token = cases[index].far_token; bound = 10; kind = "far"; end
+      default: begin word = cases[index].both_word; token = cases[index].both_token; bound = 12; kind = "both"; end
+    endcase
 
     latency = -1;
     if (word < 0 || word >= cases[index].words || token < 0 || token >= cases[index].tokens - 1) begin
@@ -830,13 +844,13 @@ module catalina_infl_tb;
 
     // The word leaves the buffer at the fifth core edge after the first core edge that follows its handshake
     latency = int'(stream.watch_cycle - (watch_first_edge + 5));
-    $display("lane %0d %s: word %0d taken at %0.3f ns, leaves the buffer at core cycle %0d, token %0d (%s) at cycle %0d: %0d cycles (%s code, limit %0d)",
+    $display("lane %0d %s: word %0d taken at %0.3f ns, leaves the buffer at core cycle %0d, token %0d (%s) at cycle %0d: %0d cycles (%s point, limit %0d)",
              id, name, word, watch_handshake_time, watch_first_edge + 5, token, token_text(stream.expected(token)), stream.watch_cycle,
              latency, kind, bound);
     if (latency > 12)
       fail($sformatf("lane %0d: first token latency %0d cycles, over 12", id, latency));
     else if (latency > bound)
-      fail($sformatf("lane %0d: first token latency %0d cycles with a %s first code, over %0d", id, latency, kind, bound));
+      fail($sformatf("lane %0d: first token latency %0d cycles at a %s point, over %0d", id, latency, kind, bound));
     watch_stream = -1;
 
     // A core reset ends the stream, which keeps the run short
@@ -845,21 +859,35 @@ module catalina_infl_tb;
     wait_cycles(40);
   endtask
 
+  task automatic note_latency(latency_kind_t kind, int latency, inout int worst, inout int worst_kind [latency_kind_t]);
+    if (latency > worst)
+      worst = latency;
+    if (!worst_kind.exists(kind) || latency > worst_kind[kind])
+      worst_kind[kind] = latency;
+  endtask
+
   task automatic run_latency();
     int worst = -1;
     int latency;
-    string short_case = "workload0";
-    string long_case = "workload0";
+    int worst_kind [latency_kind_t];
 
-    measure_latency(3, short_case, 1'b0, latency);
-    if (latency > worst)
-      worst = latency;
-    measure_latency(3, long_case, 1'b1, latency);
-    if (latency > worst)
-      worst = latency;
-    measure_latency(0, short_case, 1'b0, latency);
-    if (latency > worst)
-      worst = latency;
+    // One point of each kind at least: workload0 has no point of the last kind, long_pair has all four
+    measure_latency(3, "workload0", LATENCY_SHORT, latency);
+    note_latency(LATENCY_SHORT, latency, worst, worst_kind);
+    measure_latency(3, "workload0", LATENCY_LONG, latency);
+    note_latency(LATENCY_LONG, latency, worst, worst_kind);
+    measure_latency(0, "workload0", LATENCY_SHORT, latency);
+    note_latency(LATENCY_SHORT, latency, worst, worst_kind);
+    measure_latency(3, "workload0", LATENCY_FAR, latency);
+    note_latency(LATENCY_FAR, latency, worst, worst_kind);
+    measure_latency(1, "long_pair", LATENCY_FAR, latency);
+    note_latency(LATENCY_FAR, latency, worst, worst_kind);
+    measure_latency(2, "long_pair", LATENCY_LONG, latency);
+    note_latency(LATENCY_LONG, latency, worst, worst_kind);
+    measure_latency(3, "long_pair", LATENCY_BOTH, latency);
+    note_latency(LATENCY_BOTH, latency, worst, worst_kind);
+    $display("latency worst by kind: short %0d, long %0d, far %0d, both %0d", worst_kind[LATENCY_SHORT],
+             worst_kind[LATENCY_LONG], worst_kind[LATENCY_FAR], worst_kind[LATENCY_BOTH]);
     $display("FIGURE first_token_latency_cycles %0d", worst);
   endtask
 

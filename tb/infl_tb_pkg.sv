@@ -104,6 +104,10 @@ package infl_tb_pkg;
     int short_token;
     int long_word;
     int long_token;
+    int far_word;
+    int far_token;
+    int both_word;
+    int both_token;
     int model_cycles [MEASURED_MAX];
   } case_t;
 
@@ -146,6 +150,10 @@ package infl_tb_pkg;
     loaded.short_token = int'(info_buffer[23]);
     loaded.long_word = int'(info_buffer[24]);
     loaded.long_token = int'(info_buffer[25]);
+    loaded.far_word = int'(info_buffer[26]);
+    loaded.far_token = int'(info_buffer[27]);
+    loaded.both_word = int'(info_buffer[28]);
+    loaded.both_token = int'(info_buffer[29]);
     if (loaded.words < 1 || loaded.words > WORD_POOL - words_used || loaded.tokens < 1 || loaded.tokens > TOKEN_POOL - tokens_used
         || loaded.format > FORMAT_RAW_ALIAS || loaded.status > 7 || loaded.measured < 0 || loaded.measured > MEASURED_MAX) begin
       fail($sformatf("case %s: unreadable or out-of-range info file (words %0d, tokens %0d, format %0d, status %0d, measured %0d)",

@@ -390,6 +390,19 @@ def long_code_cases():
     cases.append(Case("long_dist", RAW, writer.bytes(), data, OK,
                       "distance codes of 1 to 15 bits, distances up to 32768"))
 
+    # Latency point for a literal/length code of 11 bits or more with a distance code over 8 bits:
+    # most symbols have codes of 11 to 15 bits, and most distance codes are 9 to 15 bits long
+    rng = random.Random(36)
+    profile = {1: 1, 2: 1, 3: 1, 4: 1, 5: 1, 11: 20, 12: 30, 13: 50, 14: 83, 15: 98}
+    litlen = lengths_from_counts(rng, profile, range(286))
+    dist = with_lengths(DIST_LONG_GROUPS, 30)
+    tokens, _ = draw_tokens(rng, 3000, litlen, dist, long_share=0.6, first_long=True)
+    writer = BitWriter()
+    write_dynamic_block(writer, tokens, litlen, dist, final=True)
+    data = tokens_to_bytes(tokens)
+    cases.append(Case("long_pair", RAW, writer.bytes(), data, OK,
+                      "literal/length codes of 11 to 15 bits with distance codes of 9 to 15 bits"))
+
     # Literal and match pairs with distance codes of 9 to 15 bits. Most literals have 6-bit
     # codes and the length symbols 281 to 284 and 277 to 280 total 10 bits, so register 16 holds
     # offsets 6, 12, 23, 18 and 29. The first match (symbol 257, 4 bits) follows a literal, and

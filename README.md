@@ -39,7 +39,7 @@ been run on this layout. Open items stand in `signoff/pending`.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (open) | bench `test=workload` in sign-off of lane-eco-12 and top-eco-09 |
-| first-token latency | at most 12 core cycles | 8 | bench `test=latency`, the same runs |
+| first-token latency | at most 12 core cycles | 8 with a short first code; 8 with a literal/length code of 11 bits or more; 9 with a distance code over 8 bits; 12 with both | bench `test=latency` (Verilator, seed 1) at the commit that added the last two kinds of point |
 | core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | top +6.5 ps, shift mode +19.8 ps (met); lane -1.4 ps (open); flat across the levels -1.4 ps, on the lane's path (open) | sign-off of top-eco-09 and lane-eco-12, `scripts/flat_timing.py` on both |
 | hold at FF (sign-off checks SS too) | no negative slack | top +4.9 ps at FF, +18.4 ps at SS (met); lane +3.4 ps at FF, -2.7 ps at SS (open); flat +4.7 ps at FF, +18.4 ps at SS (met) | sign-off of top-eco-09 and lane-eco-12, `scripts/flat_timing.py` |
 | lane cells | about 22,000 (synthesis limit 66,000) | 24,859 at synthesis, 25,736 routed (taps and fill apart) | sign-off of lane-eco-12 |
