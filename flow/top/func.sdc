@@ -69,9 +69,11 @@ set_input_delay {*}$core -max 450 [get_ports tok*_credit]
 set_input_delay {*}$core -min 0 [get_ports tok*_credit]
 
 # Scan ports, on the clock of their chain: chains 0 to 18 are core, chain 19 is fabric
-# Scan enable and scan mode settle during slow shift cycles before any capture edge, so they arrive with the clock
-# edge here and keep the whole period to spread over the block.
-set_input_delay {*}$core -max 0 [get_ports {scan_en scan_mode}]
+# Scan enable and scan mode change up to 100 ps after a core edge, as shift mode gives them, so that
+# repair here meets the fabric-domain crossing bound against the same budget as sign-off's shift mode.
+# With 0 here, top-eco-10 routed clean in this mode and missed shift setup at SS by 14.7 ps on scan_en
+# into the fetch FIFO's scan flops.
+set_input_delay {*}$core -max 100 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
 set core_scan_in {}
 set core_scan_out {}
