@@ -33,8 +33,9 @@ the top's repair met the fabric-domain crossing bound against the smaller
 budget. b887346, after the run, gives the flow 100 ps too; that changes
 the top's synthesis key, so `make` on this checkout reruns the top from
 synthesis, and that run has not been made. The lane's stages are up
-to date at it. Release 1.0 (commit 0b88312) is the last release; `make
-handoff` and `signoff run --release` have not been run on this layout.
+to date at it. Release 1.0 (commit 0b88312) is the last release. `make
+handoff` ran on this layout at bf50a37 (its top fails sign-off as above);
+`signoff run --release` has not been run.
 Open items stand in `signoff/pending`.
 
 ## Targets and measured results
