@@ -37,12 +37,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 } else {
   # With the controls free, the flow would time them into the core domain in one period. A net that
-  # reaches every flip-flop and clock gate misses that (scan_en to the rank tables' gates was 153 ps
-  # over at global route in top-route-06), setup repair stalled on it, and no sign-off mode times them
-  # so: function mode holds both at 0, and shift mode gives the core domain its own period. Only those
-  # paths are left out of setup repair here. Into the fabric domain they keep the crossing bound below,
-  # which shift mode applies as well.
-  set_false_path -setup -from [get_ports {scan_en scan_mode}] -to [get_clocks core_clk]
+  # reaches every flip-flop and clock gate misses that, and setup repair stalls on it, while no sign-off
+  # mode times them so: function mode holds both at 0, and shift mode gives the core domain its own
+  # period of 10 ns. So here those paths get the shift period, ten core cycles for setup, with the hold
+  # check kept at the launch edge, and repair meets them against the budget that shift mode judges.
+  # Into the fabric domain they keep the crossing bound below, which shift mode applies as well.
+  set_multicycle_path -setup 10 -from [get_ports {scan_en scan_mode}] -to [get_clocks core_clk]
+  set_multicycle_path -hold 9 -from [get_ports {scan_en scan_mode}] -to [get_clocks core_clk]
 }
 
 # Drivers and loads
@@ -71,8 +72,6 @@ set_input_delay {*}$core -min 0 [get_ports tok*_credit]
 # Scan ports, on the clock of their chain: chains 0 to 18 are core, chain 19 is fabric
 # Scan enable and scan mode change up to 100 ps after a core edge, as shift mode gives them, so that
 # repair here meets the fabric-domain crossing bound against the same budget as sign-off's shift mode.
-# With 0 here, top-eco-10 routed clean in this mode and missed shift setup at SS by 14.7 ps on scan_en
-# into the fetch FIFO's scan flops.
 set_input_delay {*}$core -max 100 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
 set core_scan_in {}
