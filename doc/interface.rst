@@ -378,8 +378,8 @@ buffer onto the lane's data link in the core cycle after it has been
 written into the buffer, when the lane is waiting for it. The first token
 that needs that word then appears at ``tokN_valid`` at most 12 core cycles
 after the word leaves the buffer: 8 for a short first code, 2 more when its
-literal/length code is 11 bits or more, and 2 more when it is a match whose
-distance code is over 8 bits.
+literal/length code is 11 bits or more, and 2 more when its beat holds a
+match whose distance code is over 8 bits.
 
 A lane starts decoding at a bit position only once the 48 bits from it
 are in its word FIFO, or the stream's last word is, because no token is

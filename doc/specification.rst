@@ -486,7 +486,7 @@ without contention.
      - 8
    * - long-code unit, code of 11 bits or more
      - 2 more
-   * - first match with a distance code over 8 bits
+   * - a match in the first beat with a distance code over 8 bits
      - 2 more
    * - worst case (limit 12)
      - 12

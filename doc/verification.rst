@@ -303,10 +303,9 @@ The word leaves the buffer at the 4th or 5th core edge after the first core
 edge that follows its handshake, depending on the phase of the two clocks,
 and the latency is the number of core edges from the 4th to the edge at
 which the token's beat appears at ``tokN_valid``, one before the copy engine
-samples it. It must be at most 8 for a short first code, 10 for a
-literal/length code of 11 bits or more or for a first match whose distance
-code is over 8 bits, and 12 for a length code of 11 bits or more whose
-distance code is over 8 bits.
+samples it. It must be at most 8 for a short first code, 2 more when its
+literal/length code is 11 bits or more, and 2 more when its beat holds a
+match whose distance code is over 8 bits.
 A core reset ends the stream after each measurement, which keeps the run
 short.
 
