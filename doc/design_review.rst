@@ -91,9 +91,9 @@ their records in ``runs/``.
      - high
      - A south strip of eight top-level rows inside the core.
      - ``scripts/check_floorplan.py top`` on the placed top, which also
-       holds every token port cell to the strip (own checks of top-eco-10,
+       holds every token port cell to the strip (own checks of top-eco-11,
        passed), and the top-level electrical check (passed in the
-       sign-off of top-eco-10)
+       sign-off of top-eco-11)
    * - DR-11
      - A chain built link after link in the table-read cycle was about 1.0
        ns, 400 ps over.

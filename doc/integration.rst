@@ -240,7 +240,7 @@ The longest chain therefore takes 1,806 shift cycles, 18.1 us at 10 ns.
 The 13 synchronizer first stages and the 6 flip-flops of the reset
 synchronizers stay off the chains. The project's shift check
 (``scripts/scan_shift.py``) delivered its pattern through all 20 chains of
-top-eco-10's final top database with lane-eco-13's final database inside,
+top-eco-11's final top database with lane-eco-13's final database inside,
 holding both resets released and both clocks on one 10 ns clock.
 
 Power
@@ -371,16 +371,9 @@ These are the figures of release 1.0 unless a row names another run.
      - a block decodes the workload at about a fifth of the goal's rate
    * - top-level hold
      - 7 endpoints miss by up to 4.1 ps at FF (9.3 ps in all), in both
-       modes; setup is met. The latest layout, top-eco-10 (not a
-       release), meets hold at every corner in both modes (+1.6 ps at FF)
+       modes; setup is met. The latest layout, top-eco-11 (not a
+       release), meets hold at every corner in both modes (+5.0 ps at FF)
      - none at the ports
-   * - top-level shift setup
-     - met in release 1.0. The latest layout, top-eco-10, misses setup in
-       shift mode by 14.7 ps at SS on ``scan_en`` into the fetch FIFO's
-       fabric-domain scan flops (53 endpoints); function mode meets
-       setup (+6.7 ps at SS)
-     - ``scan_en`` must settle in the fabric domain 15 ps sooner than the
-       Scan section above allows, until the top is laid out again
    * - lane setup and hold
      - 9 ``link_in_data`` ports miss setup by up to 10.2 ps at SS and one
        misses hold by 5.2 ps at SS, against the lane's own budgets. The
@@ -389,9 +382,11 @@ These are the figures of release 1.0 unless a row names another run.
      - none
    * - flat setup across the levels
      - -4.8 ps at SS on the link into lane 3. In lane-eco-13 and
-       top-eco-10 flat timing meets setup (+2.8 ps at SS) and hold (+1.6
-       ps at FF)
-     - none at the ports
+       top-eco-11 flat timing misses setup by 4.8 ps at SS on one other
+       path, from lane 3's last flop of scan chain 13 to ``scan_out[13]``
+       in function mode, and meets hold (+5.0 ps at FF)
+     - none at the ports in function mode, where ``scan_out`` is not
+       used; shift mode gives the path 2 ns of its 10 ns period
    * - the lane view's feed-through arcs
      - the arcs ignore the input slew. Measured on lane-eco-10 at SS, a
        feed-through costs 0.22 to 0.27 ps more for each ps of slew from

@@ -11,56 +11,46 @@ literal or match tokens per beat on a credit-based port to its copy engine.
 At this candidate count (4, chosen from the accepted 4 to 8 to come nearest
 the cell estimate) the block holds 28 SRAM macros.
 
-![The routed top of top-eco-10: the top region at the west end with its four input buffers, then lanes 0 to 3 as hardened blocks](runs/pictures/top_eco10_final.png)
+![The routed top of top-eco-11: the top region at the west end with its four input buffers, then lanes 0 to 3 as hardened blocks](runs/pictures/top_eco11_final.png)
 
-**Status: not signed off.** The latest layout is lane-eco-13 and
-top-eco-10 (see `runs/runs.rst`), judged by one `make signoff` on a clone
-of bf50a37. The lane is OPEN on the throughput goal alone: after the ECO
-stage's flavour trim it meets setup (+2.8 ps at SS) and hold (+4.1 ps at
-SS, +4.4 ps at FF). The top's sign-off FAILS on its slack item: shift-mode
-setup misses by 14.7 ps at SS on `scan_en` into the fetch FIFO's
-fabric-domain scan flops (53 endpoints), now a row in `signoff/pending`;
-function mode meets setup (+6.7 ps at SS) and hold (+1.6 ps at FF), and
-the top is OPEN on the throughput goal and on its `levels` item. Flat
-timing across the levels passes (+2.8 ps setup at SS, +1.6 ps hold at
-FF), and so does every other own check. The throughput goal stands at
-0.426 tokens per cycle against 2.0; its cause is the lane's round timing
-(see below).
-
-The shift miss comes from the flow's function-mode SDC, which gave
-`scan_en` a 0 ps input budget where sign-off's shift mode gives 100 ps, so
-the top's repair met the fabric-domain crossing bound against the smaller
-budget. b887346, after the run, gives the flow 100 ps too; that changes
-the top's synthesis key, so `make` on this checkout reruns the top from
-synthesis, and that run has not been made. The lane's stages are up
-to date at it. Release 1.0 (commit 0b88312) is the last release. `make
-handoff` ran on this layout at bf50a37 (its top fails sign-off as above);
-`signoff run --release` has not been run.
+**Status: not signed off.** The latest
+layout is lane-eco-13 and top-eco-11 (see `runs/runs.rst`), judged by one
+`make signoff` from a clean checkout of d14f03b. Both levels meet setup and
+hold at every corner in both modes. Every own check passes but flat
+timing: across the levels, setup misses by 4.8 ps at SS on one path, from
+lane 3's last scan flop of chain 13 to `scan_out[13]` in function mode,
+which the lane's timing view reads as met (a row in `signoff/pending`). The lane
+is OPEN on the throughput goal alone. The top is OPEN on the same goal and
+on its `levels` item, which reads the lane's OPEN; no top item fails. The
+throughput goal stands at 0.426 tokens per cycle against 2.0, and its
+cause is the lane's round timing (see below). Release 1.0 (commit 0b88312)
+is the last release. `make handoff` ran on this layout at d14f03b;
+`signoff run --release` has not been run, because the goal is open.
 Open items stand in `signoff/pending`.
 
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (open) | bench `test=workload` in sign-off of lane-eco-13 and top-eco-10 |
-| first-token latency | at most 12 core cycles | 8 with a short first code; 8 with a literal/length code of 11 bits or more; 9 with a distance code over 8 bits; 12 with both | bench `test=latency` in sign-off of lane-eco-13 and top-eco-10 (`FIGURE` 12, the worst) |
-| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | top +6.7 ps (met), shift mode -14.7 ps on `scan_en` into fabric-domain scan flops (open); lane +2.8 ps, shift mode +7,451 ps (met); flat across the levels +2.8 ps (met) | sign-off of top-eco-10 and lane-eco-13, `scripts/flat_timing.py` on both |
-| hold at FF (sign-off checks SS too) | no negative slack | top +1.6 ps at FF, +4.3 ps at SS (met); lane +4.4 ps at FF, +4.1 ps at SS (met); flat +1.6 ps at FF, +14.3 ps at SS (met) | sign-off of top-eco-10 and lane-eco-13, `scripts/flat_timing.py` |
+| lane throughput, lowest lane, workload | at least 2.0 tokens per cycle | 0.426 (open) | bench `test=workload` in sign-off of lane-eco-13 and top-eco-11 |
+| first-token latency | at most 12 core cycles | 8 with a short first code; 8 with a literal/length code of 11 bits or more; 9 with a distance code over 8 bits; 12 with both | bench `test=latency` in sign-off of lane-eco-13 and top-eco-11 (`FIGURE` 12, the worst) |
+| core clock 1.0 ns, setup at SS with 5% OCV | no negative slack | top +8.4 ps, shift mode +24.2 ps (met); lane +2.8 ps, shift mode +7,451 ps (met); flat across the levels -4.8 ps on lane 3's last scan flop of chain 13 to `scan_out[13]` (open) | sign-off of top-eco-11 and lane-eco-13, `scripts/flat_timing.py` on both |
+| hold at FF (sign-off checks SS too) | no negative slack | top +5.0 ps at FF, +17.3 ps at SS (met); lane +4.4 ps at FF, +4.1 ps at SS (met); flat +5.0 ps at FF, +17.3 ps at SS (met) | sign-off of top-eco-11 and lane-eco-13, `scripts/flat_timing.py` |
 | lane cells | about 22,000 (synthesis limit 66,000) | 24,859 at synthesis, 25,755 routed (taps and fill apart) | sign-off of lane-eco-13 |
-| top cells, lanes apart | about 12,000 (synthesis limit 36,000) | 32,702 at synthesis, 37,717 routed (taps and fill apart), 5,653 um2 | sign-off of top-eco-10 |
-| SLVT share | at most 32% of cells | lane 17.2%, top 10.4%, routed | `scripts/vt_share.py` |
+| top cells, lanes apart | about 12,000 (synthesis limit 36,000) | 32,702 at synthesis, 38,856 routed (taps and fill apart), 5,767 um2 | sign-off of top-eco-11 |
+| SLVT share | at most 32% of cells | lane 17.2%, top 10.1%, routed | `scripts/vt_share.py` |
 | lane utilization, routed | 53% (2 points either way), width 0.8 of height | 52.0%, 104.328 x 130.41 um, 0.800 | `scripts/lane_outline.py` |
-| die | 4:1 strip | 585.36 x 146.34 um (85,662 um2) from the lane outline, 6.024 um channels and the strips | `flow/common/outline.py`; sign-off of top-eco-10 |
+| die | 4:1 strip | 585.36 x 146.34 um (85,662 um2) from the lane outline, 6.024 um channels and the strips | `flow/common/outline.py`; sign-off of top-eco-11 |
 | RTL coverage | 90% of lines and branches | lane RTL 99.8% of lines, 97.5% of branches; whole design 99.0% and 96.9% | sign-off of both levels |
 | bench mutants | 26 of 30, and 14 of 20 in control | top draw 27 of 30 and 17 of 20; lane draw 27 of 30 and 19 of 20 | sign-off of both levels |
 | scan shift, every chain | each chain delivers its pattern | lane 4 of 4 (2,249 flops), top 20 of 20 (6,620 flops), final databases | `scripts/scan_shift.py` |
 | outputs known after reset (four-state) | no control output unknown | passed on the RTL and the top's synthesized netlist | `scripts/reset_sim.py` |
-| static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | lane VDD 0.31% (2.14 mV), VSS 0.27% (1.86 mV), fed at its M6 pins; top VDD 0.92% (6.41 mV), VSS 1.14% (7.98 mV) (met) | sign-off of lane-eco-13 and top-eco-10, `scripts/ir_maps.py` |
-| clock skew | 80 ps in a lane, 100 ps across levels | lane 58.7 ps at SS, 45.8 ps at FF; across the levels 92.5 ps at SS and 65.4 ps at FF (met) | `scripts/clock_skew.py lane` and `flat` |
-| clock slew at register pins (sign-off, TT) | at most 60 ps | top 48.1 ps, lane 47.4 ps (met) | sign-off of top-eco-10 and lane-eco-13 |
+| static IR drop at 1.25 x virus power | 3% per rail (lane 0.6%, top 1.8%) | lane VDD 0.31% (2.14 mV), VSS 0.27% (1.86 mV), fed at its M6 pins; top VDD 0.92% (6.42 mV), VSS 1.14% (7.98 mV) (met) | sign-off of lane-eco-13 and top-eco-11, `scripts/ir_maps.py` |
+| clock skew | 80 ps in a lane, 100 ps across levels | lane 58.7 ps at SS, 45.8 ps at FF; across the levels 93.0 ps at SS and 94.2 ps at FF (met) | `scripts/clock_skew.py lane` and `flat` |
+| clock slew at register pins (sign-off, TT) | at most 60 ps | top 39.6 ps, lane 47.4 ps (met) | sign-off of top-eco-11 and lane-eco-13 |
 | virus against workload, standard-cell power | at least 1.25 | 1.339 (43.53 against 32.52 mW, final netlists and SPEF) | `scripts/power_ratio.py` |
-| block power, virus at TT | (activity for IR) | 165.9 mW, of which 158.4 mW in the SRAMs and lanes as macros (estimates) | sign-off of top-eco-10 |
-| DRC, LVS | clean | both levels pass DRC and LVS in sign-off; no router or antenna marker | sign-off of lane-eco-13 and top-eco-10 |
+| block power, virus at TT | (activity for IR) | 166.2 mW, of which 158.4 mW in the SRAMs and lanes as macros (estimates) | sign-off of top-eco-11 |
+| DRC, LVS | clean | both levels pass DRC and LVS in sign-off; no router or antenna marker | sign-off of lane-eco-13 and top-eco-11 |
 
 The throughput goal is missed by the round timing itself, not by the
 candidate placement: the reference model's bound, with every candidate at
@@ -109,8 +99,9 @@ when the content of its inputs changes. With `-j2` the lane's sign-off runs
 beside the top's flow. On the project machine, the stages of the latest
 layout took: the lane 64 minutes to its abstract on 12 threads in
 lane-eco-12 (detailed routing 18 minutes; the ECO stage of lane-eco-13,
-with its trims, 24), and the top 1 hour 38 minutes from synthesis to GDS
-on 12 threads (detailed routing 52 minutes, its ECO stage 21). The last whole `make -j2 signoff NUM_CORES=14` from an empty
+with its trims, 24), and the top 2 hours 47 minutes from synthesis to GDS
+on 12 threads in top-eco-11 (detailed routing 56 minutes, its ECO stage of
+two passes 83). The last whole `make -j2 signoff NUM_CORES=14` from an empty
 `build/` (lane-eco-11 and top-eco-08, at 9ee281e) took 4 hours 5 minutes.
 Release 1.0's whole `make signoff` from an empty `build/` took 3 hours 46
 minutes. `make handoff` takes under 2 minutes. The bench builds in about
@@ -154,8 +145,9 @@ past the end (`admission`), and the core domain takes both resets as data
 only through plain two-flop synchronizers (`scripts/cut_sim.py`, which
 makes the fabric reset reach a stream's registers one edge apart). These
 RTL changes took the layout from synthesis again (lane-eco-12 and
-top-eco-09; the latest layout, lane-eco-13 and top-eco-10, is the same
-lane with a new ECO stage, and the top laid out again on its views). A later RTL change needs a reason from a report, a review or
+top-eco-09; the latest layout, lane-eco-13 and top-eco-11, is the same
+lane with a new ECO stage, and the top laid out again on its views with
+shift mode's scan budgets in its flow). A later RTL change needs a reason from a report, a review or
 a failing test. Coverage runs in CI.
 
 | figure | value | run |
@@ -164,5 +156,5 @@ a failing test. Coverage runs in CI.
 | lane utilization, routed | 52.0% against 53% | lane-eco-13 (`scripts/lane_outline.py`) |
 | die | 585.36 x 146.34 um, 85,662 um2, 4.0:1 | `flow/common/outline.py` |
 | top region | 139.6 x 130.4 um at the west end, four 256x128 input buffers | `flow/common/outline.py` |
-| top standard cells, routed | 5,653 um2, 37,717 cells with the taps and the fill apart | top-eco-10 (sign-off) |
-| top core utilization, routed | 79.8% with the lanes and input buffers counted as placed area | top-eco-10 (sign-off) |
+| top standard cells, routed | 5,767 um2, 38,856 cells with the taps and the fill apart | top-eco-11 (sign-off) |
+| top core utilization, routed | 80.0% with the lanes and input buffers counted as placed area | top-eco-11 (sign-off) |
